@@ -1,0 +1,185 @@
+==============================
+ERIE-FCE integration notes
+==============================
+
+ERIE-FCE is delivered as one hard block, ``erie_fce``, which contains four copies of the hard partition
+``fce_channel`` (``u_ch0`` to ``u_ch3``). You place ``erie_fce`` in the chip, connect its clocks, reset, packet port,
+channel ports and capture bus, and feed its supply pins on TopMetal2. Everything inside the block, the partitions
+included, is routed and checked at the block level.
+
+No layout exists yet. The block has not been synthesized, placed or routed, so every size, latency and power figure
+below is a plan estimate. The figures will come from the runs.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 15 35
+
+   * - Clock
+     - Source in the chip
+     - Frequency
+     - Notes
+   * - clk_core
+     - chip clock pad
+     - 140 MHz
+     - the main clock, balanced inside the block to 6.0 ns insertion at most
+   * - clk_ch0 to clk_ch3
+     - each channel's converter interface
+     - 10 to 40 MHz
+     - may stop and restart at any time and at any rate in the range
+   * - clk_bus
+     - the capture-bus neighbour
+     - 100 MHz
+     - 2.7 ns insertion at most inside the block
+   * - clk_scan
+     - test pad
+     - 25 MHz
+     - shift mode only
+
+The clocks are asynchronous to one another. None is divided or generated inside the block, and the block needs no phase
+relation between them. For shift mode you hold ``test_mode`` and ``scan_en`` high and shift the four chains on
+``clk_scan``. In func mode both are low and ``test_mode`` must not change.
+
+
+Reset
+=====
+
+``rst_n`` is the chip reset, active low. You can assert it at any time, with or without running clocks. Inside the
+block it asserts asynchronously and is released in each domain on that domain's own clock (two edges after ``rst_n``
+rises). After the release the block clears its state SRAMs (256 core cycles) before it runs any job, and each channel
+waits for its clock to be seen running. ``pkt_ready`` rises one core cycle after the release, and from then on you can
+load coefficients, profiles and seeds and then start the channels with START packets. The effects of each reset and
+of a clock stop are given in the interface document.
+
+
+Hand-off views
+==============
+
+The Makefile builds every view from the repository into ``build/``. No view is committed. The record of the
+stop-restart run (``+test=stop_restart``) in ``runs/`` goes with the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - View
+     - Levels
+     - Notes
+   * - GDS
+     - erie_fce, fce_channel
+     - the top's GDS contains the partitions
+   * - LEF
+     - erie_fce, fce_channel
+     - abstract with pins, supply pins and obstructions
+   * - Liberty
+     - erie_fce, fce_channel
+     - one per corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+   * - netlist
+     - erie_fce, fce_channel
+     - final Verilog after routing
+   * - SPEF
+     - erie_fce, fce_channel
+     - one per corner, with maximum RC at slow and minimum RC at fast
+   * - SDC
+     - erie_fce, fce_channel
+     - one per mode, func and shift
+
+The SRAM models of the kit have a fast view at -55 C, not -40 C. The fast corner pairs them with the standard cells at
+-40 C, which is the nearest corner that the kit gives.
+
+
+Placement in the chip
+=====================
+
+The block is twice as wide as tall, about 4,700 x 2,350 um at the plan's estimate. Inside it the partitions are placed
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+     - Channel edge
+   * - u_ch0
+     - north row, west of centre
+     - R0
+     - north
+   * - u_ch1
+     - north row, east of centre
+     - MY
+     - north
+   * - u_ch2
+     - south row, west of centre
+     - MX
+     - south
+   * - u_ch3
+     - south row, east of centre
+     - R180
+     - south
+
+The spine between the rows carries the engine, its three SRAMs and the capture corridor from west to east.
+
+.. list-table:: Pin sides of erie_fce
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Ports
+   * - west
+     - ``pkt_*``, ``clk_core``, ``clk_bus``, ``clk_scan``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``cap_in_data``, ``cap_in_valid``, all at the spine
+   * - east
+     - ``cap_out_data``, ``cap_out_valid``, at the spine
+   * - north
+     - ``clk_ch0``, ``ch0_*`` over ``u_ch0``, and ``clk_ch1``, ``ch1_*`` over ``u_ch1``
+   * - south
+     - ``clk_ch2``, ``ch2_*`` under ``u_ch2``, and ``clk_ch3``, ``ch3_*`` under ``u_ch3``
+
+Place the block so that the packet source and the capture-bus input are to its west, the capture buffer memory to its
+east, and the converters of channels 0 and 1 to its north and of 2 and 3 to its south. The capture bus uses its full
+10 ns cycle to cross the block. The chip's paths to and from the ports must fit the budgets below.
+
+.. list-table:: Port budgets the chip must meet
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay outside the block
+   * - ``pkt_*``
+     - clk_core
+     - 3.2 ns
+   * - ``chN_*``
+     - clk_chN
+     - 54 % of the period
+   * - ``cap_in_*``
+     - clk_bus
+     - 4.5 ns
+   * - ``cap_out_*``
+     - clk_bus
+     - 5.0 ns
+
+
+Power
+=====
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are horizontal straps on TopMetal2, which the chip
+grid joins at its own TopMetal2 or above. Inside the block these straps join every partition's vertical TopMetal1
+straps, which are the partition's supply pins, and the grids over the SRAMs. The block routes signals up to TopMetal1
+and leaves TopMetal2 to power.
+
+The block's share of the static IR-drop limit is 3 percent per rail, split as 1.5 percent in the top and 1.5 percent in
+each partition, both measured from their own pins. The chip's own drop to the block's TopMetal2 pins is outside this
+budget.
+
+
+Not yet available
+=================
+
+No GDS, LEF, Liberty, netlist, SPEF or SDC exists yet, because no synthesis or layout has been run, and there is
+no record of the stop-restart run yet. The die size, pin
+positions, clock latencies at the ports, chain lengths, power and IR drop will come from the runs and will replace the
+estimates above. Until the block passes sign-off at both levels, the README says that it is not signed off.

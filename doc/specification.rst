@@ -1,0 +1,741 @@
+======================
+ERIE-FCE specification
+======================
+
+ERIE-FCE emulates four independent multipath fading channels for a wireless test-set baseband chip. Each channel takes
+complex 16-bit samples on its own converter clock, delays them along ``PATHS`` paths, multiplies every path by a
+slowly varying complex fading gain and returns the sum on the same clock. The fading gains are made once, in the top.
+Gaussian noise is shaped by a Doppler filter and then interpolated 16 times by a second filter, and both filters run as
+biquad sections on one time-shared engine. Each channel lifts its gains to the sample rate with two CIC interpolators.
+The method is the one of "A Single FPGA Filter-Based Multipath Fading Emulator" (sections II and III), at the sizes
+given here.
+
+You drive the block through in-band packets on a 32-bit valid/ready port. The ports, the packets and the channel
+registers are given in the ERIE-FCE interface document. This document says what the block computes, bit for bit, and
+how it is clocked, reset, scanned and placed.
+
+
+Levels and units
+================
+
+The design has two levels. The channel partition ``fce_channel`` is hardened once and placed four times, as ``u_ch0``
+to ``u_ch3``, in the top ``erie_fce``. Both levels read ``PATHS`` and the other shared numbers from the package
+``fce_pkg``, and no instance overrides them. Every SRAM, clock gate, clock mux and synchronizer is instantiated through
+its wrapper (``fce_sram_256x48``, ``fce_sram_256x32``, ``fce_clock_gate``, ``fce_clock_mux``, ``fce_sync`` and
+``fce_reset_sync``).
+
+.. list-table:: Units and cell estimates at PATHS = 6
+   :header-rows: 1
+   :widths: 12 18 55 15
+
+   * - Level
+     - Unit
+     - Contents
+     - Cells
+   * - erie_fce
+     - packet receiver
+     - packet decode, coefficient writes, profile and seed registers, configuration buses (``fce_packet_rx``)
+     - 1,500
+   * - erie_fce
+     - noise lanes
+     - two lanes (I, Q) with one 96-bit LFSR state per channel and lane (``fce_noise``)
+     - 2,500
+   * - erie_fce
+     - biquad engine
+     - job scheduler, two 24x18 MAC lanes, round and saturate, three 256x48 SRAMs (``fce_engine``)
+     - 5,000
+   * - erie_fce
+     - gain distributor
+     - credits, stop latch, gate sequencing, gain buses, ``pkt_status`` (``fce_gain_dist``)
+     - 1,500
+   * - erie_fce
+     - capture retimer
+     - 129-bit capture bus, two ``clk_bus`` stages (``fce_capture_retimer``)
+     - 700
+   * - erie_fce
+     - clocking
+     - scan clock muxes, core and bus reset synchronizers (``fce_top_clocking``)
+     - 100
+   * - fce_channel
+     - channel clocking
+     - stop detector, root clock gate, scan clock muxes, channel reset synchronizers (``fce_ch_clocking``)
+     - 200
+   * - fce_channel
+     - elastic buffers
+     - input and output buffers, 8 x 32 bits, Gray pointers (``fce_async_fifo``)
+     - 1,000
+   * - fce_channel
+     - gain interpolators
+     - two cascaded order-2 CIC interpolators for I and Q, time-shared over the paths, gain buffers
+     - 6,000
+   * - fce_channel
+     - delay line
+     - four 256x32 banks, write pointer, fill count, read addresses
+     - 1,200
+   * - fce_channel
+     - Farrow and tap
+     - cubic Farrow filter, complex tap gain, path accumulator, output rounding
+     - 7,000
+   * - fce_channel
+     - configuration
+     - delay, fraction, shift, line-of-sight and rate registers
+     - 2,000
+
+The estimates come to 12,000 cells for the top's own logic and 18,000 for each partition, 84,000 placed in all. They
+are estimates until the first synthesis replaces them.
+
+
+Path count and throughput
+-------------------------
+
+A sample period is ``2 x PATHS + 4`` core cycles, so a channel sustains 140 MHz / (2 x PATHS + 4). At ``PATHS`` = 6 the
+period is 16 cycles and the rate is 8.75 MS/s, which the requirements ask for and which is enough for 5 MHz channels.
+
+.. list-table:: Sample period and sustained rate
+   :header-rows: 1
+
+   * - PATHS
+     - Cycles per sample
+     - Sustained rate (MS/s)
+   * - 4
+     - 12
+     - 11.67
+   * - 5
+     - 14
+     - 10.00
+   * - 6
+     - 16
+     - 8.75
+   * - 8
+     - 20
+     - 7.00
+
+``PATHS`` is 6 for now. Eight paths would give 7.0 MS/s, below the required 8.75 MS/s, so ``PATHS`` stays between 4
+and 6. The choice within that range waits for the cell counts of the first synthesis.
+
+
+Fading generation
+=================
+
+Memories
+--------
+
+The engine uses three ``fce_sram_256x48`` macros: the I state, the Q state and the coefficients. A state word holds
+``{w1[23:0], w2[23:0]}`` of one section of one path, at address ``gp x 8 + s``. Here ``gp = c x PATHS + p`` is the global
+path index of path ``p`` of channel ``c``, sections 0 to 3 are the Doppler filter and 4 to 7 the interpolator. At six
+paths 192 of the 256 words are used. After a chip reset the engine clears all 256 words of both state SRAMs, one word a
+cycle, before it starts any job.
+
+The coefficient SRAM holds eight profiles of eight sections, two words a section, so 128 words are used. The address
+and record layout are those of the COEF packet. The coefficient SRAM is never cleared, so you load the profiles you use
+before you start a channel. The section counts ``nd`` and ``ni`` of each profile and the profile of each path are held
+in flip-flops.
+
+
+Noise lanes
+-----------
+
+Each lane is a sum of twelve LFSR uniforms, as in "A Single FPGA Filter-Based Multipath Fading Emulator" (section
+III-A). The lanes keep a 96-bit state ``S`` per channel and lane in flip-flops. One LFSR step is::
+
+   nb = S[95] ^ S[93] ^ S[48] ^ S[46]
+   S  = {S[94:0], nb}
+
+A draw applies 96 steps and then reads twelve signed bytes from the new state::
+
+   u_k = signed S[8k+7:8k]           k = 0 .. 11
+   sum = u_0 + u_1 + ... + u_11      range -1536 .. 1524
+   x   = sum <<< 8                   signed 24-bit
+
+The I and Q lanes always draw together, so one draw gives one I and one Q value. Only the Doppler jobs of a channel
+draw from its state, in that channel's job order. The default seed of channel ``c`` and lane ``l`` (0 for I, 1 for Q)
+is::
+
+   {16'hACE1 ^ {12'd0, c[1:0], l, 1'b1}, 80'h5A5A_3C3C_9696_0F0F_1234}
+
+
+Biquad section
+--------------
+
+Coefficients are signed Q2.16 (18 bits, value / 65,536). The I and Q lanes run the same section with the same
+coefficients. For input ``x`` and state ``{w1, w2}`` a section computes, in signed arithmetic::
+
+   acc  = g*x - a1*w1 - a2*w2                     48 bits, 18x24 products
+   w    = sat24((acc + 2^15) >>> 16)
+   acc2 = acc + b1*w1 + b2*w2
+   y    = sat24((acc2 + 2^(15+sh)) >>> (16+sh))
+   {w1, w2} := {w, w1}
+
+``sat24`` limits to [-2^23, 2^23 - 1]. The accumulator cannot wrap, because five 42-bit products need at most 45 bits.
+The leading coefficient of the numerator is one, so ``y`` is ``w + b1*w1 + b2*w2`` before rounding, scaled down by
+``2^sh``.
+
+
+Jobs
+----
+
+A job makes one interpolator output for one path. Job ``j`` of path ``p`` of channel ``c`` counts that path's jobs since
+the channel's last reset or reinitialization. It runs as follows, for I and Q alike::
+
+   doppler = ((j + c*PATHS + p) mod 16 == 0)
+   if doppler:  x_d  = next noise draw of channel c
+                x_i  = output of Doppler sections 0 .. nd-1 run in order on x_d   (x_d when nd = 0)
+   else:        x_i  = 0
+   y_out = output of interpolator sections 4 .. 4+ni-1 run in order on x_i       (x_i when ni = 0)
+   gain  = y_out[23:6]                                                            signed 18-bit
+
+The output ``y`` of one section is the input ``x`` of the next. The profile is the path's PATH_PROFILE value, and
+``nd`` and ``ni`` are that profile's section counts. Gain entry ``g[k]`` of a path (the ``k``-th entry that its channel
+consumes) is zero for ``k`` = 0 and the gain of job ``k - 1`` for ``k`` >= 1.
+
+The jobs of one channel run in a strict order: path 0 job ``j``, path 1 job ``j``, up to path ``PATHS - 1`` job ``j``,
+then path 0 job ``j + 1``. The scheduler keeps the next path and its job count for each channel. A channel is eligible
+when that path has a credit and the channel is allowed (started, not gated or gating, not stopped and not
+reinitializing). Eligible channels are served round robin. Because no channel's jobs are reordered and each channel has
+its own noise state, a channel's gains depend only on its own job count, configuration and profiles. That keeps the
+running channels sample-exact while another one is stopped, gated or restarted.
+
+The Doppler condition staggers Doppler jobs over the global path index, so while the channels run in step at most two
+Doppler jobs fall in one round.
+
+
+Engine pipeline
+---------------
+
+A section is five multiply-accumulates per lane. Two jobs on different paths are interleaved in alternate 5-cycle slots,
+so each multiplier is busy every cycle. The multipliers have registered inputs and two stages, because a 16x16 product
+alone takes 6.8 ns at the slow corner. The 48-bit accumulate, an add and a select, is one cycle and is never pipelined.
+
+.. list-table:: Section timing, edges counted from the state read
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - 0
+     - state SRAM samples the read address
+   * - 1
+     - read data registered next to the SRAM pins, with no logic between (clock-to-output is 5.3 ns at the slow corner)
+   * - 2
+     - operand register (state, coefficient or section input)
+   * - 3, 4
+     - multiplier stages
+   * - 5 to 9
+     - five accumulations (``w`` complete at 7, ``y`` at 9)
+   * - 8, 9
+     - ``w`` rounded and written to the state SRAM
+   * - 10
+     - ``y`` rounded and saturated
+   * - 11
+     - ``y`` is the operand of the next section
+
+A result reaches its state 9 cycles and the next section 11 cycles after the state read, inside the 12 that the
+requirements allow. Reads and writes of the single-port state SRAMs fall in different cycles of each slot.
+
+
+Engine load
+-----------
+
+A job is 4.25 sections on average (four interpolator sections, and four Doppler sections every 16th job), which is
+21.25 cycles. A path consumes one gain every ``R1 x R2`` samples, and ``R1 x R2`` is at least 64, so each path needs a
+job at most once per ``64 x (2 x PATHS + 4)`` core cycles. A round takes 20 cycles per path plus 20 per Doppler job.
+The worst round has one Doppler job from every channel at once, which a restart can cause, followed by the pipeline
+tail (11 cycles) and one channel's reinitialization (``8 x PATHS`` writes). After a chip reset the state SRAM clear
+(256 cycles) comes before the first round.
+
+.. list-table:: Engine load and worst cases, in core cycles
+   :header-rows: 1
+
+   * - PATHS
+     - Average load
+     - Worst round, tail and reinitialization
+     - Clear and first round after reset
+     - First gain needed
+   * - 4
+     - 44 %
+     - 443
+     - 616
+     - 768
+   * - 6
+     - 50 %
+     - 619
+     - 796
+     - 1,024
+   * - 8
+     - 53 %
+     - 795
+     - 956
+     - 1,280
+
+At six paths, for example, the worst round is 24 x 20 + 4 x 20 + 11 + 48 = 619 cycles, and the first gain after the
+preloaded entry is needed 64 x 16 = 1,024 cycles after the channel starts. Every case fits its deadline.
+
+
+Reinitialization
+----------------
+
+The gain distributor asks the engine to reinitialize a channel after every stop, rate-change restart and chip reset.
+The engine lets the channel's jobs in flight finish without writing state and without delivering gains. It then writes
+the ``8 x PATHS`` state words of each lane to zero in free SRAM cycles, loads the channel's noise states from its seed
+registers, sets the channel's job counts and next path to zero, and reports the reinitialization done.
+
+
+Gain delivery and credits
+-------------------------
+
+Each partition holds a two-entry gain buffer per path. After any channel reset the buffer holds one zero entry
+(``g[0]``). The gain distributor keeps a credit count (0 to 2) per path. It starts at one after a reset, a job issue
+takes one, and a change of the path's consume toggle returns one. The gain bus to each partition is registered and
+point to point, one gain per cycle. The consume toggle is a level that flips once per consumed entry, never a pulse,
+because the partition's clocks can stop in the middle of a pulse. A channel reset returns the toggles to zero, and the
+top counts no credit for that change.
+
+Every rising ``sts_stopped`` sets the channel's restart latch, and a chip reset counts as a stop. The latch holds the
+credits at zero and requests the reinitialization. It also catches stops only just longer than the detection time,
+which would otherwise restart the channel before its fading state is reinitialized. Credits come back when the
+reinitialization is done and ``sts_stopped`` is low. Each path then gets one credit plus one for every consume change
+seen since ``sts_stopped`` fell, at most two. A path therefore never has more than two gains outstanding, and its gain
+buffer never overflows.
+
+
+Channel datapath
+================
+
+Sample period
+-------------
+
+The core side starts a sample period only when all of these hold: the channel is started (by its START packet), the
+input buffer is not empty, and, if the sample needs a new gain (``n mod (R1 x R2) == 0``), every path's gain buffer is
+not empty. The output is then a function of the accepted input samples alone, whatever the timing.
+
+.. list-table:: Sample period (2 x PATHS + 4 core cycles)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycles
+     - Work
+   * - 1
+     - write the new sample into bank ``n mod 4`` at address ``(n / 4) mod 256``
+   * - 2 per path
+     - read four consecutive samples (one from each bank), Farrow, tap gain, accumulate
+   * - 3
+     - round, saturate and push the output sample
+
+The sample index ``n`` counts processed samples since the channel's last reset, from 0.
+
+
+Elastic buffers
+---------------
+
+The input buffer (8 x 32 bits) is written on ``clk_ch`` and read on the gated ``clk_core``. The output buffer (8 x 32
+bits) is written on the gated ``clk_core`` and read on ``clk_ch``. Both use Gray pointers through ``fce_sync``. An
+input sample is written when ``ch_in_valid`` is high, the buffer is not full and ``rst_ch_n`` is released. A sample
+that finds the buffer full is dropped and sets the sticky overflow flag in the ``clk_ch`` domain, which only
+``rst_ch_n`` clears. The output buffer raises ``ch_out_valid`` for one ``clk_ch`` cycle per sample whenever it is not
+empty.
+
+
+Delay line
+----------
+
+Four ``fce_sram_256x32`` banks (``u_bank0`` to ``u_bank3``) keep 1,024 samples, 117 us at 8.75 MS/s. The taps of path
+``p`` are::
+
+   a = x[n-D]   b = x[n-D-1]   c = x[n-D-2]   e = x[n-D-3]
+
+with 16-bit I and Q parts. The write of sample ``n`` overwrites sample ``n - 1,024``, so ``D`` is limited to 0 to 1,020
+(the register saturates larger writes). With ``D`` = 0, tap ``a`` is the sample written in the first cycle of the same
+period. A tap index below zero, older than the channel's last reset, reads as zero. The fill counter does this, because
+clearing the banks would take 256 cycles.
+
+
+Farrow filter
+-------------
+
+The cubic Farrow filter of "A Single FPGA Filter-Based Multipath Fading Emulator" (section III-C) is built in Horner
+form with fixed Lagrange sub-filters, three multiplies by the fraction per component. For each of I and Q, with ``mu``
+the unsigned 12-bit fraction and ``>>>`` an arithmetic shift::
+
+   v3 = -a + 3b - 3c + e
+   v2 = 3a - 6b + 3c
+   v1 = -2a - 3b + 6c - e
+   v0 = 6b
+   h2 = v2 + ((v3 * mu) >>> 12)
+   h1 = v1 + ((h2 * mu) >>> 12)
+   h0 = v0 + ((h1 * mu) >>> 12)
+   f  = sat16((h0 * 10923 + 2^15) >>> 16)
+
+No intermediate value wraps. Signed widths of 19 bits for ``v3``, ``v0`` and ``h0``, 20 bits for ``v2``, ``v1``,
+``h2`` and ``h1``, and 33 bits for ``h0 * 10923`` hold every value. The path delay is ``D + 1 + mu / 4096`` samples.
+Note that ``6 x 10923`` is 65,538, so with ``mu`` = 0 the output is exactly ``b`` only for ``b`` from -16,384 to
+16,383. Beyond that range it is one step further from zero before ``sat16``.
+
+
+Gain interpolators
+------------------
+
+Each path has two cascaded order-2 CIC interpolators for I and for Q. ``L1`` and ``L2`` come from CFG_RATE, and ``R1 =
+2^L1``, ``R2 = 2^L2`` (8 to 32 each). The samples are processed as follows, in this order within one sample, each step
+using the values just computed::
+
+   if n mod (R1*R2) == 0:       k = n / (R1*R2)
+                                pop g[k] and flip the path's consume toggle
+                                d1 = g[k] - gp1;  gp1 = g[k]
+                                d2 = d1 - dp1;    dp1 = d1
+   if n mod R2 == 0:            m = n / R2
+                                u1 = (m mod R1 == 0) ? d2 : 0
+                                s1 = s1 + u1
+                                s2 = s2 + s1
+                                o1 = s2 >>> L1
+                                e1 = o1 - op2;    op2 = o1
+                                e2 = e1 - ep2;    ep2 = e1
+   every n:                     u2 = (n mod R2 == 0) ? e2 : 0
+                                t1 = t1 + u2
+                                t2 = t2 + t1
+                                base = t2 >>> L2
+
+All state is zero after a channel reset. The arithmetic is exact and never wraps. The values fit these signed
+widths: ``g``, ``o1`` and ``base`` 18 bits, ``d1``, ``e1``, ``s1`` and ``t1`` 19 bits, ``d2`` and ``e2`` 20 bits,
+``s2`` and ``t2`` 24 bits. The last integrator of each stage holds ``R`` times its output, which is why a change of ``R1`` or
+``R2`` restarts the channel.
+
+
+Tap gain and sum
+----------------
+
+For every path, with ``shift``, ``los_i`` and ``los_q`` from the path's registers::
+
+   tap_i = sat18((base_i >>> shift) + los_i)
+   tap_q = sat18((base_q >>> shift) + los_q)
+
+A tap value of 65,536 is a gain of one. The paths are summed and rounded::
+
+   acc_i = sum over p of (tap_i*f_i - tap_q*f_q)
+   acc_q = sum over p of (tap_i*f_q + tap_q*f_i)
+   out_i = sat16((acc_i + 2^15) >>> 16)
+   out_q = sat16((acc_q + 2^15) >>> 16)
+
+The output sample is ``{out_i, out_q}``. A 37-bit signed accumulator holds the sum for up to eight paths.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in the SDC
+     - Used by
+   * - clk_core
+     - port ``clk_core`` (chip clock pad, 140 MHz)
+     - 7.142 ns
+     - the top and every partition's core side
+   * - clk_ch0 to clk_ch3
+     - ports ``clk_ch0`` to ``clk_ch3``, ``clk_ch`` at the partition (10 to 40 MHz)
+     - 25.0 ns
+     - one channel's converter side
+   * - clk_bus
+     - port ``clk_bus`` (100 MHz)
+     - 10.0 ns
+     - the capture retimer only
+   * - clk_scan
+     - port ``clk_scan`` (25 MHz)
+     - 40.0 ns
+     - every scan flop, in shift mode only
+
+The clocks are asynchronous to one another. No clock is divided or generated. A channel clock can stop and restart at
+any rate in its range at any time.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_core, clk_ch0 to clk_ch3, clk_bus
+   * - shift
+     - 1
+     - 1
+     - clk_scan at every clock root, through ``fce_clock_mux``
+
+
+Reset tree
+----------
+
+The chip reset ``rst_n`` is active low. It asserts asynchronously everywhere and deasserts in each domain on that
+domain's own clock. Every flop has an asynchronous active-low reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 12 34 40
+
+   * - Reset
+     - Clock
+     - Made from
+     - Reaches
+   * - rst_core_n
+     - clk_core
+     - ``rst_n``, one ``fce_reset_sync`` in ``fce_top_clocking``
+     - every core flop of the top, and every partition's ``rst_core_n`` port
+   * - rst_bus_n
+     - clk_bus
+     - ``rst_n``, one ``fce_reset_sync`` in ``fce_top_clocking``
+     - the capture retimer
+   * - rst_ch_tog_n
+     - clk_ch
+     - ``rst_n``, one ``fce_reset_sync`` in each partition
+     - the stop detector's toggle flop
+   * - rst_ch_n
+     - clk_ch
+     - ``rst_n`` and not the stop flag, one ``fce_reset_sync`` in each partition
+     - the channel's ``clk_ch`` logic (input buffer write side, overflow flag, output buffer read side, output registers)
+   * - rst_dp_n
+     - clk_core
+     - a register on the ungated branch, cleared by ``rst_core_n``, loading not the stop flag
+     - the core datapath behind the root gate
+
+The core reset is synchronized once, on the balanced tree in the top's spine, so both levels leave reset in the same
+cycle. Its deasserting edge must meet recovery at the far partitions within one period at up to 6.0 ns of insertion.
+In shift mode every reset is held inactive by ``test_mode``. For ``rst_dp_n`` the hold is an OR with ``test_mode``
+after its register, because the register itself is a scan flop and shifts.
+
+
+Clock stop
+----------
+
+The stop detector sits on the ungated ``clk_core`` branch of each partition. A toggle flop on ``clk_ch`` flips every
+``clk_ch`` cycle. The core side synchronizes it with ``fce_sync`` and detects its changes. An idle counter counts core
+cycles since the last seen change, and at 20 the stop flag sets. The flag is therefore set at most 25 core cycles after
+the last rising edge of ``clk_ch``, inside the 32 that the requirements allow. A 10 MHz clock changes the toggle every
+14 core cycles, so a running clock is never flagged. The chip reset sets the flag, so a channel counts as stopped until
+its first toggle change is seen, and chip reset and clock restart share one release sequence.
+
+While the flag is set, ``rst_ch_n`` and ``rst_dp_n`` hold the channel's ``clk_ch`` logic and core datapath in reset. The
+top latches the stop, drains and reinitializes the channel's fading state, and holds its credits at zero. The first seen
+toggle change clears the flag. ``rst_dp_n`` releases a cycle later, and ``rst_ch_n`` two ``clk_ch`` edges after the flag
+clears. The first output then follows the first accepted input sample by under 20 ``clk_ch`` cycles at 40 MHz, inside
+the 64 that the requirements allow, because the first sample uses the preloaded zero gains and waits for no job. A stop
+never resets the channel's configuration, start or gate.
+
+A CFG_RATE write whose clamped ``L1`` or ``L2`` differs from the current value restarts the channel in the same way.
+The write sets the stop flag and holds it for 40 core cycles whatever the toggle does, and the flag then clears on the
+next seen toggle change. The new factors apply from the restart. The hold makes a restart last as long as a short
+clock stop, so the top latches it and the ``clk_ch`` side sees two edges in reset even at 10 MHz.
+
+
+Gate
+----
+
+A GATE packet stops the channel's core side at the partition's root clock gate with all state kept. On GATE(1) the
+channel stops being allowed. When its jobs in flight have delivered their gains, the top waits four cycles and drops
+``ctl_gate_en``. On GATE(0) the top raises ``ctl_gate_en``, waits four cycles and allows the channel again. The enable
+comes straight from a top register.
+
+The stop detector, the reset control, the ``cfg_*`` input stage, the configuration registers, the ``sts_*`` registers
+and the rate-change logic sit on the ungated branch. A clock stop during a gate is therefore still seen and overrides
+the gate, and configuration written to a gated channel is kept.
+
+
+Scan
+====
+
+Every flop is a scan flop. Each level has four chains (``SCAN_CHAINS``), and a partition's chains are ports that the top
+concatenates with its own. In the RTL ``scan_in`` feeds ``u_ch0``, each partition feeds the next, and ``u_ch3`` feeds
+``scan_out``. The flow inserts the top's own segment, so the top has as many chains as a partition. In shift mode the
+clock muxes put ``clk_scan`` on every root, the root gates are held open (test enable ``test_mode | scan_en``), and
+every asynchronous reset is held off. A lockup latch joins chain segments wherever a chain changes clock root or level.
+A chain never ends on the first stage of a synchronizer.
+
+
+Floorplan
+=========
+
+The figures below use the plan's estimates. They are estimates until the first synthesis replaces the cell area.
+
+Partition
+---------
+
+Utilization is 52 percent on the final placed design (cells and macros over the core area), with an aspect up to 1.4:1.
+Clock tree and timing repair add 15 to 20 percent to the synthesized cell area, so the core is sized as::
+
+   core area = (1.2 x synthesized scan area + macro area) / 0.52
+
+.. list-table:: Partition core, plan estimate
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Estimate
+   * - synthesized area with scan flops (18,000 cells at about 24 um2)
+     - 0.432 mm2
+   * - macro area (four 256x32 banks of 416.64 x 118.78 um)
+     - 0.198 mm2
+   * - core area ((1.2 x 0.432 + 0.198) / 0.52)
+     - 1.38 mm2
+   * - core at 1.4:1 (width x height)
+     - about 1,390 x 995 um
+
+The channel edge is the north edge. The four banks sit near it as two facing pairs, the north pair in R0 with pins down
+and the south pair in MX with pins up, so all read data lands in one logic channel between them. The elastic buffers
+and the stop detector sit by the channel pins, and the Farrow and tap datapath fills the middle. The gain
+interpolators, gain buffers and configuration registers sit along the south edge, which faces the spine and holds the
+``gain_*``, ``cfg_*``, ``ctl_*``, ``sts_*``, reset, scan and ``clk_core`` pins near its east end. Signals route on Metal1
+to Metal5.
+
+
+Top
+---
+
+The die is twice as wide as tall. The partitions sit in two rows with at most 40 um between neighbours, and a spine runs
+west to east between the rows.
+
+.. list-table:: Partition placement
+   :header-rows: 1
+
+   * - Instance
+     - Row
+     - Orientation
+     - Channel edge faces
+   * - u_ch0
+     - north, west of centre
+     - R0
+     - north
+   * - u_ch1
+     - north, east of centre
+     - MY
+     - north
+   * - u_ch2
+     - south, west of centre
+     - MX
+     - south
+   * - u_ch3
+     - south, east of centre
+     - R180
+     - south
+
+The mirroring puts every partition's spine pins at the die's centre. The spine holds the engine and noise lanes at the
+centre, the three 256x48 SRAMs in a row beside the engine with their pins facing it, and a capture corridor of
+standard-cell rows kept free of SRAMs and other logic and routed on Metal3 and Metal5, so the capture bus never crosses
+an SRAM. The packet receiver, the clock, reset and scan ports and ``cap_in_*`` are on the west edge at the spine, and
+``cap_out_*`` is on the east edge. The first capture stage is at the west end and the second at the east end. The top
+routes signals up to TopMetal1.
+
+.. list-table:: Top die, plan estimate
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Estimate
+   * - height (two partition rows of 995 um, a spine of about 350 um, edge margins)
+     - about 2,350 um
+   * - width (twice the height)
+     - about 4,700 um
+   * - width of a partition row (2 x 1,390 um and a 40 um channel)
+     - 2,820 um
+   * - three 256x48 SRAMs in a row (596.48 x 118.78 um each)
+     - 1,790 x 119 um
+
+The regions west and east of the partition rows (about 940 um each) hold only port logic.
+
+
+Power grid and IR drop
+======================
+
+The supply nets are ``VDD`` and ``VSS``. In a partition the grid has Metal1 rails, Metal5 straps across the banks'
+Metal4 supply pins and vertical TopMetal1 straps, which are the partition's supply pins. The top carries power on
+TopMetal2 straps, joined to every partition's TopMetal1 straps and to the grids over its SRAMs.
+
+The drops of the two levels add, so the static IR-drop limit of 3 percent per rail is split equally. A partition may
+drop 1.5 percent from its TopMetal1 pins to any cell, and the top 1.5 percent from its own pins to every cell and
+partition pin (18 mV each at 1.2 V).
+
+
+Clock trees and timing budgets
+==============================
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at both the slow and the fast corner, with 5 percent OCV
+derates. Uncertainty is 3 percent of each period for setup and 50 ps for hold.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+   :widths: 12 12 12 12 52
+
+   * - Clock
+     - Setup uncertainty
+     - Insertion limit
+     - Skew limit
+     - Plan
+   * - clk_core
+     - 0.215 ns
+     - 6.0 ns at the flops of both levels
+     - 0.7 ns across both levels
+     - the partition tree is about 2 ns behind its root gate, and the top balances its own sinks and SRAMs to the
+       partitions' pin latency
+   * - clk_ch
+     - 0.75 ns
+     - 4.6 ns
+     - 0.5 ns
+     - a partition-local tree from the channel edge
+   * - clk_bus
+     - 0.3 ns
+     - 2.7 ns
+     - 0.5 ns
+     - a designed trunk along the spine, so the west and east capture stages, 4.7 mm apart, see the same edge
+   * - clk_scan
+     - 1.2 ns
+     - none given
+     - 0.5 ns across both levels
+     - matched delay on the scan input of the early roots' muxes (``clk_bus``, ``clk_ch``), so every flop sees
+       ``clk_scan`` within 0.5 ns without changing functional insertion
+
+Skew, insertion, utilization and timing across the two levels are measured by the project's own scripts, because the
+``signoff`` figures count one level at a time.
+
+.. list-table:: Port budgets at the slow corner
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Level
+     - Ports
+     - Clock
+     - Input and output delay
+   * - erie_fce
+     - ``pkt_data``, ``pkt_valid``, ``pkt_ready``, ``pkt_status``
+     - clk_core
+     - 3.2 ns
+   * - erie_fce
+     - ``chN_in_data``, ``chN_in_valid``, ``chN_out_data``, ``chN_out_valid``
+     - clk_chN
+     - 54 % of the period (13.5 ns)
+   * - erie_fce
+     - ``cap_in_data``, ``cap_in_valid``
+     - clk_bus
+     - 4.5 ns in
+   * - erie_fce
+     - ``cap_out_data``, ``cap_out_valid``
+     - clk_bus
+     - 5.0 ns out
+   * - fce_channel
+     - ``ch_in_*``, ``ch_out_*``
+     - clk_ch
+     - 56 % of the period (14.0 ns)
+   * - fce_channel
+     - ``rst_core_n``, ``gain_*``, ``cfg_*``, ``ctl_*``, ``sts_*``
+     - clk_core
+     - 50 % of the period (3.57 ns)
+
+The partition budgets are derived from the top's. The channel ports keep the top's 54 percent and give 0.5 ns to the
+top's port buffer and the short wire to the partition, which sits at the die edge. Every path across the partition
+boundary on ``clk_core`` is registered on both sides, so each side gets half the period. The root gate's enable
+``ctl_gate_en`` sees the root's early clock, about 2 ns ahead of the flops, so its path inside the partition is about
+2 ns shorter than a flop-to-flop path and the gate sits by the spine pins. The capture bus has one full 10 ns cycle to
+cross the die between its two stages.
