@@ -1,0 +1,178 @@
+// Gaussian noise lanes
+
+module fce_noise
+  import fce_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                draw_req,
+  input  logic [1:0]          draw_ch,
+  output logic [23:0]         noise_i,
+  output logic [23:0]         noise_q,
+
+  input  logic [CHANNELS-1:0] reload,
+
+  input  logic                seed_wr,
+  input  logic [1:0]          seed_ch,
+  input  logic                seed_lane,
+  input  logic [95:0]         seed_data
+);
+
+  localparam int LANES = 2;
+  localparam int STATE_BITS = 96;
+  localparam int UNIFORMS = 12;
+
+  // Build the 96-step leap as one matrix over GF(2): row i lists the old state bits
+  // whose XOR is new bit i. Every row has three or four terms.
+  function automatic logic [STATE_BITS-1:0][STATE_BITS-1:0] leap_matrix();
+    logic [STATE_BITS-1:0][STATE_BITS-1:0] rows;
+    logic [STATE_BITS-1:0] feedback;
+    for (int i = 0; i < STATE_BITS; i++) begin
+      rows[i] = '0;
+      rows[i][i] = 1'b1;
+    end
+    for (int step = 0; step < STATE_BITS; step++) begin
+      feedback = rows[95] ^ rows[93] ^ rows[48] ^ rows[46];
+      for (int i = STATE_BITS - 1; i > 0; i--) begin
+        rows[i] = rows[i-1];
+      end
+      rows[0] = feedback;
+    end
+    return rows;
+  endfunction
+
+  localparam logic [STATE_BITS-1:0][STATE_BITS-1:0] LEAP = leap_matrix();
+
+  // leapt default seeds for the reset values
+  function automatic logic [CHANNELS*LANES-1:0][STATE_BITS-1:0] default_ahead();
+    logic [CHANNELS*LANES-1:0][STATE_BITS-1:0] result;
+    logic [STATE_BITS-1:0] seed_bits;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        seed_bits = default_seed(c, l);
+        for (int i = 0; i < STATE_BITS; i++) begin
+          result[c*LANES+l][i] = ^(seed_bits & LEAP[i]);
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  localparam logic [CHANNELS*LANES-1:0][STATE_BITS-1:0] RESET_AHEAD = default_ahead();
+
+  // carry-save step: three rows in, sum row and carry row out
+  function automatic logic [23:0] compress(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
+    logic [11:0] sum_row;
+    logic [11:0] carry_row;
+    sum_row = a ^ b ^ c;
+    carry_row = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry_row, sum_row};
+  endfunction
+
+  // Sum the twelve signed bytes in a carry-save tree. Each byte is biased to unsigned by
+  // inverting its sign bit, and the bias of 12 x 128 is taken back as the constant 12'hA00.
+  function automatic logic [11:0] byte_sum(input logic [STATE_BITS-1:0] value);
+    logic [11:0] row [UNIFORMS];
+    logic [23:0] level1 [4];
+    logic [23:0] level2 [3];
+    logic [23:0] level3 [2];
+    logic [23:0] level4;
+    logic [23:0] level5;
+    for (int k = 0; k < UNIFORMS; k++) begin
+      row[k] = {4'd0, ~value[8*k+7], value[8*k +: 7]};
+    end
+    for (int g = 0; g < 4; g++) begin
+      level1[g] = compress(row[3*g], row[3*g+1], row[3*g+2]);
+    end
+    level2[0] = compress(level1[0][11:0], level1[0][23:12], level1[1][11:0]);
+    level2[1] = compress(level1[1][23:12], level1[2][11:0], level1[2][23:12]);
+    level2[2] = compress(level1[3][11:0], level1[3][23:12], 12'hA00);
+    level3[0] = compress(level2[0][11:0], level2[0][23:12], level2[1][11:0]);
+    level3[1] = compress(level2[1][23:12], level2[2][11:0], level2[2][23:12]);
+    level4 = compress(level3[0][11:0], level3[0][23:12], level3[1][11:0]);
+    level5 = compress(level4[11:0], level4[23:12], level3[1][23:12]);
+    return level5[11:0] + level5[23:12];
+  endfunction
+
+  // Each register below holds its state already leapt once: a draw sums the bytes of the
+  // stored value and stores the next leap, so the XOR network and the adder tree sit on
+  // separate paths. Seeds are kept leapt for the same reason.
+  logic [STATE_BITS-1:0] ahead [CHANNELS][LANES];
+  logic [STATE_BITS-1:0] seed_ahead [CHANNELS][LANES];
+  logic                  seed_load [CHANNELS][LANES];
+  logic [STATE_BITS-1:0] selected [LANES];
+  logic [STATE_BITS-1:0] advanced [LANES];
+  logic [11:0]           sum [LANES];
+  logic [11:0]           sum_q [LANES];
+  logic [STATE_BITS-1:0] seed_value;
+  logic [STATE_BITS-1:0] seed_value_ahead;
+
+  // replace an all-zero seed by the default one
+  always_comb begin
+    seed_value = seed_data;
+    if (seed_data == '0) begin
+      seed_value = default_seed(int'(seed_ch), int'(seed_lane));
+    end
+  end
+
+  // leap the new seed
+  for (genvar i = 0; i < STATE_BITS; i++) begin : g_seed_leap
+    assign seed_value_ahead[i] = ^(seed_value & LEAP[i]);
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+
+    // leap the drawn state
+    assign selected[l] = ahead[draw_ch][l];
+
+    for (genvar i = 0; i < STATE_BITS; i++) begin : g_leap
+      assign advanced[l][i] = ^(selected[l] & LEAP[i]);
+    end
+
+    assign sum[l] = byte_sum(selected[l]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_q[l] <= '0;
+      end else if (draw_req) begin
+        sum_q[l] <= sum[l];
+      end
+    end
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+
+      // seed registers
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          seed_load[c][l] <= 1'b0;
+          seed_ahead[c][l] <= RESET_AHEAD[c*LANES+l];
+        end else begin
+          seed_load[c][l] <= seed_wr & (seed_ch == 2'(c)) & (seed_lane == 1'(l));
+          if (seed_wr & (seed_ch == 2'(c)) & (seed_lane == 1'(l))) begin
+            seed_ahead[c][l] <= seed_value_ahead;
+          end
+        end
+      end
+
+      // Copy a new seed into the live state one cycle after the seed register takes it,
+      // so the state input needs no path from the packet receiver.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          ahead[c][l] <= RESET_AHEAD[c*LANES+l];
+        end else if (seed_load[c][l] | reload[c]) begin
+          ahead[c][l] <= seed_ahead[c][l];
+        end else if (draw_req & (draw_ch == 2'(c))) begin
+          ahead[c][l] <= advanced[l];
+        end
+      end
+
+    end
+
+  end
+
+  // scale the sums to 24 bits
+  assign noise_i = {{4{sum_q[0][11]}}, sum_q[0], 8'd0};
+  assign noise_q = {{4{sum_q[1][11]}}, sum_q[1], 8'd0};
+
+endmodule
