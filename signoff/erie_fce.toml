@@ -1,0 +1,56 @@
+# Top level sign-off
+include = "signoff/erie_fce.limits.toml"
+design = "designs/erie_fce.json"
+
+# The flow's build folder and the stage whose layout is judged
+[vars]
+build = "build"
+stage = "6_final"
+
+[files]
+synth = "${build}/erie_fce/1_synth.v"
+odb = "${build}/erie_fce/${stage}.odb"
+gds = "${build}/erie_fce/${stage}.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/erie_fce.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/erie_fce.sdc"]
+
+# Tester budget in shift, for every data port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "fce_channel"
+lef = "${build}/fce_channel/views/fce_channel.lef"
+gds = "${build}/fce_channel/6_final.gds"
+lib = { slow = "${build}/fce_channel/views/fce_channel_slow.lib", typical = "${build}/fce_channel/views/fce_channel_typ.lib", fast = "${build}/fce_channel/views/fce_channel_fast.lib" }
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "chip reset, asserted asynchronously and released by each clock's own synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop by its scan twin and stitches the chains after synthesis"
+
+[power]
+workload = "test=workload"
