@@ -3,7 +3,7 @@
 package fce_pkg;
 
   // channel and path counts
-  localparam int PATHS = 6;
+  localparam int PATHS = 4;
   localparam int CHANNELS = 4;
   localparam int NPATH = CHANNELS * PATHS;
   localparam int PATH_BITS = 3;
