@@ -1,0 +1,1826 @@
+// ERIE-FCE top-level testbench
+
+`timescale 1ns/1ps
+
+module erie_fce_tb;
+
+  import fce_pkg::*;
+  import fce_model_pkg::*;
+
+  // clock periods in ns
+  localparam real CH_FAST_NS = 25.0;
+  localparam real CH_SLOW_NS = 100.0;
+  localparam real BUS_NS = 10.0;
+  localparam real SCAN_NS = 40.0;
+
+  // sustained rate in samples per microsecond
+  localparam real RATE_MSPS = 140.0 / SAMPLE_CYCLES;
+
+  // input frame in clk_ch cycles, 7 samples at 40 MHz
+  localparam int FRAME = 2 * SAMPLE_CYCLES;
+
+  // limits from the requirements
+  localparam int STOP_DETECT_LIMIT = 32;
+  localparam int RESTART_OUTPUT_LIMIT = 64;
+
+  // overflow flag rules
+  localparam int OVERFLOW_CLEAR = 0;
+  localparam int OVERFLOW_EITHER = 1;
+  localparam int OVERFLOW_SET = 2;
+
+  // ports
+  logic         clk_core = 1'b0;
+  logic         clk_ch [CHANNELS];
+  logic         clk_bus = 1'b0;
+  logic         clk_scan = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [3:0]   scan_in = 4'd0;
+  wire  [3:0]   scan_out;
+  logic [31:0]  pkt_data = 32'd0;
+  logic         pkt_valid = 1'b0;
+  wire          pkt_ready;
+  wire  [7:0]   pkt_status;
+  logic [31:0]  ch_in_data [CHANNELS];
+  logic         ch_in_valid [CHANNELS];
+  wire  [31:0]  ch_out_data [CHANNELS];
+  wire          ch_out_valid [CHANNELS];
+  logic [127:0] cap_in_data = 128'd0;
+  logic         cap_in_valid = 1'b0;
+  wire  [127:0] cap_out_data;
+  wire          cap_out_valid;
+
+  erie_fce dut (
+    .clk_core(clk_core),
+    .clk_ch0(clk_ch[0]),
+    .clk_ch1(clk_ch[1]),
+    .clk_ch2(clk_ch[2]),
+    .clk_ch3(clk_ch[3]),
+    .clk_bus(clk_bus),
+    .clk_scan(clk_scan),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pkt_data(pkt_data),
+    .pkt_valid(pkt_valid),
+    .pkt_ready(pkt_ready),
+    .pkt_status(pkt_status),
+    .ch0_in_data(ch_in_data[0]),
+    .ch0_in_valid(ch_in_valid[0]),
+    .ch0_out_data(ch_out_data[0]),
+    .ch0_out_valid(ch_out_valid[0]),
+    .ch1_in_data(ch_in_data[1]),
+    .ch1_in_valid(ch_in_valid[1]),
+    .ch1_out_data(ch_out_data[1]),
+    .ch1_out_valid(ch_out_valid[1]),
+    .ch2_in_data(ch_in_data[2]),
+    .ch2_in_valid(ch_in_valid[2]),
+    .ch2_out_data(ch_out_data[2]),
+    .ch2_out_valid(ch_out_valid[2]),
+    .ch3_in_data(ch_in_data[3]),
+    .ch3_in_valid(ch_in_valid[3]),
+    .ch3_out_data(ch_out_data[3]),
+    .ch3_out_valid(ch_out_valid[3]),
+    .cap_in_data(cap_in_data),
+    .cap_in_valid(cap_in_valid),
+    .cap_out_data(cap_out_data),
+    .cap_out_valid(cap_out_valid)
+  );
+
+  // run control
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         core_period = 7.142;
+  int unsigned errors = 0;
+  bit          checking = 1'b0;
+  longint      core_cycles = 0;
+  fce_model    model;
+
+  // channel clocks
+  real         ch_period [CHANNELS] = '{default: CH_FAST_NS};
+  bit          ch_hold_request [CHANNELS];
+  bit          ch_hold_level [CHANNELS];
+  bit          ch_running [CHANNELS];
+  int unsigned ch_rises [CHANNELS];
+  realtime     rise_ring [CHANNELS][256];
+  realtime     rise_time [CHANNELS];
+  longint      rise_core [CHANNELS];
+
+  // channel inputs
+  bit          in_enable [CHANNELS];
+  bit          in_hold [CHANNELS];
+  int          per_frame [CHANNELS];
+  int          frame_position [CHANNELS];
+  int          burst_left [CHANNELS];
+  int          burst_index [CHANNELS];
+  int          offer_budget [CHANNELS];
+  int unsigned offered [CHANNELS];
+  bit [31:0]   held [CHANNELS][$];
+  int unsigned held_rise [CHANNELS][$];
+  bit [31:0]   expected [CHANNELS][$];
+  realtime     expected_time [CHANNELS][$];
+
+  // channel outputs
+  bit          resolve_mode [CHANNELS];
+  bit [31:0]   observed [CHANNELS][$];
+  bit          gated_quiet [CHANNELS];
+  bit          awaiting_first [CHANNELS];
+  int unsigned restart_rise [CHANNELS];
+  int unsigned outputs [CHANNELS];
+  int unsigned matched [CHANNELS];
+  int unsigned mismatched [CHANNELS];
+  int unsigned out_index [CHANNELS];
+  int unsigned full_scale [CHANNELS];
+  int unsigned restarts [CHANNELS];
+  realtime     max_latency [CHANNELS];
+  int          max_restart_cycles [CHANNELS];
+  bit          record_times = 1'b0;
+  realtime     match_times [CHANNELS][$];
+
+  // status flags
+  bit          stop_allowed [CHANNELS];
+  bit          stop_until_clear [CHANNELS];
+  int          overflow_rule [CHANNELS];
+  bit          status_stop [CHANNELS];
+  bit          status_overflow [CHANNELS];
+  bit          stop_seen [CHANNELS];
+  bit          clear_seen [CHANNELS];
+  longint      stop_shown_cycle [CHANNELS];
+  realtime     clear_time [CHANNELS];
+  int          stop_run_length [CHANNELS];
+  int          stop_length [CHANNELS];
+  int          max_detect_cycles [CHANNELS];
+  int unsigned rises_at_release [CHANNELS];
+
+  // capture bus
+  bit          capture_enable = 1'b0;
+  int          capture_pattern = 0;
+  int unsigned capture_checked = 0;
+  logic [1:0]  bus_reset_shadow = 2'b00;
+  logic        stage1_valid = 1'b0;
+  logic        stage2_valid = 1'b0;
+  logic [127:0] stage1_data = 128'd0;
+  logic [127:0] stage2_data = 128'd0;
+  wire         bus_reset_n_shadow = bus_reset_shadow[1];
+
+  // core reset as the top's synchronizer releases it
+  logic [1:0]  core_reset_shadow = 2'b00;
+
+  // packet port
+  class packet_item;
+    bit [31:0] words[$];
+  endclass
+
+  packet_item  packet_queue[$];
+  int          packet_word = 0;
+  int unsigned packets_posted = 0;
+  int unsigned packets_retired = 0;
+  bit          background_packets = 1'b0;
+
+  // reset bookkeeping
+  realtime     reset_release_time = 0;
+  longint      release_core_cycle = 0;
+  bit          first_word_pending = 1'b0;
+  int unsigned resets = 0;
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      clk_ch[c] = 1'b0;
+      ch_in_data[c] = 32'd0;
+      ch_in_valid[c] = 1'b0;
+      ch_period[c] = CH_FAST_NS;
+      ch_hold_request[c] = 1'b0;
+      ch_hold_level[c] = 1'b0;
+      ch_running[c] = 1'b1;
+      ch_rises[c] = 0;
+      rise_time[c] = 0;
+      rise_core[c] = 0;
+      for (int i = 0; i < 256; i++) begin
+        rise_ring[c][i] = 0;
+      end
+      in_enable[c] = 1'b0;
+      in_hold[c] = 1'b0;
+      per_frame[c] = 7;
+      frame_position[c] = 0;
+      burst_left[c] = 0;
+      burst_index[c] = 0;
+      offer_budget[c] = -1;
+      offered[c] = 0;
+      resolve_mode[c] = 1'b0;
+      gated_quiet[c] = 1'b0;
+      awaiting_first[c] = 1'b0;
+      restart_rise[c] = 0;
+      outputs[c] = 0;
+      matched[c] = 0;
+      mismatched[c] = 0;
+      out_index[c] = 0;
+      full_scale[c] = 0;
+      restarts[c] = 0;
+      max_latency[c] = 0;
+      max_restart_cycles[c] = 0;
+      stop_allowed[c] = 1'b1;
+      stop_until_clear[c] = 1'b0;
+      overflow_rule[c] = OVERFLOW_CLEAR;
+      status_stop[c] = 1'b0;
+      status_overflow[c] = 1'b0;
+      stop_seen[c] = 1'b0;
+      clear_seen[c] = 1'b0;
+      stop_shown_cycle[c] = 0;
+      clear_time[c] = 0;
+      stop_run_length[c] = 0;
+      stop_length[c] = 0;
+      max_detect_cycles[c] = 0;
+      rises_at_release[c] = 0;
+    end
+  end
+
+  // Reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end
+    if (errors == 40) begin
+      $display("ERROR further errors are counted but not printed");
+    end
+  endfunction
+
+  function automatic string iq(bit [31:0] sample);
+    return $sformatf("(%0d, %0d)", $signed(sample[31:16]), $signed(sample[15:0]));
+  endfunction
+
+  // Clocks
+
+  initial begin
+    #(1.0 + $urandom_range(0, 7000) / 1000.0);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycles++;
+  end
+
+  initial begin
+    #($urandom_range(0, 10000) / 1000.0);
+    forever begin
+      #(BUS_NS / 2.0);
+      clk_bus = ~clk_bus;
+    end
+  end
+
+  initial begin
+    #($urandom_range(0, 40000) / 1000.0);
+    forever begin
+      #(SCAN_NS / 2.0);
+      clk_scan = ~clk_scan;
+    end
+  end
+
+  // A channel clock stops at the requested level and restarts on release, at the new period.
+  for (genvar g = 0; g < CHANNELS; g++) begin : gen_channel
+    initial begin
+      #(1.0 + $urandom_range(0, 25000) / 1000.0);
+      forever begin
+        #(ch_period[g] / 2.0);
+        if (ch_hold_request[g] && clk_ch[g] == ch_hold_level[g]) begin
+          ch_running[g] = 1'b0;
+          wait (!ch_hold_request[g]);
+          ch_running[g] = 1'b1;
+        end
+        clk_ch[g] = ~clk_ch[g];
+        if (clk_ch[g]) begin
+          ch_rises[g]++;
+          rise_ring[g][ch_rises[g] % 256] = $realtime;
+          rise_time[g] = $realtime;
+          rise_core[g] = core_cycles;
+        end
+      end
+    end
+
+    // drive inputs and check outputs away from the rising edge
+    always @(negedge clk_ch[g]) begin
+      check_output(g);
+      drive_input(g);
+    end
+  end
+
+  // Reset shadows
+
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset_shadow <= 2'b00;
+    end else begin
+      core_reset_shadow <= {core_reset_shadow[0], 1'b1};
+    end
+  end
+
+  always @(posedge clk_bus or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_reset_shadow <= 2'b00;
+    end else begin
+      bus_reset_shadow <= {bus_reset_shadow[0], 1'b1};
+    end
+  end
+
+  // Capture bus reference and check
+
+  always @(posedge clk_bus or negedge bus_reset_n_shadow) begin
+    if (!bus_reset_n_shadow) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= cap_in_valid;
+      stage1_data <= cap_in_data;
+      stage2_valid <= stage1_valid;
+      stage2_data <= stage1_data;
+    end
+  end
+
+  always @(negedge clk_bus) begin
+    if (checking) begin
+      if (cap_out_valid !== stage2_valid) begin
+        fail($sformatf("cap_out_valid is %b, expected %b", cap_out_valid, stage2_valid));
+      end else if (stage2_valid && cap_out_data !== stage2_data) begin
+        fail($sformatf("cap_out_data is %h, expected %h", cap_out_data, stage2_data));
+      end else if (stage2_valid) begin
+        capture_checked++;
+      end
+    end
+    drive_capture();
+  end
+
+  function automatic void drive_capture();
+    bit valid;
+    case (capture_pattern)
+      0: valid = ($urandom_range(0, 1) == 1);
+      1: valid = 1'b1;
+      2: valid = ~cap_in_valid;
+      3: valid = ($urandom_range(0, 7) == 0);
+      default: valid = 1'b0;
+    endcase
+    cap_in_valid = capture_enable && valid;
+    cap_in_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  // Packet port driver
+
+  // Words are driven on the falling edge and ready is sampled just before the rising edge.
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      if (packet_queue.size() > 0) begin
+        pkt_valid = 1'b1;
+        pkt_data = packet_queue[0].words[packet_word];
+      end else begin
+        pkt_valid = 1'b0;
+      end
+      #(core_period / 2.0 - 0.05);
+      if (checking && !core_reset_shadow[1] && pkt_ready !== 1'b0) begin
+        fail("pkt_ready is not low while the core reset is asserted");
+      end
+      if (checking && core_reset_shadow[1] && $isunknown(pkt_ready)) begin
+        fail("pkt_ready is unknown");
+      end
+      if (pkt_valid && pkt_ready === 1'b1 && packet_queue.size() > 0) begin
+        if (first_word_pending) begin
+          first_word_pending = 1'b0;
+          $display("%0.3f ns: first packet word after the reset taken on core edge %0d after the release",
+                   $realtime, core_cycles - release_core_cycle + 1);
+        end
+        packet_word++;
+        if (packet_word == packet_queue[0].words.size()) begin
+          model.packet(packet_queue[0].words);
+          void'(packet_queue.pop_front());
+          packet_word = 0;
+          packets_retired++;
+        end
+      end
+    end
+  end
+
+  function automatic int unsigned post(bit [31:0] words[$]);
+    packet_item item = new();
+    item.words = words;
+    packet_queue.push_back(item);
+    packets_posted++;
+    return packets_posted;
+  endfunction
+
+  task automatic wait_packets(int unsigned ticket);
+    realtime deadline = $realtime + 40000.0;
+    while (packets_retired < ticket) begin
+      @(negedge clk_core);
+      if ($realtime > deadline) begin
+        fail("packet port stalled");
+        return;
+      end
+    end
+  endtask
+
+  task automatic send(bit [31:0] words[$]);
+    int unsigned ticket = post(words);
+    wait_packets(ticket);
+  endtask
+
+  function automatic bit [31:0] header(logic [3:0] kind, int channel, int address, int immediate);
+    return {kind, 2'(channel), 2'b00, 8'(address), 16'(immediate)};
+  endfunction
+
+  function automatic int unsigned post_cfg(int channel, int address, bit [31:0] data);
+    return post('{header(PKT_CFG, channel, address, 0), data});
+  endfunction
+
+  // Fields that the packet format leaves unused carry random bits, which must be ignored.
+  function automatic int unsigned post_start(int channel);
+    return post('{header(PKT_START, channel, 0, $urandom())});
+  endfunction
+
+  function automatic int unsigned post_gate(int channel, bit gated);
+    return post('{header(PKT_GATE, channel, 0, {15'($urandom()), gated})});
+  endfunction
+
+  function automatic int unsigned post_seed(int channel, int lane, bit [95:0] value);
+    return post('{header(PKT_SEED, channel, lane, 0), value[95:64], value[63:32], value[31:0]});
+  endfunction
+
+  function automatic int unsigned post_profile(int profile, int sections_doppler, int sections_interp);
+    return post('{header(PKT_PROFILE, 0, profile, {9'($urandom()), 3'(sections_interp), 1'($urandom()), 3'(sections_doppler)})});
+  endfunction
+
+  function automatic int unsigned post_path_profile(int channel, int path, int profile);
+    return post('{header(PKT_PATH_PROFILE, channel, path, {13'($urandom()), 3'(profile)})});
+  endfunction
+
+  function automatic int unsigned post_coef(int address, bit [47:0] value);
+    return post('{header(PKT_COEF, 0, address, 0), {16'($urandom()), value[47:32]}, value[31:0]});
+  endfunction
+
+  function automatic bit [31:0] delay_word(int delay, int fraction);
+    return {4'($urandom()), 12'(fraction), 6'($urandom()), 10'(delay)};
+  endfunction
+
+  function automatic bit [31:0] rate_word(int log_r1, int log_r2);
+    return {25'($urandom()), 3'(log_r2), 1'($urandom()), 3'(log_r1)};
+  endfunction
+
+  // Channel inputs
+
+  // Position 0 is always a slot, so input starts on the first edge after it is enabled.
+  function automatic bit slot(int position, int count);
+    return (position * count) % FRAME < count;
+  endfunction
+
+  function automatic int pattern_for(real period);
+    int count = $rtoi(FRAME * RATE_MSPS * period / 1000.0 + 1.0e-6);
+    if (count > FRAME) count = FRAME;
+    if (count < 1) count = 1;
+    return count;
+  endfunction
+
+  function automatic bit [31:0] random_sample();
+    int i_part;
+    int q_part;
+    if ($urandom_range(0, 15) == 0) begin
+      return $urandom();
+    end
+    i_part = int'($urandom_range(0, 16383)) - 8192;
+    q_part = int'($urandom_range(0, 16383)) - 8192;
+    return {i_part[15:0], q_part[15:0]};
+  endfunction
+
+  // Reset bursts carry distinct values inside the range where the Farrow output equals its input.
+  function automatic bit [31:0] burst_sample(int channel, int index);
+    int i_part = -6000 + 97 * index + 11 * channel;
+    int q_part = 3000 - 131 * index - 7 * channel + resets;
+    return {i_part[15:0], q_part[15:0]};
+  endfunction
+
+  function automatic void accept(int c, bit [31:0] sample, realtime sent);
+    expected[c].push_back(model.push_sample(c, sample));
+    expected_time[c].push_back(sent);
+  endfunction
+
+  function automatic void offer(int c, bit [31:0] sample);
+    ch_in_valid[c] = 1'b1;
+    ch_in_data[c] = sample;
+    offered[c]++;
+    if (in_hold[c]) begin
+      held[c].push_back(sample);
+      held_rise[c].push_back(ch_rises[c] + 1);
+    end else begin
+      accept(c, sample, $realtime);
+    end
+  endfunction
+
+  function automatic void drive_input(int c);
+    ch_in_valid[c] = 1'b0;
+    frame_position[c] = (frame_position[c] + 1) % FRAME;
+    if (!rst_n) begin
+      return;
+    end
+    if (burst_left[c] > 0) begin
+      burst_left[c]--;
+      offer(c, burst_sample(c, burst_index[c]));
+      burst_index[c]++;
+    end else if (in_enable[c] && offer_budget[c] != 0 && slot(frame_position[c], per_frame[c])) begin
+      offer(c, random_sample());
+      if (offer_budget[c] > 0) begin
+        offer_budget[c]--;
+      end
+    end
+  endfunction
+
+  // accept count held samples from first, drop the rest
+  function automatic void release_held(int c, int first, int count);
+    for (int i = first; i < held[c].size() && i < first + count; i++) begin
+      accept(c, held[c][i], $realtime);
+    end
+    held[c].delete();
+    held_rise[c].delete();
+    in_hold[c] = 1'b0;
+  endfunction
+
+  function automatic void flush(int c);
+    expected[c].delete();
+    expected_time[c].delete();
+    held[c].delete();
+    held_rise[c].delete();
+    observed[c].delete();
+    out_index[c] = 0;
+  endfunction
+
+  // Channel outputs
+
+  function automatic void compare(int c, bit [31:0] got);
+    bit [31:0] want;
+    realtime sent;
+    if (expected[c].size() == 0) begin
+      fail($sformatf("ch%0d: unexpected output %s", c, iq(got)));
+      return;
+    end
+    want = expected[c].pop_front();
+    sent = expected_time[c].pop_front();
+    if (got !== want) begin
+      mismatched[c]++;
+      fail($sformatf("ch%0d: output %0d after the last reset is %s, model gives %s",
+                     c, out_index[c], iq(got), iq(want)));
+    end else begin
+      matched[c]++;
+      if (got[31:16] == 16'h7fff || got[31:16] == 16'h8000 || got[15:0] == 16'h7fff || got[15:0] == 16'h8000) begin
+        full_scale[c]++;
+      end
+      if ($realtime - sent > max_latency[c]) begin
+        max_latency[c] = $realtime - sent;
+      end
+      if (record_times) begin
+        match_times[c].push_back($realtime);
+      end
+    end
+    out_index[c]++;
+  endfunction
+
+  function automatic void check_output(int c);
+    bit [31:0] got;
+    int cycles;
+    if (!checking) begin
+      return;
+    end
+    if (!rst_n) begin
+      if (ch_out_valid[c] !== 1'b0) begin
+        fail($sformatf("ch%0d_out_valid is %b during chip reset", c, ch_out_valid[c]));
+      end
+      return;
+    end
+    if ($isunknown(ch_out_valid[c])) begin
+      fail($sformatf("ch%0d_out_valid is unknown", c));
+      return;
+    end
+    if (!ch_out_valid[c]) begin
+      return;
+    end
+    got = ch_out_data[c];
+    outputs[c]++;
+    if (awaiting_first[c]) begin
+      awaiting_first[c] = 1'b0;
+      cycles = ch_rises[c] - restart_rise[c];
+      if (cycles > max_restart_cycles[c]) begin
+        max_restart_cycles[c] = cycles;
+      end
+      if (cycles > RESTART_OUTPUT_LIMIT) begin
+        fail($sformatf("ch%0d: first output %0d clk_ch cycles after the restart", c, cycles));
+      end
+    end
+    if (gated_quiet[c]) begin
+      fail($sformatf("ch%0d: output %s while the channel is gated", c, iq(got)));
+    end
+    if (resolve_mode[c]) begin
+      observed[c].push_back(got);
+      resolve_burst(c);
+      return;
+    end
+    compare(c, got);
+  endfunction
+
+  // The reset test sets path 0 to a unit line-of-sight tap with no delay and every other tap to zero,
+  // so output 1 after the reset equals the first accepted input.
+  function automatic void resolve_burst(int c);
+    int first = -1;
+    int early;
+    int late;
+    realtime accepted_at;
+    realtime window_start;
+    realtime window_end;
+    int unsigned rise;
+    bit [31:0] pending[$];
+    if (observed[c].size() < 2) begin
+      return;
+    end
+    for (int i = 0; i < held[c].size(); i++) begin
+      if (held[c][i] == observed[c][1]) begin
+        first = i;
+        break;
+      end
+    end
+    resolve_mode[c] = 1'b0;
+    if (first < 0) begin
+      fail($sformatf("ch%0d: output 1 after reset %s is none of the offered inputs", c, iq(observed[c][1])));
+      first = 0;
+    end else begin
+      // count the rising edges between the flag release window and the accepting edge
+      accepted_at = rise_ring[c][held_rise[c][first] % 256];
+      window_start = clear_time[c] - 4.0 * core_period;
+      window_end = clear_time[c] - 0.5 * core_period;
+      early = 0;
+      late = 0;
+      rise = held_rise[c][first] - 1;
+      while (rise > 0 && rise_ring[c][rise % 256] > window_start && early < 8) begin
+        early++;
+        if (rise_ring[c][rise % 256] > window_end) begin
+          late++;
+        end
+        rise--;
+      end
+      $display("%0.3f ns: ch%0d first accepted input is burst word %0d of %0d, taken at %0.3f ns, clk_ch edge %0d to %0d after the stop flag cleared",
+               $realtime, c, first, held[c].size(), accepted_at, late + 1, early + 1);
+      if (first == 0) begin
+        fail($sformatf("ch%0d: the first burst word was accepted, so the burst did not start inside the reset", c));
+      end
+      if (late > 2 || early < 2) begin
+        fail($sformatf("ch%0d: first input accepted %0d to %0d clk_ch edges after the stop flag cleared, expected the third edge",
+                       c, late + 1, early + 1));
+      end
+    end
+    release_held(c, first, held[c].size());
+    pending = observed[c];
+    observed[c].delete();
+    foreach (pending[i]) begin
+      compare(c, pending[i]);
+    end
+  endfunction
+
+  // Status monitor
+
+  always @(negedge clk_core) begin
+    if (checking && rst_n && core_reset_shadow[1]) begin
+      sample_status();
+    end
+  end
+
+  function automatic void sample_status();
+    logic [7:0] status = pkt_status;
+    if ($isunknown(status)) begin
+      fail($sformatf("pkt_status is %b", status));
+      return;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (status[c]) begin
+        if (!status_stop[c]) begin
+          stop_shown_cycle[c] = core_cycles;
+          stop_run_length[c] = 0;
+          if (!stop_allowed[c]) begin
+            fail($sformatf("ch%0d: stop flag set on a running channel", c));
+          end
+        end
+        stop_seen[c] = 1'b1;
+        stop_run_length[c]++;
+      end else if (status_stop[c]) begin
+        clear_seen[c] = 1'b1;
+        clear_time[c] = $realtime - core_period / 2.0;
+        stop_length[c] = stop_run_length[c];
+        // The toggle flop leaves reset on the second clk_ch edge and flips on the third.
+        if (stop_until_clear[c]) begin
+          stop_until_clear[c] = 1'b0;
+          stop_allowed[c] = 1'b0;
+          if (ch_rises[c] - rises_at_release[c] < 3) begin
+            fail($sformatf("ch%0d: stop flag cleared %0d clk_ch edges after the chip reset, before a toggle could be seen",
+                           c, ch_rises[c] - rises_at_release[c]));
+          end
+        end
+      end
+      status_stop[c] = status[c];
+      case (overflow_rule[c])
+        OVERFLOW_CLEAR: begin
+          if (status[4 + c]) begin
+            fail($sformatf("ch%0d: input overflow flag set", c));
+            overflow_rule[c] = OVERFLOW_EITHER;
+          end
+        end
+        OVERFLOW_SET: begin
+          if (!status[4 + c]) begin
+            fail($sformatf("ch%0d: input overflow flag cleared without a channel reset", c));
+            overflow_rule[c] = OVERFLOW_EITHER;
+          end
+        end
+        default: begin
+        end
+      endcase
+      status_overflow[c] = status[4 + c];
+    end
+  endfunction
+
+  // Waits
+
+  task automatic wait_rises(int c, int count);
+    int unsigned target = ch_rises[c] + count;
+    realtime deadline = $realtime + (count + 2) * 110.0;
+    while (ch_rises[c] < target) begin
+      #5;
+      if ($realtime > deadline) begin
+        fail($sformatf("ch%0d: clock not running", c));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_core(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_outputs(int c, int count);
+    int unsigned target = matched[c] + mismatched[c] + count;
+    realtime deadline = $realtime + count * 2.0 * FRAME * ch_period[c] / per_frame[c] + 20000.0;
+    while (matched[c] + mismatched[c] < target) begin
+      #50;
+      if ($realtime > deadline) begin
+        fail($sformatf("ch%0d: %0d outputs missing", c, target - matched[c] - mismatched[c]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_drain(int c);
+    realtime deadline = $realtime + 20000.0;
+    while (expected[c].size() > 0 || held[c].size() > 0) begin
+      #50;
+      if ($realtime > deadline) begin
+        fail($sformatf("ch%0d: %0d outputs did not arrive", c, expected[c].size()));
+        flush(c);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_stop_shown(int c, int limit);
+    int count = 0;
+    while (!stop_seen[c] && count < limit) begin
+      @(negedge clk_core);
+      count++;
+    end
+    if (!stop_seen[c]) begin
+      fail($sformatf("ch%0d: stop flag not shown within %0d core cycles", c, limit));
+    end
+  endtask
+
+  task automatic wait_clear_shown(int c, int limit);
+    int count = 0;
+    while (!clear_seen[c] && count < limit) begin
+      @(negedge clk_core);
+      count++;
+    end
+    if (!clear_seen[c]) begin
+      fail($sformatf("ch%0d: stop flag not cleared within %0d core cycles", c, limit));
+    end
+  endtask
+
+  // Chip reset
+
+  task automatic reset_assert();
+    rst_n = 1'b0;
+    resets++;
+    $display("%0.3f ns: chip reset asserted", $realtime);
+    background_packets = 1'b0;
+    packets_retired += packet_queue.size();
+    packet_queue.delete();
+    packet_word = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      flush(c);
+      in_enable[c] = 1'b0;
+      in_hold[c] = 1'b0;
+      burst_left[c] = 0;
+      resolve_mode[c] = 1'b0;
+      gated_quiet[c] = 1'b0;
+      awaiting_first[c] = 1'b0;
+      stop_allowed[c] = 1'b1;
+      stop_until_clear[c] = 1'b1;
+      stop_seen[c] = 1'b0;
+      clear_seen[c] = 1'b0;
+      status_stop[c] = 1'b0;
+      overflow_rule[c] = OVERFLOW_CLEAR;
+    end
+    model.chip_reset();
+  endtask
+
+  // Release the reset away from core and bus edges, so that the shadows count edges as the synchronizers do.
+  task automatic reset_release();
+    @(negedge clk_bus);
+    #(1.0 + $urandom_range(0, 2000) / 1000.0);
+    while (!clk_core_edge_clear()) begin
+      #0.4;
+    end
+    rst_n = 1'b1;
+    reset_release_time = $realtime;
+    release_core_cycle = core_cycles;
+    first_word_pending = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      rises_at_release[c] = ch_rises[c];
+    end
+    $display("%0.3f ns: chip reset released", $realtime);
+  endtask
+
+  realtime last_core_edge = 0;
+
+  always @(posedge clk_core or negedge clk_core) begin
+    last_core_edge = $realtime;
+  end
+
+  function automatic bit clk_core_edge_clear();
+    realtime since = $realtime - last_core_edge;
+    return since > 0.3 && since < core_period / 2.0 - 0.3;
+  endfunction
+
+  task automatic wait_running_after_reset(int c);
+    wait_clear_shown(c, 400);
+  endtask
+
+  task automatic wait_all_running();
+    fork
+      wait_running_after_reset(0);
+      wait_running_after_reset(1);
+      wait_running_after_reset(2);
+      wait_running_after_reset(3);
+    join
+    fork
+      wait_rises(0, 4);
+      wait_rises(1, 4);
+      wait_rises(2, 4);
+      wait_rises(3, 4);
+    join
+  endtask
+
+  task automatic power_up();
+    #1;
+    reset_assert();
+    #2;
+    checking = 1'b1;
+    #(300.0 + $urandom_range(0, 100));
+    reset_release();
+    wait_all_running();
+  endtask
+
+  // Profiles and channel configuration
+
+  // stable Q2.16 biquads, Doppler 0 to 3, interpolator 4 to 7
+  function automatic bit [95:0] section_record(int profile, int section);
+    bit [17:0] g;
+    bit [17:0] a1;
+    bit [17:0] a2;
+    bit [17:0] b1;
+    bit [17:0] b2;
+    bit [3:0] shift;
+    int scale[8] = '{0, 1, 2, -1, 3, -2, 1, 0};
+    case (section)
+      0: {g, a1, a2, b1, b2, shift} = {18'h10000, 18'h2538f, 18'h0cf5c, 18'h08000, 18'h3c000, 4'd0};
+      1: {g, a1, a2, b1, b2, shift} = {18'h13333, 18'h29fea, 18'h0b8f6, 18'h10000, 18'h08000, 4'd1};
+      2: {g, a1, a2, b1, b2, shift} = {18'h0999a, 18'h30f3e, 18'h0a3d7, 18'h00000, 18'h00000, 4'd0};
+      3: {g, a1, a2, b1, b2, shift} = {18'h04000, 18'h29e03, 18'h07d71, 18'h38000, 18'h04000, 4'd0};
+      4: {g, a1, a2, b1, b2, shift} = {18'h10000, 18'h25a79, 18'h0b8f6, 18'h18000, 18'h08000, 4'd2};
+      5: {g, a1, a2, b1, b2, shift} = {18'h0cccd, 18'h27a72, 18'h0a3d7, 18'h10000, 18'h00000, 4'd1};
+      6: {g, a1, a2, b1, b2, shift} = {18'h04ccd, 18'h292cb, 18'h09000, 18'h00000, 18'h00000, 4'd0};
+      default: {g, a1, a2, b1, b2, shift} = {18'h0599a, 18'h29c6d, 18'h07d71, 18'h08000, 18'h00000, 4'd0};
+    endcase
+    g = g + 18'((int'(g) * scale[profile % 8]) / 8);
+
+    // Profile 7 uses near-unstable resonators with large zeros, so that the state saturates.
+    if (profile == 7) begin
+      {g, a1, a2, b1, b2, shift} = {18'h1e666, 18'h21b7e, 18'h0fd72, 18'h1e666, 18'h1e666, 4'd0};
+    end
+    // the reserved bits carry the profile number and must be ignored
+    return {g, a1, a2, b1, b2, 2'(profile), shift};
+  endfunction
+
+  task automatic load_coefficients(int first_profile, int last_profile);
+    bit [95:0] record;
+    int unsigned ticket = packets_posted;
+    for (int profile = first_profile; profile <= last_profile; profile++) begin
+      for (int section = 0; section < 8; section++) begin
+        record = section_record(profile, section);
+        ticket = post_coef(profile * 16 + section * 2, record[95:48]);
+        ticket = post_coef(profile * 16 + section * 2 + 1, record[47:0]);
+      end
+    end
+    wait_packets(ticket);
+  endtask
+
+  // Section counts of profiles 0 to 6; profile 6 is written as 7 and 5 and saturates to 4 and 4.
+  int profile_doppler[7] = '{2, 1, 0, 4, 3, 2, 7};
+  int profile_interp[7] = '{2, 3, 1, 4, 0, 4, 5};
+
+  task automatic load_profiles();
+    int unsigned ticket = packets_posted;
+    for (int profile = 0; profile < 7; profile++) begin
+      ticket = post_profile(profile, profile_doppler[profile], profile_interp[profile]);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int p = 0; p < PATHS; p++) begin
+        ticket = post_path_profile(c, p, (c + p) % 7);
+      end
+    end
+    wait_packets(ticket);
+  endtask
+
+  // random path settings
+  // With unit_tap, path 0 passes the input straight through and the other taps are zero until the first gain.
+  task automatic configure_channel(int c, bit unit_tap);
+    int unsigned ticket = packets_posted;
+    int delay;
+    int fraction;
+    int los_i;
+    int los_q;
+    for (int p = 0; p < PATHS; p++) begin
+      delay = $urandom_range(0, 24);
+      fraction = $urandom_range(0, 4095);
+      los_i = 0;
+      los_q = 0;
+      if (unit_tap && p == 0) begin
+        delay = 0;
+        fraction = 0;
+        los_i = 65536;
+      end else if (!unit_tap && $urandom_range(0, 1) == 1) begin
+        los_i = int'($urandom_range(0, 40000)) - 20000;
+        los_q = int'($urandom_range(0, 40000)) - 20000;
+      end
+      ticket = post_cfg(c, CFG_DELAY + p, delay_word(delay, fraction));
+      ticket = post_cfg(c, CFG_SHIFT + p, {28'($urandom()), 4'($urandom_range(0, 2))});
+      ticket = post_cfg(c, CFG_LOS_I + p, {14'($urandom()), 18'(los_i)});
+      ticket = post_cfg(c, CFG_LOS_Q + p, {14'($urandom()), 18'(los_q)});
+    end
+    wait_packets(ticket);
+  endtask
+
+  task automatic start_channel(int c);
+    wait_packets(post_start(c));
+  endtask
+
+  task automatic bring_up();
+    load_coefficients(0, 6);
+    load_profiles();
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b0);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      start_channel(c);
+    end
+  endtask
+
+  function automatic void enable_input(int c);
+    per_frame[c] = pattern_for(ch_period[c]);
+    frame_position[c] = FRAME - 1;
+    in_enable[c] = 1'b1;
+  endfunction
+
+  // Resume input after samples were kept in the input buffer. A clock slower than the sample rate
+  // resumes at once, so the buffer drains while new samples arrive on every edge; at the full rate
+  // the backlog would never drain, so it is waited for.
+  task automatic resume_input(int c);
+    if (1000.0 / ch_period[c] >= RATE_MSPS) begin
+      wait_drain(c);
+    end
+    enable_input(c);
+  endtask
+
+  // Channel events
+
+  // Stop the channel clock at a random level, wait, and restart it at a new period.
+  // With short set, the restart comes 24 to 40 core cycles after the last rising edge.
+  task automatic clock_stop(int c, realtime hold, real period, bit short);
+    longint last_rise_core;
+    realtime restart_at;
+    int detect;
+    stop_allowed[c] = 1'b1;
+    stop_seen[c] = 1'b0;
+    clear_seen[c] = 1'b0;
+    in_enable[c] = 1'b0;
+    ch_hold_level[c] = 1'($urandom_range(0, 1));
+    ch_hold_request[c] = 1'b1;
+    wait (!ch_running[c]);
+    last_rise_core = rise_core[c];
+    $display("%0.3f ns: ch%0d clock held %0s, last rising edge at %0.3f ns, %0d outputs pending",
+             $realtime, c, ch_hold_level[c] ? "high" : "low", rise_time[c], expected[c].size());
+    if (short) begin
+      restart_at = rise_time[c] + ($urandom_range(24000, 40000) / 1000.0) * core_period;
+    end else begin
+      restart_at = $realtime + hold;
+    end
+    fork
+      begin
+        wait_stop_shown(c, 80);
+        detect = stop_shown_cycle[c] - last_rise_core;
+        if (detect > max_detect_cycles[c]) begin
+          max_detect_cycles[c] = detect;
+        end
+        if (detect > STOP_DETECT_LIMIT) begin
+          fail($sformatf("ch%0d: stop shown %0d core cycles after the last clk_ch edge", c, detect));
+        end
+        flush(c);
+        model.channel_restart(c);
+        restarts[c]++;
+      end
+      begin
+        if (restart_at > $realtime) begin
+          #(restart_at - $realtime);
+        end
+        ch_period[c] = period;
+        restart_rise[c] = ch_rises[c];
+        ch_hold_request[c] = 1'b0;
+        wait (ch_running[c]);
+        $display("%0.3f ns: ch%0d clock restarted with a period of %0.3f ns", $realtime, c, period);
+      end
+    join
+    wait_clear_shown(c, 400 + $rtoi(4.0 * period / core_period));
+    wait_rises(c, 4);
+    stop_allowed[c] = 1'b0;
+    awaiting_first[c] = 1'b1;
+    enable_input(c);
+  endtask
+
+  // gate, offer samples while gated, ungate
+  task automatic gate_cycle(int c, int gated_samples, realtime gated_time);
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    $display("%0.3f ns: ch%0d gated, %0d inputs to offer while gated", $realtime, c, gated_samples);
+    wait_packets(post_gate(c, 1'b1));
+    wait_core(300);
+    gated_quiet[c] = 1'b1;
+    if (gated_samples > 0) begin
+      offer_count(c, gated_samples);
+    end
+    #(gated_time);
+    gated_quiet[c] = 1'b0;
+    wait_packets(post_gate(c, 1'b0));
+    resume_input(c);
+  endtask
+
+  // write CFG_RATE, restarting on a change
+  task automatic rate_write(int c, int log_r1, int log_r2, bit restart);
+    if (!restart) begin
+      wait_packets(post_cfg(c, CFG_RATE, rate_word(log_r1, log_r2)));
+      wait_core(200);
+      return;
+    end
+    in_enable[c] = 1'b0;
+    wait_rises(c, 1);
+    stop_allowed[c] = 1'b1;
+    stop_seen[c] = 1'b0;
+    clear_seen[c] = 1'b0;
+    wait_packets(post_cfg(c, CFG_RATE, rate_word(log_r1, log_r2)));
+    wait_stop_shown(c, 20);
+    flush(c);
+    model.channel_restart(c);
+    restarts[c]++;
+    restart_rise[c] = ch_rises[c];
+    wait_clear_shown(c, RESTART_HOLD + 400);
+    if (clear_seen[c] && stop_length[c] < RESTART_HOLD) begin
+      fail($sformatf("ch%0d: rate change held the stop flag for %0d core cycles", c, stop_length[c]));
+    end
+    wait_rises(c, 4);
+    stop_allowed[c] = 1'b0;
+    awaiting_first[c] = 1'b1;
+    enable_input(c);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    realtime frame_ns = FRAME * CH_FAST_NS;
+    realtime window;
+    real rate;
+    real lowest = 1.0e9;
+    int frames = 1000000;
+    int count;
+    realtime start;
+    power_up();
+    bring_up();
+
+    // run every channel and the capture bus
+    $display("%0.3f ns: workload on every channel, %0d samples in %0d clk_ch cycles", $realtime, pattern_for(CH_FAST_NS), FRAME);
+    record_times = 1'b1;
+    capture_enable = 1'b1;
+    capture_pattern = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      enable_input(c);
+    end
+    fork
+      wait_outputs(0, 1200);
+      wait_outputs(1, 1200);
+      wait_outputs(2, 1200);
+      wait_outputs(3, 1200);
+    join
+    quiesce();
+
+    // Measure whole input frames, starting half way between two outputs after the first hundred.
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (match_times[c].size() < 300) begin
+        fail($sformatf("ch%0d: only %0d matching outputs", c, match_times[c].size()));
+        frames = 0;
+      end else begin
+        start = (match_times[c][99] + match_times[c][100]) / 2.0;
+        count = $rtoi((match_times[c][match_times[c].size() - 2] - start) / frame_ns);
+        if (count < frames) frames = count;
+      end
+    end
+    if (frames > 0) begin
+      window = frames * frame_ns;
+      for (int c = 0; c < CHANNELS; c++) begin
+        start = (match_times[c][99] + match_times[c][100]) / 2.0;
+        count = 0;
+        foreach (match_times[c][i]) begin
+          if (match_times[c][i] >= start && match_times[c][i] < start + window) begin
+            count++;
+          end
+        end
+        rate = count * 1000.0 / window;
+        $display("ch%0d: %0d matching outputs in %0d frames of %0.1f ns, %0.4f MS/s, latency up to %0.1f ns",
+                 c, count, frames, frame_ns, rate, max_latency[c]);
+        if (rate < lowest) lowest = rate;
+      end
+      $display("capture bus: %0d words checked", capture_checked);
+      $display("FIGURE channel_msps %0.3f", lowest);
+    end
+  endtask
+
+  task automatic stop_gate_events(int c);
+    bit events[$];
+    int pick;
+    bit kind;
+    for (int i = 0; i < 8; i++) begin
+      events.push_back(1'b1);
+      events.push_back(1'b0);
+    end
+    while (events.size() > 0) begin
+      pick = $urandom_range(0, events.size() - 1);
+      kind = events[pick];
+      events.delete(pick);
+      wait_outputs(c, $urandom_range(40, 160));
+      #($urandom_range(0, 3000) / 10.0);
+      if (kind) begin
+        clock_stop(c, 300.0 + $urandom_range(0, 2000), 25.0 + $urandom_range(0, 75000) / 1000.0, 1'b0);
+      end else begin
+        gate_cycle(c, $urandom_range(0, 6), 100.0 + $urandom_range(0, 1500));
+      end
+      $display("%0.3f ns: ch%0d %s done, %0d outputs matched", $realtime, c, kind ? "stop" : "gate", matched[c]);
+    end
+    wait_outputs(c, 150);
+  endtask
+
+  task automatic test_stop_restart();
+    power_up();
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      enable_input(c);
+    end
+    fork
+      stop_gate_events(0);
+      stop_gate_events(1);
+      stop_gate_events(2);
+      stop_gate_events(3);
+    join
+  endtask
+
+  task automatic short_stops(int c);
+    for (int i = 0; i < 8; i++) begin
+      wait_outputs(c, $urandom_range(40, 200));
+      #($urandom_range(0, 3000) / 10.0);
+      clock_stop(c, 0, ch_period[c], 1'b1);
+      $display("%0.3f ns: ch%0d short stop %0d done", $realtime, c, i);
+    end
+    wait_outputs(c, 200);
+  endtask
+
+  task automatic test_short_stop();
+    power_up();
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      enable_input(c);
+    end
+    fork
+      short_stops(0);
+      short_stops(1);
+      short_stops(2);
+      short_stops(3);
+    join
+  endtask
+
+  // Each channel first settles on (3, 3) through a same-value write, then changes L1 and L2 and clamps.
+  task automatic rate_changes(int c);
+    wait_outputs(c, 120);
+    rate_write(c, 3, 3, 1'b0);
+    wait_outputs(c, 80);
+    rate_write(c, 4, 3, 1'b1);
+    wait_outputs(c, 200);
+    rate_write(c, 4, 3, 1'b0);
+    wait_outputs(c, 60);
+    rate_write(c, 4, 7, 1'b1);
+    wait_outputs(c, 150);
+    rate_write(c, 4, 6, 1'b0);
+    wait_outputs(c, 60);
+    rate_write(c, 0, 3, 1'b1);
+    wait_outputs(c, 250);
+    $display("%0.3f ns: ch%0d rate changes done", $realtime, c);
+  endtask
+
+  task automatic test_rate_change();
+    power_up();
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      enable_input(c);
+    end
+    fork
+      rate_changes(0);
+      rate_changes(1);
+      rate_changes(2);
+      rate_changes(3);
+    join
+  endtask
+
+  // send harmless packets: ignored addresses and types, unused profile 7
+  task automatic background_traffic();
+    forever begin
+      if (!background_packets) begin
+        wait_core(10);
+      end else begin
+        case ($urandom_range(0, 4))
+          0: send('{header(PKT_CFG, $urandom_range(0, 3), 8'h50, 0), $urandom()});
+          1: send('{header(PKT_COEF, 0, 112 + $urandom_range(0, 15), 0), $urandom(), $urandom()});
+          2: send('{header(PKT_PATH_PROFILE, $urandom_range(0, 3), 7, 1)});
+          3: send('{header(4'($urandom_range(8, 15)), 0, 0, 0)});
+          default: send('{header(PKT_CFG, $urandom_range(0, 3), 8'h41, 0), $urandom()});
+        endcase
+        wait_core($urandom_range(0, 20));
+      end
+    end
+  endtask
+
+  // Reset with traffic on every port, then offer an input on every clk_ch edge from the release.
+  task automatic reset_in_traffic(real period, bit first);
+    int unsigned ticket;
+    if (!first) begin
+      // move every channel clock to the new period and run
+      for (int c = 0; c < CHANNELS; c++) begin
+        ch_period[c] = period;
+        per_frame[c] = pattern_for(period);
+      end
+      fork
+        wait_outputs(0, 60);
+        wait_outputs(1, 60);
+        wait_outputs(2, 60);
+        wait_outputs(3, 60);
+      join
+
+      // reset in mid-traffic
+      #($urandom_range(0, 1000) / 10.0);
+      reset_assert();
+      #($urandom_range(50, 300));
+    end
+    // the first packet after the reset is driven while the reset is still asserted
+    ticket = post_cfg(0, CFG_LOS_I, 32'd65536);
+    reset_release();
+
+    // offer an input on every edge from the release
+    for (int c = 0; c < CHANNELS; c++) begin
+      in_hold[c] = 1'b1;
+      resolve_mode[c] = 1'b1;
+      burst_left[c] = 12;
+      burst_index[c] = 0;
+    end
+    wait_packets(ticket);
+
+    // configure the unit tap, start, and find the first accepted input
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b1);
+      start_channel(c);
+    end
+    wait_all_running();
+    fork
+      wait_resolved(0);
+      wait_resolved(1);
+      wait_resolved(2);
+      wait_resolved(3);
+    join
+    background_packets = 1'b1;
+    run_all(200);
+  endtask
+
+  task automatic wait_resolved(int c);
+    realtime deadline = $realtime + 20000.0;
+    while (resolve_mode[c] && $realtime < deadline) begin
+      #50;
+    end
+    if (resolve_mode[c]) begin
+      fail($sformatf("ch%0d: no output after the reset burst (%0d offered inputs held)", c, held[c].size()));
+      resolve_mode[c] = 1'b0;
+      release_held(c, 0, 0);
+    end
+    wait_drain(c);
+    enable_input(c);
+  endtask
+
+  task automatic run_all(int count);
+    fork
+      wait_outputs(0, count);
+      wait_outputs(1, count);
+      wait_outputs(2, count);
+      wait_outputs(3, count);
+    join
+  endtask
+
+  task automatic test_reset();
+    fork
+      background_traffic();
+    join_none
+    capture_enable = 1'b1;
+    capture_pattern = 0;
+    #1;
+    reset_assert();
+    #2;
+    checking = 1'b1;
+    #(300.0 + $urandom_range(0, 100));
+    reset_in_traffic(CH_FAST_NS, 1'b1);
+    reset_in_traffic(CH_SLOW_NS, 1'b0);
+    run_all(100);
+    reset_in_traffic(CH_FAST_NS, 1'b0);
+    $display("capture bus: %0d words checked", capture_checked);
+  endtask
+
+  task automatic test_capture();
+    power_up();
+    capture_enable = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      for (int pattern = 0; pattern < 5; pattern++) begin
+        capture_pattern = pattern;
+        repeat ($urandom_range(60, 160)) @(posedge clk_bus);
+      end
+      #($urandom_range(0, 100) / 10.0);
+      reset_assert();
+      repeat ($urandom_range(3, 12)) @(posedge clk_bus);
+      capture_pattern = 1;
+      reset_release();
+      repeat (10) @(posedge clk_bus);
+      capture_pattern = 0;
+      wait_all_running();
+    end
+    capture_pattern = 0;
+    repeat (400) @(posedge clk_bus);
+    $display("capture bus: %0d words checked", capture_checked);
+    if (capture_checked < 500) begin
+      fail("too few capture words");
+    end
+  endtask
+
+  // offer samples to a holding channel
+  task automatic offer_held(int c, int count);
+    in_hold[c] = 1'b1;
+    offer_count(c, count);
+  endtask
+
+  task automatic offer_count(int c, int count);
+    realtime deadline = $realtime + 20000.0;
+    offer_budget[c] = count;
+    enable_input(c);
+    while (offer_budget[c] > 0 && $realtime < deadline) begin
+      #5;
+    end
+    if (offer_budget[c] > 0) begin
+      fail($sformatf("ch%0d: inputs not offered", c));
+    end
+    in_enable[c] = 1'b0;
+    offer_budget[c] = -1;
+  endtask
+
+  task automatic overflow_idle(int c);
+    offer_held(c, 8);
+    wait_core(200);
+    overflow_rule[c] = OVERFLOW_EITHER;
+    offer_held(c, 4);
+    wait_core(200);
+    if (!status_overflow[c]) begin
+      fail($sformatf("ch%0d: overflow flag not set after 12 inputs to a channel that is not started", c));
+    end
+    overflow_rule[c] = OVERFLOW_SET;
+    start_channel(c);
+    release_held(c, 0, 8);
+    wait_drain(c);
+    enable_input(c);
+    wait_outputs(c, 80);
+  endtask
+
+  task automatic overflow_gated(int c);
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    wait_packets(post_gate(c, 1'b1));
+    wait_core(300);
+    gated_quiet[c] = 1'b1;
+    offer_held(c, 8);
+    wait_core(200);
+    overflow_rule[c] = OVERFLOW_EITHER;
+    offer_held(c, 3);
+    wait_core(200);
+    if (!status_overflow[c]) begin
+      fail($sformatf("ch%0d: overflow flag not set after 11 inputs to a gated channel", c));
+    end
+    overflow_rule[c] = OVERFLOW_SET;
+    gated_quiet[c] = 1'b0;
+    wait_packets(post_gate(c, 1'b0));
+    release_held(c, 0, 8);
+
+    // The full buffer's writer sees the freed entries a few clk_ch cycles late, so wait for the drain.
+    wait_drain(c);
+    enable_input(c);
+    wait_outputs(c, 80);
+
+    // gate again with six samples kept
+    gate_cycle(c, 6, 500.0);
+    wait_outputs(c, 120);
+  endtask
+
+  // Clear the sticky overflow flag with a channel reset: a clock stop or a rate change.
+  // Channels 1 and 3 come back at 10 MHz, slower than the sample rate, for the gated part.
+  task automatic overflow_clear(int c, bit by_rate, real period);
+    overflow_rule[c] = OVERFLOW_EITHER;
+    if (by_rate) begin
+      rate_write(c, 4, 3, 1'b1);
+    end else begin
+      clock_stop(c, 300.0, period, 1'b0);
+    end
+    wait_core(20);
+    if (status_overflow[c]) begin
+      fail($sformatf("ch%0d: overflow flag still set after the channel reset", c));
+    end
+    overflow_rule[c] = OVERFLOW_CLEAR;
+    wait_outputs(c, 80);
+  endtask
+
+  task automatic overflow_sequence(int c);
+    overflow_idle(c);
+    overflow_clear(c, c == 2, (c % 2 == 1) ? CH_SLOW_NS : CH_FAST_NS);
+    overflow_gated(c);
+    overflow_clear(c, 1'b0, CH_FAST_NS);
+  endtask
+
+  task automatic test_overflow();
+    power_up();
+    load_coefficients(0, 6);
+    load_profiles();
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b0);
+    end
+    fork
+      overflow_sequence(0);
+      overflow_sequence(1);
+      overflow_sequence(2);
+      overflow_sequence(3);
+    join
+  endtask
+
+  task automatic test_start();
+    int order[$] = '{2, 0, 3, 1};
+    power_up();
+
+    // leave inputs waiting with no packet for 100 us
+    for (int c = 0; c < CHANNELS; c++) begin
+      offer_held(c, 5);
+    end
+    $display("%0.3f ns: inputs waiting, no packets until 100 us after the reset", $realtime);
+    while ($realtime < reset_release_time + 100000.0) begin
+      #1000;
+    end
+    load_coefficients(0, 6);
+    load_profiles();
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b0);
+    end
+
+    // start one channel at a time while the others stay silent
+    foreach (order[i]) begin
+      start_channel(order[i]);
+      $display("%0.3f ns: ch%0d started", $realtime, order[i]);
+      release_held(order[i], 0, 5);
+      enable_input(order[i]);
+      wait_outputs(order[i], 60);
+    end
+    run_all(300);
+  endtask
+
+  task automatic test_full_rate();
+    bit [95:0] record;
+    int unsigned ticket;
+    power_up();
+    bring_up();
+
+    // reset in mid-traffic
+    for (int c = 0; c < CHANNELS; c++) begin
+      enable_input(c);
+    end
+    run_all(100);
+    #($urandom_range(0, 1000) / 10.0);
+    reset_assert();
+    #($urandom_range(50, 200));
+    reset_release();
+
+    // Profile 0 with four Doppler and four interpolator sections on every path gives the longest jobs.
+    ticket = packets_posted;
+    for (int section = 0; section < 8; section++) begin
+      record = section_record(0, section);
+      ticket = post_coef(section * 2, record[95:48]);
+      ticket = post_coef(section * 2 + 1, record[47:0]);
+    end
+    ticket = post_profile(0, 4, 4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ticket = post_cfg(c, CFG_LOS_I + c, 32'd20000);
+      ticket = post_cfg(c, CFG_SHIFT + 1, 32'd1);
+    end
+    // offer inputs at the full rate from the release and use them once started
+    wait_all_running();
+    for (int c = 0; c < CHANNELS; c++) begin
+      in_hold[c] = 1'b1;
+      enable_input(c);
+    end
+    wait_packets(ticket);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ticket = post_start(c);
+    end
+    wait_packets(ticket);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (held[c].size() > 8) begin
+        fail($sformatf("ch%0d: %0d inputs offered before the start", c, held[c].size()));
+      end
+      release_held(c, 0, held[c].size());
+    end
+    run_all(500);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("ch%0d: latency up to %0.1f ns", c, max_latency[c]);
+    end
+  endtask
+
+  // every packet type, delay limits, configuration of gated and stopped channels
+  task automatic test_config();
+    int unsigned ticket;
+    power_up();
+    load_coefficients(0, 7);
+
+    // mix in ignored packet types
+    ticket = post('{header(4'd0, 1, 8'h12, 16'h3456)});
+    ticket = post('{header(4'd8, 2, 0, 0)});
+    load_profiles();
+    ticket = post('{header(4'd15, 3, 8'hff, 16'hffff)});
+    ticket = post_profile(7, 1, 2);
+    ticket = post_path_profile(0, 0, 7);
+    ticket = post_path_profile(3, 3, 7);
+    ticket = post_path_profile(0, PATHS, 5);
+    ticket = post_path_profile(0, 6, 5);
+    ticket = post_path_profile(0, 7, 5);
+
+    // write custom seeds, then an all-zero seed that falls back to the default
+    ticket = post_seed(1, 0, 96'h1234_5678_9abc_def0_0fed_cba9);
+    ticket = post_seed(1, 1, 96'h8000_0000_0000_0000_0000_0001);
+    ticket = post_seed(2, 0, 96'h0bad_5eed_0bad_5eed_0bad_5eed);
+    ticket = post_seed(2, 0, 96'd0);
+    ticket = post_seed(3, 1, 96'hffff_ffff_ffff_ffff_ffff_ffff);
+    wait_packets(ticket);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b0);
+    end
+
+    // set delays 0, 1, 1020 and 1023 and extreme line-of-sight taps
+    ticket = post_cfg(0, CFG_DELAY + 0, delay_word(0, 0));
+    ticket = post_cfg(0, CFG_DELAY + 1, delay_word(1, 2048));
+    ticket = post_cfg(0, CFG_DELAY + 2, delay_word(1020, 0));
+    ticket = post_cfg(0, CFG_DELAY + 3, delay_word(1023, 1000));
+    ticket = post_cfg(0, CFG_LOS_I + 2, 32'h0001_ffff);
+    ticket = post_cfg(0, CFG_LOS_Q + 2, 32'h0002_0000);
+    ticket = post_cfg(0, CFG_LOS_I + 3, 32'd30000);
+    ticket = post_cfg(0, CFG_SHIFT + 3, 32'd15);
+
+    // change rate factors, two clamped
+    for (int c = 1; c < CHANNELS; c++) begin
+      stop_allowed[c] = 1'b1;
+      stop_seen[c] = 1'b0;
+      clear_seen[c] = 1'b0;
+    end
+    ticket = post_cfg(1, CFG_RATE, rate_word(4, 3));
+    ticket = post_cfg(2, CFG_RATE, rate_word(3, 5));
+    ticket = post_cfg(3, CFG_RATE, rate_word(7, 0));
+
+    // write ignored addresses
+    ticket = post_cfg(0, CFG_DELAY + PATHS, delay_word(5, 5));
+    ticket = post_cfg(2, CFG_LOS_I + PATHS, 32'd20000);
+    ticket = post_cfg(0, 8'h06, delay_word(5, 5));
+    ticket = post_cfg(1, 8'h17, 32'd3);
+    ticket = post_cfg(2, 8'h2e, 32'd12345);
+    ticket = post_cfg(3, 8'h3f, 32'd12345);
+    ticket = post_cfg(0, 8'h41, 32'd0);
+    ticket = post_cfg(1, 8'hff, 32'hffff_ffff);
+    wait_packets(ticket);
+
+    for (int c = 1; c < CHANNELS; c++) begin
+      wait_clear_shown(c, RESTART_HOLD + 400);
+      if (!stop_seen[c]) begin
+        fail($sformatf("ch%0d: rate write did not restart the channel", c));
+      end
+      stop_allowed[c] = 1'b0;
+      model.channel_restart(c);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      start_channel(c);
+      enable_input(c);
+    end
+    fork
+      wait_outputs(0, 1150);
+      config_gated(1, 1'b0);
+      config_stopped(2);
+      config_gated(3, 1'b1);
+    join
+    $display("%0.3f ns: repeated START and GATE(0)", $realtime);
+    start_channel(0);
+    wait_packets(post_gate(1, 1'b0));
+    run_all(100);
+  endtask
+
+  task automatic config_gated(int c, bit rate_change);
+    int unsigned ticket;
+    wait_outputs(c, 300);
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    wait_packets(post_gate(c, 1'b1));
+    wait_core(100);
+    ticket = post_cfg(c, CFG_DELAY + 0, delay_word(7, 100));
+    ticket = post_cfg(c, CFG_DELAY + PATHS - 1, delay_word(0, 4095));
+    ticket = post_cfg(c, CFG_SHIFT + 1, 32'd2);
+    ticket = post_cfg(c, CFG_LOS_I + PATHS - 1, 32'h0003_0000);
+    ticket = post_cfg(c, CFG_LOS_Q + PATHS - 1, 32'd9000);
+    wait_packets(ticket);
+    if (rate_change) begin
+      stop_allowed[c] = 1'b1;
+      stop_seen[c] = 1'b0;
+      clear_seen[c] = 1'b0;
+      wait_packets(post_cfg(c, CFG_RATE, rate_word(3, 3)));
+      wait_stop_shown(c, 20);
+      model.channel_restart(c);
+      restarts[c]++;
+      flush(c);
+      wait_clear_shown(c, RESTART_HOLD + 400);
+      wait_rises(c, 4);
+      stop_allowed[c] = 1'b0;
+    end else begin
+      wait_packets(post_cfg(c, CFG_RATE, rate_word(4, 3)));
+    end
+    wait_core(200);
+    wait_packets(post_gate(c, 1'b0));
+    enable_input(c);
+    wait_outputs(c, 300);
+    $display("%0.3f ns: ch%0d configured while gated", $realtime, c);
+  endtask
+
+  task automatic config_stopped(int c);
+    int unsigned ticket;
+    wait_outputs(c, 300);
+    stop_allowed[c] = 1'b1;
+    stop_seen[c] = 1'b0;
+    clear_seen[c] = 1'b0;
+    in_enable[c] = 1'b0;
+    ch_hold_level[c] = 1'b0;
+    ch_hold_request[c] = 1'b1;
+    wait (!ch_running[c]);
+    wait_stop_shown(c, 80);
+    flush(c);
+    ticket = post_cfg(c, CFG_DELAY + 2, delay_word(3, 3000));
+    ticket = post_cfg(c, CFG_SHIFT + 2, 32'd1);
+    ticket = post_cfg(c, CFG_LOS_Q + 0, 32'h0003_8000);
+    ticket = post_cfg(c, CFG_RATE, rate_word(5, 3));
+    wait_packets(ticket);
+    wait_core(100);
+    model.channel_restart(c);
+    restarts[c]++;
+    ch_period[c] = 40.0;
+    restart_rise[c] = ch_rises[c];
+    ch_hold_request[c] = 1'b0;
+    wait_clear_shown(c, 400);
+    wait_rises(c, 4);
+    stop_allowed[c] = 1'b0;
+    awaiting_first[c] = 1'b1;
+    enable_input(c);
+    wait_outputs(c, 300);
+    $display("%0.3f ns: ch%0d configured while stopped", $realtime, c);
+  endtask
+
+  // Run
+
+  function automatic realtime watchdog_for(string name);
+    case (name)
+      "workload": return 400000.0;
+      "stop_restart": return 900000.0;
+      "short_stop": return 600000.0;
+      "start": return 400000.0;
+      "config": return 500000.0;
+      default: return 300000.0;
+    endcase
+  endfunction
+
+  task automatic quiesce();
+    for (int c = 0; c < CHANNELS; c++) begin
+      in_enable[c] = 1'b0;
+    end
+    fork
+      wait_drain(0);
+      wait_drain(1);
+      wait_drain(2);
+      wait_drain(3);
+    join
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "stop_restart": test_stop_restart();
+      "reset": test_reset();
+      "config": test_config();
+      "capture": test_capture();
+      "overflow": test_overflow();
+      "rate_change": test_rate_change();
+      "short_stop": test_short_stop();
+      "start": test_start();
+      "full_rate": test_full_rate();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    quiesce();
+  endtask
+
+  task automatic finish_run();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (expected[c].size() > 0) begin
+        fail($sformatf("ch%0d: %0d expected outputs never came", c, expected[c].size()));
+      end
+      $display("ch%0d: offered %0d, outputs %0d, matched %0d (%0d at full scale), mismatched %0d, restarts %0d, stop shown after %0d core cycles at most, first output after a restart within %0d clk_ch cycles",
+               c, offered[c], outputs[c], matched[c], full_scale[c], mismatched[c], restarts[c], max_detect_cycles[c],
+               max_restart_cycles[c]);
+      if (matched[c] == 0 && test_name != "capture") begin
+        fail($sformatf("ch%0d: no output was checked", c));
+      end
+    end
+    $display("%0d errors", errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    model = new();
+    $display("erie_fce_tb: test %s, seed %0d, clk_core %0.3f ns, watchdog %0.0f ns",
+             test_name, seed, core_period, watchdog_for(test_name));
+    run_test();
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(watchdog_for(test_name));
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_for(test_name)));
+    finish_run();
+  end
+
+endmodule
