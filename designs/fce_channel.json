@@ -79,12 +79,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stop_restart +seed=1",
+      "+test=stop_restart +seed=2",
       "+test=reset",
       "+test=config",
       "+test=capture",
       "+test=overflow",
       "+test=rate_change",
       "+test=short_stop",
+      "+test=short_stop +seed=3",
       "+test=start",
       "+test=full_rate"
     ]

@@ -8,6 +8,7 @@ module fce_async_fifo #(
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic [3:0]       wr_level,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   input  logic             rd_en,
@@ -67,6 +68,16 @@ module fce_async_fifo #(
 
   // full when the pointers differ only in the two top Gray bits
   assign wr_full = (wr_gray == {~rd_gray_at_wr[ADDR_W:ADDR_W-1], rd_gray_at_wr[ADDR_W-2:0]});
+
+  // count the words the writer cannot yet reuse
+  always_comb begin
+    logic [ADDR_W:0] rd_bin_at_wr;
+    rd_bin_at_wr[ADDR_W] = rd_gray_at_wr[ADDR_W];
+    for (int i = ADDR_W - 1; i >= 0; i--) begin
+      rd_bin_at_wr[i] = rd_bin_at_wr[i + 1] ^ rd_gray_at_wr[i];
+    end
+    wr_level = wr_bin - rd_bin_at_wr;
+  end
 
   // advance the read pointer
   assign read = rd_en & ~rd_empty;

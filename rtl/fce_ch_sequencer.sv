@@ -8,6 +8,7 @@ module fce_ch_sequencer
   input  logic                   ctl_run,
   input  logic                   in_empty,
   input  logic                   gains_ready,
+  input  logic                   out_room,
   input  logic [2:0]             rate_l1,
   input  logic [2:0]             rate_l2,
   output logic                   start,
@@ -51,7 +52,7 @@ module fce_ch_sequencer
   assign consume_due = tick_due & (phase_high == '0);
 
   // start a period
-  assign start = (slot == '0) & run & ~in_empty & (gains_ready | ~consume_due);
+  assign start = (slot == '0) & run & ~in_empty & out_room & (gains_ready | ~consume_due);
 
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin

@@ -52,6 +52,9 @@ module fce_channel
   logic [31:0]                  in_data;
   logic                         overflow;
   logic                         out_full;
+  logic [3:0]                   out_level;
+  logic [2:0]                   in_flight;
+  logic                         out_room;
   logic                         out_empty;
   logic [31:0]                  out_fifo_data;
   logic                         out_pop;
@@ -161,6 +164,7 @@ module fce_channel
     .wr_en(ch_in_valid),
     .wr_data(ch_in_data),
     .wr_full(in_full),
+    .wr_level(),
     .rd_clk(clk_core_gated),
     .rd_rst_n(rst_dp_n),
     .rd_en(start),
@@ -174,6 +178,7 @@ module fce_channel
     .wr_en(out_valid),
     .wr_data(out_data),
     .wr_full(out_full),
+    .wr_level(out_level),
     .rd_clk(clk_ch_root),
     .rd_rst_n(rst_ch_n),
     .rd_en(out_pop),
@@ -181,8 +186,21 @@ module fce_channel
     .rd_empty(out_empty)
   );
 
-  // The output buffer never fills, because its reader takes one sample per converter clock and a
-  // sample period is longer than that.
+  // Count samples between their start and their push into the output buffer. A period starts
+  // only while the buffer can take every sample in flight, because a slow converter clock drains
+  // it at one sample per cycle and a sample period can be shorter than that.
+  always_ff @(posedge clk_core_gated or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      in_flight <= '0;
+    end else if (start && !out_valid) begin
+      in_flight <= in_flight + 1'b1;
+    end else if (!start && out_valid) begin
+      in_flight <= in_flight - 1'b1;
+    end
+  end
+
+  assign out_room = ({1'b0, out_level} + {2'b00, in_flight}) < 5'd8;
+
   out_room_check : assert property (@(posedge clk_core_gated) !(out_valid && out_full));
 
   // gated core datapath
@@ -192,6 +210,7 @@ module fce_channel
     .ctl_run(ctl_run),
     .in_empty(in_empty),
     .gains_ready(gains_ready),
+    .out_room(out_room),
     .rate_l1(rate_l1),
     .rate_l2(rate_l2),
     .start(start),
