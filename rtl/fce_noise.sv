@@ -103,8 +103,9 @@ module fce_noise
   logic                  seed_load [CHANNELS][LANES];
   logic [STATE_BITS-1:0] selected [LANES];
   logic [STATE_BITS-1:0] advanced [LANES];
-  logic [11:0]           sum [LANES];
+  logic [11:0]           sum_ahead [CHANNELS][LANES];
   logic [11:0]           sum_q [LANES];
+  logic                  ahead_changed [CHANNELS];
   logic [STATE_BITS-1:0] seed_value;
   logic [STATE_BITS-1:0] seed_value_ahead;
 
@@ -130,13 +131,11 @@ module fce_noise
       assign advanced[l][i] = ^(selected[l] & LEAP[i]);
     end
 
-    assign sum[l] = byte_sum(selected[l]);
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sum_q[l] <= '0;
       end else if (draw_req) begin
-        sum_q[l] <= sum[l];
+        sum_q[l] <= sum_ahead[draw_ch][l];
       end
     end
 
@@ -155,6 +154,17 @@ module fce_noise
         end
       end
 
+      // Sum the bytes of every stored state each cycle, so a draw only selects a finished sum.
+      // The sum trails its state by one cycle, which is safe because the engine never draws for
+      // a channel in the cycle after that channel's state moved.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          sum_ahead[c][l] <= '0;
+        end else begin
+          sum_ahead[c][l] <= byte_sum(ahead[c][l]);
+        end
+      end
+
       // Copy a new seed into the live state one cycle after the seed register takes it,
       // so the state input needs no path from the packet receiver.
       always_ff @(posedge clk or negedge rst_n) begin
@@ -170,6 +180,19 @@ module fce_noise
     end
 
   end
+
+  // note which states moved in the last cycle
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_changed
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ahead_changed[c] <= 1'b1;
+      end else begin
+        ahead_changed[c] <= seed_load[c][0] | seed_load[c][1] | reload[c] | (draw_req & (draw_ch == 2'(c)));
+      end
+    end
+  end
+
+  fresh_sum_check : assert property (@(posedge clk) disable iff (!rst_n) !(draw_req && ahead_changed[draw_ch]));
 
   // scale the sums to 24 bits
   assign noise_i = {{4{sum_q[0][11]}}, sum_q[0], 8'd0};
