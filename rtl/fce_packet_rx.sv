@@ -170,14 +170,19 @@ module fce_packet_rx
 
   assign seed_data = assembly;
 
-  // profile section counts, saturated to four
+  // Write each profile through a constant slice. A slice at a variable offset becomes a shift by a
+  // negative amount in the netlist, which Verilator evaluates wrongly when it simulates that netlist.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prof_nd <= '0;
       prof_ni <= '0;
-    end else if (take_header & (header_type == PKT_PROFILE)) begin
-      prof_nd[header_addr[2:0]*3 +: 3] <= (imm_low > 3'd4) ? 3'd4 : imm_low;
-      prof_ni[header_addr[2:0]*3 +: 3] <= (imm_high > 3'd4) ? 3'd4 : imm_high;
+    end else begin
+      for (int k = 0; k < PROFILES; k++) begin
+        if (take_header & (header_type == PKT_PROFILE) & (header_addr[2:0] == 3'(k))) begin
+          prof_nd[k*3 +: 3] <= (imm_low > 3'd4) ? 3'd4 : imm_low;
+          prof_ni[k*3 +: 3] <= (imm_high > 3'd4) ? 3'd4 : imm_high;
+        end
+      end
     end
   end
 
