@@ -198,7 +198,7 @@ module fce_gain_dist
           end
           GATE_WAIT_ON: begin
             if (gate_count[c] == 2'd0) begin
-              gate_state[c] <= ch_gate_req[c] ? GATE_DRAIN : GATE_OPEN;
+              gate_state[c] <= gate_state_t'(ch_gate_req[c] ? GATE_DRAIN : GATE_OPEN);
             end else begin
               gate_count[c] <= gate_count[c] - 2'd1;
             end

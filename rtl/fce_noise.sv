@@ -25,41 +25,40 @@ module fce_noise
 
   // Build the 96-step leap as one matrix over GF(2): row i lists the old state bits
   // whose XOR is new bit i. Every row has three or four terms.
-  function automatic logic [STATE_BITS-1:0][STATE_BITS-1:0] leap_matrix();
-    logic [STATE_BITS-1:0][STATE_BITS-1:0] rows;
+  function automatic logic [STATE_BITS*STATE_BITS-1:0] leap_matrix();
+    logic [STATE_BITS*STATE_BITS-1:0] rows;
     logic [STATE_BITS-1:0] feedback;
     for (int i = 0; i < STATE_BITS; i++) begin
-      rows[i] = '0;
-      rows[i][i] = 1'b1;
+      rows[i*STATE_BITS +: STATE_BITS] = '0;
+      rows[i*STATE_BITS+i] = 1'b1;
     end
     for (int step = 0; step < STATE_BITS; step++) begin
-      feedback = rows[95] ^ rows[93] ^ rows[48] ^ rows[46];
-      for (int i = STATE_BITS - 1; i > 0; i--) begin
-        rows[i] = rows[i-1];
-      end
-      rows[0] = feedback;
+      feedback = rows[95*STATE_BITS +: STATE_BITS] ^ rows[93*STATE_BITS +: STATE_BITS] ^ rows[48*STATE_BITS +: STATE_BITS] ^ rows[46*STATE_BITS +: STATE_BITS];
+      rows = {rows[STATE_BITS*(STATE_BITS-1)-1:0], feedback};
     end
     return rows;
   endfunction
 
-  localparam logic [STATE_BITS-1:0][STATE_BITS-1:0] LEAP = leap_matrix();
+  localparam logic [STATE_BITS*STATE_BITS-1:0] LEAP = leap_matrix();
 
   // leapt default seeds for the reset values
-  function automatic logic [CHANNELS*LANES-1:0][STATE_BITS-1:0] default_ahead();
-    logic [CHANNELS*LANES-1:0][STATE_BITS-1:0] result;
+  function automatic logic [CHANNELS*LANES*STATE_BITS-1:0] default_ahead();
+    logic [CHANNELS*LANES*STATE_BITS-1:0] result;
+    logic [STATE_BITS-1:0] row;
     logic [STATE_BITS-1:0] seed_bits;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int l = 0; l < LANES; l++) begin
         seed_bits = default_seed(c, l);
         for (int i = 0; i < STATE_BITS; i++) begin
-          result[c*LANES+l][i] = ^(seed_bits & LEAP[i]);
+          row = LEAP[i*STATE_BITS +: STATE_BITS];
+          result[(c*LANES+l)*STATE_BITS+i] = ^(seed_bits & row);
         end
       end
     end
     return result;
   endfunction
 
-  localparam logic [CHANNELS*LANES-1:0][STATE_BITS-1:0] RESET_AHEAD = default_ahead();
+  localparam logic [CHANNELS*LANES*STATE_BITS-1:0] RESET_AHEAD = default_ahead();
 
   // carry-save step: three rows in, sum row and carry row out
   function automatic logic [23:0] compress(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
@@ -119,7 +118,7 @@ module fce_noise
 
   // leap the new seed
   for (genvar i = 0; i < STATE_BITS; i++) begin : g_seed_leap
-    assign seed_value_ahead[i] = ^(seed_value & LEAP[i]);
+    assign seed_value_ahead[i] = ^(seed_value & LEAP[i*STATE_BITS +: STATE_BITS]);
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -128,7 +127,7 @@ module fce_noise
     assign selected[l] = ahead[draw_ch][l];
 
     for (genvar i = 0; i < STATE_BITS; i++) begin : g_leap
-      assign advanced[l][i] = ^(selected[l] & LEAP[i]);
+      assign advanced[l][i] = ^(selected[l] & LEAP[i*STATE_BITS +: STATE_BITS]);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -145,7 +144,7 @@ module fce_noise
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           seed_load[c][l] <= 1'b0;
-          seed_ahead[c][l] <= RESET_AHEAD[c*LANES+l];
+          seed_ahead[c][l] <= RESET_AHEAD[(c*LANES+l)*STATE_BITS +: STATE_BITS];
         end else begin
           seed_load[c][l] <= seed_wr & (seed_ch == 2'(c)) & (seed_lane == 1'(l));
           if (seed_wr & (seed_ch == 2'(c)) & (seed_lane == 1'(l))) begin
@@ -169,7 +168,7 @@ module fce_noise
       // so the state input needs no path from the packet receiver.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          ahead[c][l] <= RESET_AHEAD[c*LANES+l];
+          ahead[c][l] <= RESET_AHEAD[(c*LANES+l)*STATE_BITS +: STATE_BITS];
         end else if (seed_load[c][l] | reload[c]) begin
           ahead[c][l] <= seed_ahead[c][l];
         end else if (draw_req & (draw_ch == 2'(c))) begin
