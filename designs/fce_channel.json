@@ -86,7 +86,7 @@
       "+test=overflow",
       "+test=rate_change",
       "+test=short_stop",
-      "+test=short_stop +seed=3",
+      "+test=gate_pulse",
       "+test=start",
       "+test=full_rate"
     ]

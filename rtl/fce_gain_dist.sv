@@ -93,8 +93,8 @@ module fce_gain_dist
   assign returned = consume_q ^ consume_seen;
   assign stop_rise = stopped_q & ~stopped_d1;
 
-  // Count a channel as stopped for two cycles after its flag falls. The partition reset clears
-  // its consume toggles, and that change arrives this late; it must not return a credit.
+  // Count a channel as stopped for two cycles after its flag falls, to cover the partition's
+  // datapath reset, which releases up to two cycles after the flag.
   assign stop_window = stopped_q | stopped_d1 | stopped_d2;
 
   // stop latch and reinitialization handshake

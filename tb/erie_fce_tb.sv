@@ -180,6 +180,12 @@ module erie_fce_tb;
   int unsigned packets_retired = 0;
   bit          background_packets = 1'b0;
 
+  // coefficient writes with the next word already taken, by the number of cycles pkt_ready stays low
+  longint      coef_last_cycle = -10;
+  bit          coef_watch = 1'b0;
+  int          coef_low = 0;
+  int unsigned coef_stalls [4];
+
   // reset bookkeeping
   realtime     reset_release_time = 0;
   longint      release_core_cycle = 0;
@@ -388,7 +394,12 @@ module erie_fce_tb;
       if (checking && core_reset_shadow[1] && $isunknown(pkt_ready)) begin
         fail("pkt_ready is unknown");
       end
+      watch_coef_stall();
       if (pkt_valid && pkt_ready === 1'b1 && packet_queue.size() > 0) begin
+        if (core_cycles == coef_last_cycle + 1) begin
+          coef_watch = 1'b1;
+          coef_low = 0;
+        end
         if (first_word_pending) begin
           first_word_pending = 1'b0;
           $display("%0.3f ns: first packet word after the reset taken on core edge %0d after the release",
@@ -396,6 +407,9 @@ module erie_fce_tb;
         end
         packet_word++;
         if (packet_word == packet_queue[0].words.size()) begin
+          if (packet_queue[0].words[0][31:28] == PKT_COEF) begin
+            coef_last_cycle = core_cycles;
+          end
           model.packet(packet_queue[0].words);
           void'(packet_queue.pop_front());
           packet_word = 0;
@@ -404,6 +418,21 @@ module erie_fce_tb;
       end
     end
   end
+
+  // count the cycles that pkt_ready stays low behind a coefficient write with the next word taken
+  function automatic void watch_coef_stall();
+    if (!coef_watch || core_cycles < coef_last_cycle + 2) begin
+      return;
+    end
+    if (pkt_ready === 1'b0) begin
+      coef_low++;
+      return;
+    end
+    coef_watch = 1'b0;
+    if (coef_low < 4) begin
+      coef_stalls[coef_low]++;
+    end
+  endfunction
 
   function automatic int unsigned post(bit [31:0] words[$]);
     packet_item item = new();
@@ -819,6 +848,7 @@ module erie_fce_tb;
     packets_retired += packet_queue.size();
     packet_queue.delete();
     packet_word = 0;
+    coef_watch = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       flush(c);
       in_enable[c] = 1'b0;
@@ -1096,6 +1126,13 @@ module erie_fce_tb;
     end
     in_enable[c] = 1'b0;
     wait_rises(c, 1);
+    rate_restart(c, log_r1, log_r2);
+    awaiting_first[c] = 1'b1;
+    enable_input(c);
+  endtask
+
+  // write a changed rate and follow the restart until the converter side has left reset
+  task automatic rate_restart(int c, int log_r1, int log_r2);
     stop_allowed[c] = 1'b1;
     stop_seen[c] = 1'b0;
     clear_seen[c] = 1'b0;
@@ -1111,8 +1148,6 @@ module erie_fce_tb;
     end
     wait_rises(c, 4);
     stop_allowed[c] = 1'b0;
-    awaiting_first[c] = 1'b1;
-    enable_input(c);
   endtask
 
   // Tests
@@ -1583,9 +1618,50 @@ module erie_fce_tb;
       release_held(c, 0, held[c].size());
     end
     run_all(500);
+    coef_rounds();
+    run_all(100);
     for (int c = 0; c < CHANNELS; c++) begin
       $display("ch%0d: latency up to %0.1f ns", c, max_latency[c]);
     end
+  endtask
+
+  // Repeat until coefficient writes that waited one and two cycles for the SRAM port, with the next
+  // word already taken, have been seen twice each.
+  task automatic coef_rounds();
+    int round = 0;
+    while ((coef_stalls[2] < 2 || coef_stalls[3] < 2) && round < 8) begin
+      coef_round((round % 2 == 0) ? 3 : 1);
+      round++;
+    end
+    $display("%0.3f ns: %0d rounds of coefficient writes; with a word behind them pkt_ready stayed low for 1, 2 and 3 cycles %0d, %0d and %0d times",
+             $realtime, round, coef_stalls[1], coef_stalls[2], coef_stalls[3]);
+    if (coef_stalls[2] == 0 || coef_stalls[3] == 0) begin
+      fail("no coefficient write waited one and two cycles for the SRAM port");
+    end
+  endtask
+
+  // Park one channel while the others keep the engine busy, and write each of its path registers
+  // right behind a coefficient write to an unused profile. A word lost behind a waiting write shows
+  // in the parked channel's outputs once it runs again.
+  task automatic coef_round(int c);
+    int unsigned ticket;
+    int path;
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    for (int i = 0; i < 4 * PATHS; i++) begin
+      path = i / 4;
+      ticket = post_coef(16 + $urandom_range(0, 111), {$urandom(), $urandom()});
+      case (i % 4)
+        0: ticket = post_cfg(c, CFG_LOS_I + path, {14'($urandom()), 18'(int'($urandom_range(0, 40000)) - 20000)});
+        1: ticket = post_cfg(c, CFG_LOS_Q + path, {14'($urandom()), 18'(int'($urandom_range(0, 40000)) - 20000)});
+        2: ticket = post_cfg(c, CFG_DELAY + path, delay_word($urandom_range(0, 24), $urandom_range(0, 4095)));
+        default: ticket = post_cfg(c, CFG_SHIFT + path, {28'($urandom()), 4'($urandom_range(0, 2))});
+      endcase
+      wait_packets(ticket);
+      wait_core($urandom_range(0, 9));
+    end
+    enable_input(c);
+    wait_outputs(c, 60);
   endtask
 
   // every packet type, delay limits, configuration of gated and stopped channels
@@ -1740,6 +1816,135 @@ module erie_fce_tb;
     $display("%0.3f ns: ch%0d configured while stopped", $realtime, c);
   endtask
 
+  // Root clock pulses
+
+  // GATE(0) with GATE(1) right behind it runs the root clock for the wait after the raise, the drain
+  // decision and the wait before the drop. Four words between them keep the channel open one cycle more.
+  // Every edge count from 72 is a sum of short and long pulses, and eight waiting samples last past 95.
+  localparam int PULSE_SHORT = 2 * GATE_WAIT + 1;
+  localparam int PULSE_FIRST = 72;
+  localparam int PULSE_TRIALS = 24;
+
+  task automatic test_gate_pulse();
+    power_up();
+    bring_up();
+    // Pass the input through path 0 one sample late, so that an extra or a lost output shifts the
+    // compared stream.
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b1);
+      enable_input(c);
+    end
+    fork
+      gate_pulses(0);
+      gate_pulses(1);
+      gate_pulses(2);
+      gate_pulses(3);
+    join
+  endtask
+
+  // From a restart while gated, with eight samples waiting, give the channel a known number of root
+  // clock edges and count its outputs. Each sample period is SAMPLE_CYCLES edges, so the count must
+  // rise by exactly one for every SAMPLE_CYCLES more edges. The next restart comes while the clock
+  // is stopped at that edge count, which sweeps every cycle of the sample period.
+  task automatic gate_pulses(int c);
+    int counts[int];
+    int edges;
+    int pulses;
+    int long_pulses;
+    int unsigned taken;
+    string line;
+    wait_outputs(c, 60);
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    wait_packets(post_gate(c, 1'b1));
+    wait_core(300);
+    for (int trial = 0; trial < PULSE_TRIALS; trial++) begin
+      edges = PULSE_FIRST + trial;
+      pulses = (edges + PULSE_SHORT) / (PULSE_SHORT + 1);
+      long_pulses = edges - PULSE_SHORT * pulses;
+      rate_restart(c, 4 - trial % 2, 3);
+      offer_burst(c, 8);
+      wait_rises(c, 3);
+      taken = matched[c] + mismatched[c];
+      for (int i = 0; i < pulses; i++) begin
+        gate_pulse(c, (i * long_pulses) % pulses < long_pulses);
+      end
+      wait_rises(c, 12);
+      counts[edges] = matched[c] + mismatched[c] - taken;
+    end
+
+    // check the outputs per edge count
+    line = "";
+    foreach (counts[e]) begin
+      line = {line, $sformatf(" %0d", counts[e])};
+      if (counts.exists(e - 1) && counts[e] < counts[e - 1]) begin
+        fail($sformatf("ch%0d: %0d outputs after %0d root clock edges, %0d after one edge less",
+                       c, counts[e], e, counts[e - 1]));
+      end
+      if (counts.exists(e + SAMPLE_CYCLES) && counts[e + SAMPLE_CYCLES] != counts[e] + 1) begin
+        fail($sformatf("ch%0d: %0d outputs after %0d root clock edges but %0d after %0d",
+                       c, counts[e], e, counts[e + SAMPLE_CYCLES], e + SAMPLE_CYCLES));
+      end
+    end
+    $display("%0.3f ns: ch%0d outputs after %0d to %0d root clock edges:%s", $realtime, c, PULSE_FIRST,
+             PULSE_FIRST + PULSE_TRIALS - 1, line);
+    if (counts[PULSE_FIRST] == 0) begin
+      fail($sformatf("ch%0d: no output after %0d root clock edges", c, PULSE_FIRST));
+    end
+
+    // ungate and run on from the last trial's samples
+    wait_packets(post_gate(c, 1'b0));
+    enable_input(c);
+    wait_outputs(c, 40);
+
+    // withdraw gates while they drain, wait, or have just closed, with the input running
+    for (int gap = 0; gap <= GATE_WAIT + 2; gap++) begin
+      cancel_gate(c, gap);
+      wait_outputs(c, 10);
+    end
+    wait_outputs(c, 60);
+  endtask
+
+  // GATE(1) with GATE(0) gap words behind it
+  task automatic cancel_gate(int c, int gap);
+    int unsigned ticket = post_gate(c, 1'b1);
+    for (int i = 0; i < gap; i++) begin
+      ticket = post('{header(4'(8 + i), c, 0, $urandom())});
+    end
+    ticket = post_gate(c, 1'b0);
+    wait_packets(ticket);
+  endtask
+
+  // open the root gate for 2 * GATE_WAIT + 1 cycles, or one more with extra set
+  task automatic gate_pulse(int c, bit extra);
+    int unsigned ticket = post_gate(c, 1'b0);
+    if (extra) begin
+      for (int i = 0; i < GATE_WAIT; i++) begin
+        ticket = post('{header(4'd0, c, 0, $urandom())});
+      end
+    end
+    ticket = post_gate(c, 1'b1);
+    wait_packets(ticket);
+    wait_core(PULSE_SHORT + 8);
+  endtask
+
+  // offer samples on consecutive clk_ch edges
+  task automatic offer_burst(int c, int count);
+    realtime deadline = $realtime + 20000.0;
+    offer_budget[c] = count;
+    per_frame[c] = FRAME;
+    frame_position[c] = FRAME - 1;
+    in_enable[c] = 1'b1;
+    while (offer_budget[c] > 0 && $realtime < deadline) begin
+      #5;
+    end
+    if (offer_budget[c] > 0) begin
+      fail($sformatf("ch%0d: inputs not offered", c));
+    end
+    in_enable[c] = 1'b0;
+    offer_budget[c] = -1;
+  endtask
+
   // Run
 
   function automatic realtime watchdog_for(string name);
@@ -1777,6 +1982,7 @@ module erie_fce_tb;
       "short_stop": test_short_stop();
       "start": test_start();
       "full_rate": test_full_rate();
+      "gate_pulse": test_gate_pulse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     quiesce();
