@@ -1,0 +1,94 @@
+# ERIE-FCE physical flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_THREADS ?= 8
+BUILD ?= build
+
+# yosys-abc hangs under a long TMPDIR
+export TMPDIR := /tmp
+export NUM_THREADS
+export BUILD_DIR := $(BUILD)
+
+RTL_FILES ?= rtl/fce_pkg.sv $(filter-out rtl/fce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES
+SDC_fce_channel ?= constraints/fce_channel.sdc
+SDC_erie_fce ?= constraints/erie_fce.sdc
+
+LEVELS := fce_channel erie_fce
+STAGES := synth scan floorplan pdn global_place detail_place
+COMMON := flow/platform.tcl flow/common.tcl flow/checks.tcl flow/reports.tcl flow/run_stage.sh
+
+# stage outputs, in flow order
+OUTPUT_synth := 1_synth.v
+OUTPUT_scan := 2_scan.odb
+OUTPUT_floorplan := 3_floorplan.odb
+OUTPUT_pdn := 4_pdn.odb
+OUTPUT_global_place := 5_global_place.odb
+OUTPUT_detail_place := 6_detail_place.odb
+PREVIOUS_scan := synth
+PREVIOUS_floorplan := scan
+PREVIOUS_pdn := floorplan
+PREVIOUS_global_place := pdn
+PREVIOUS_detail_place := global_place
+
+# stage inputs beyond the shared scripts
+INPUTS_synth = flow/synth.tcl $(RTL_FILES)
+INPUTS_scan = flow/scan.tcl
+INPUTS_floorplan = flow/floorplan.tcl flow/$(1)/floorplan.tcl
+INPUTS_pdn = flow/pdn.tcl flow/$(1)/grid.tcl
+INPUTS_global_place = flow/global_place.tcl flow/scan_chains.tcl $(SDC_$(1))
+INPUTS_detail_place = flow/detail_place.tcl flow/layout_image.py $(SDC_$(1))
+
+# The top places the partition by its abstract and times it by its Liberty views
+VIEWS := $(BUILD)/fce_channel/views/fce_channel.lef
+LEVEL_INPUTS_erie_fce_scan := $(BUILD)/fce_channel/stamps/views.sha
+LEVEL_INPUTS_erie_fce_floorplan := $(BUILD)/fce_channel/stamps/views.sha
+LEVEL_INPUTS_erie_fce_global_place := $(BUILD)/fce_channel/stamps/views.sha
+LEVEL_INPUTS_erie_fce_detail_place := $(BUILD)/fce_channel/stamps/views.sha
+
+TOOL_synth := yosys
+
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).sha: FORCE $(if $(PREVIOUS_$(2)),$(BUILD)/$(1)/stamps/$(PREVIOUS_$(2)).sha) $(LEVEL_INPUTS_$(1)_$(2))
+	@flow/stamp.sh $$@ $(COMMON) flow/$(1)/settings.tcl $(call INPUTS_$(2),$(1)) $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/$(OUTPUT_$(2)): $(BUILD)/$(1)/stamps/$(2).sha | $(if $(PREVIOUS_$(2)),$(BUILD)/$(1)/$(OUTPUT_$(PREVIOUS_$(2)))) $(if $(LEVEL_INPUTS_$(1)_$(2)),$(VIEWS))
+	@SDC_FILE=$(SDC_$(1)) flow/run_stage.sh $(1) $(2) $(or $(TOOL_$(2)),openroad)
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(OUTPUT_$(2))
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Partition views for the top, from its latest stage, one corner a session
+VIEW_STAGE := detail_place
+VIEW_CLOCKS := ideal
+VIEW_CORNERS := slow typ fast
+$(BUILD)/fce_channel/stamps/views.sha: FORCE $(BUILD)/fce_channel/stamps/$(VIEW_STAGE).sha
+	@flow/stamp.sh $@ $(COMMON) flow/fce_channel/settings.tcl flow/views.tcl $(SDC_fce_channel) $(filter-out FORCE,$^)
+
+$(VIEWS): $(BUILD)/fce_channel/stamps/views.sha | $(BUILD)/fce_channel/$(OUTPUT_$(VIEW_STAGE))
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(OUTPUT_$(VIEW_STAGE)) VIEW_CLOCKS=$(VIEW_CLOCKS) SDC_FILE=$(SDC_fce_channel) \
+	    flow/run_stage.sh fce_channel views_$$corner openroad flow/views.tcl || exit 1; \
+	done
+
+.PHONY: fce_channel-views
+fce_channel-views: $(VIEWS)
+
+# Levels, CI and clean-up
+.PHONY: all ci fce_channel erie_fce clean FORCE
+all: fce_channel erie_fce
+fce_channel: fce_channel-detail_place fce_channel-views
+erie_fce: erie_fce-detail_place
+ci: fce_channel-global_place
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

@@ -1,0 +1,58 @@
+# Top settings
+
+# Synthesis
+set top erie_fce
+set clock_period_ps 7142
+set black_boxes {fce_channel}
+
+# Views
+set sram RM_IHPSG13_1P_256x48_c2_bm_bist
+set partition fce_channel
+set sram_masters [list $sram]
+set block_masters [list $partition]
+set macro_lef($sram) $sram_dir/lef/$sram.lef
+set macro_lef($partition) $build_dir/$partition/views/$partition.lef
+foreach corner {slow typ fast} {
+  set macro_lib($sram,$corner) $sram_dir/lib/${sram}_$sram_corner($corner).lib
+  set macro_lib($partition,$corner) $build_dir/$partition/views/${partition}_$corner.lib
+}
+set macro_masters [concat $sram_masters $block_masters]
+
+# Floorplan
+set aspect 2.0
+set spine_height 350.0
+set partition_gap 20.0
+set edge_margin 20.0
+set core_margin 3.5
+set macro_halo 8.0
+set row_min_width 30.0
+set sram_gap 20.0
+set sram_clearance 60.0
+set corridor_height 40.0
+set stage_width 150.0
+set pin_layer_h Metal3
+set pin_layer_v Metal2
+set pin_west {pkt_* clk_* rst_n test_mode scan_* cap_in_*}
+set pin_east {cap_out_*}
+set channel_pin_margin 20.0
+
+# Power grid
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set top_strap_offset 30.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Placement
+set place_density 0.60
+set min_routing_layer Metal2
+set setup_margin 0.05
+set max_routing_layer TopMetal1
+
+# Scan
+set scan_chains 4
+set scan_band 40.0
+set sync_first_stage *stage1*

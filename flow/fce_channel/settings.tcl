@@ -1,0 +1,49 @@
+# Channel partition settings
+
+# Synthesis
+set top fce_channel
+set clock_period_ps 7142
+set black_boxes {}
+
+# Views
+set sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_masters [list $sram]
+set block_masters {}
+set macro_lef($sram) $sram_dir/lef/$sram.lef
+foreach corner {slow typ fast} {
+  set macro_lib($sram,$corner) $sram_dir/lib/${sram}_$sram_corner($corner).lib
+}
+set macro_masters [concat $sram_masters $block_masters]
+
+# Floorplan
+set utilization 0.52
+set area_allowance 1.2
+set aspect 1.4
+set core_margin 3.5
+set bank_channel 80.0
+set bank_column_gap 200.0
+set macro_halo 8.0
+set row_min_width 30.0
+set pin_layer_h Metal3
+set pin_layer_v Metal2
+set pin_channel {ch_* clk_ch}
+set pin_spine {gain_* cfg_* ctl_* sts_* rst_* clk_core clk_scan scan_* test_mode}
+set spine_pin_span 0.25
+
+# Power grid
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Placement
+set place_density 0.62
+set min_routing_layer Metal2
+set setup_margin 0.05
+set max_routing_layer Metal5
+
+# Scan
+set scan_chains 4
+set scan_band 40.0
+set sync_first_stage *stage1*
