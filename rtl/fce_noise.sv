@@ -69,9 +69,9 @@ module fce_noise
     return {carry_row, sum_row};
   endfunction
 
-  // Sum the twelve signed bytes in a carry-save tree. Each byte is biased to unsigned by
+  // Reduce the twelve signed bytes to a sum row and a carry row. Each byte is biased to unsigned by
   // inverting its sign bit, and the bias of 12 x 128 is taken back as the constant 12'hA00.
-  function automatic logic [11:0] byte_sum(input logic [STATE_BITS-1:0] value);
+  function automatic logic [23:0] byte_rows(input logic [STATE_BITS-1:0] value);
     logic [11:0] row [UNIFORMS];
     logic [23:0] level1 [4];
     logic [23:0] level2 [3];
@@ -91,7 +91,7 @@ module fce_noise
     level3[1] = compress(level2[1][23:12], level2[2][11:0], level2[2][23:12]);
     level4 = compress(level3[0][11:0], level3[0][23:12], level3[1][11:0]);
     level5 = compress(level4[11:0], level4[23:12], level3[1][23:12]);
-    return level5[11:0] + level5[23:12];
+    return level5;
   endfunction
 
   // Each register below holds its state already leapt once: a draw sums the bytes of the
@@ -102,7 +102,8 @@ module fce_noise
   logic                  seed_load [CHANNELS][LANES];
   logic [STATE_BITS-1:0] selected [LANES];
   logic [STATE_BITS-1:0] advanced [LANES];
-  logic [11:0]           sum_ahead [CHANNELS][LANES];
+  logic [23:0]           rows_ahead [CHANNELS][LANES];
+  logic [23:0]           rows_selected [LANES];
   logic [11:0]           sum_q [LANES];
   logic                  ahead_changed [CHANNELS];
   logic [STATE_BITS-1:0] seed_value;
@@ -130,11 +131,13 @@ module fce_noise
       assign advanced[l][i] = ^(selected[l] & LEAP[i*STATE_BITS +: STATE_BITS]);
     end
 
+    assign rows_selected[l] = rows_ahead[draw_ch][l];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sum_q[l] <= '0;
       end else if (draw_req) begin
-        sum_q[l] <= sum_ahead[draw_ch][l];
+        sum_q[l] <= rows_selected[l][11:0] + rows_selected[l][23:12];
       end
     end
 
@@ -153,14 +156,14 @@ module fce_noise
         end
       end
 
-      // Sum the bytes of every stored state each cycle, so a draw only selects a finished sum.
-      // The sum trails its state by one cycle, which is safe because the engine never draws for
-      // a channel in the cycle after that channel's state moved.
+      // Reduce the bytes of every stored state each cycle, so a draw only selects two rows and
+      // adds them. The rows trail their state by one cycle, which is safe because the engine
+      // never draws for a channel in the cycle after that channel's state moved.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          sum_ahead[c][l] <= '0;
+          rows_ahead[c][l] <= '0;
         end else begin
-          sum_ahead[c][l] <= byte_sum(ahead[c][l]);
+          rows_ahead[c][l] <= byte_rows(ahead[c][l]);
         end
       end
 
