@@ -7,8 +7,9 @@ ERIE-FCE is delivered as one hard block, ``erie_fce``, which contains four copie
 channel ports and capture bus, and feed its supply pins on TopMetal2. Everything inside the block, the partitions
 included, is routed and checked at the block level.
 
-No layout exists yet. The block has not been synthesized, placed or routed, so every size, latency and power figure
-below is a plan estimate. The figures will come from the runs.
+Both levels have been synthesized and placed, but no routed layout exists yet. The sizes below are from placement,
+and the partition views that the top uses are written from the placed partition with ideal clocks. Latency and power
+figures will come from the routed design.
 
 
 Clocks
@@ -59,7 +60,9 @@ Hand-off views
 ==============
 
 The Makefile builds every view from the repository into ``build/``. No view is committed. The record of the
-stop-restart run (``+test=stop_restart``) in ``runs/`` goes with the views.
+stop-restart run (``+test=stop_restart``) in ``runs/`` goes with the views. The table lists the views that the block
+is handed off with. So far only the partition's LEF and its Liberty views at the three corners exist, written from
+its placed database for the top's own flow.
 
 .. list-table::
    :header-rows: 1
@@ -94,34 +97,41 @@ The SRAM models of the kit have a fast view at -55 C, not -40 C. The fast corner
 Placement in the chip
 =====================
 
-The block is twice as wide as tall, about 4,700 x 2,350 um at the plan's estimate. Inside it the partitions are placed
-as follows.
+The block is twice as wide as tall, 5,095.68 x 2,547.72 um (12.98 mm2) as placed. Each partition is 1,503.36 x
+1,077.30 um (1.62 mm2). The partitions sit in two rows, 20 um apart within a row, with a spine of 348 um between the
+rows. Their lower-left corners, in um from the block's lower-left corner, are these.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Position
+     - Lower-left corner (um)
      - Orientation
      - Channel edge
    * - u_ch0
      - north row, west of centre
+     - 1,034.40, 1,447.74
      - R0
      - north
    * - u_ch1
      - north row, east of centre
+     - 2,557.92, 1,447.74
      - MY
      - north
    * - u_ch2
      - south row, west of centre
+     - 1,034.40, 22.68
      - MX
      - south
    * - u_ch3
      - south row, east of centre
+     - 2,557.92, 22.68
      - R180
      - south
 
-The spine between the rows carries the engine, its three SRAMs and the capture corridor from west to east.
+The spine between the rows carries the engine, its three SRAMs along the spine's north side and the capture corridor
+along its south side, from west to east. The regions west and east of the partition rows hold no logic.
 
 .. list-table:: Pin sides of erie_fce
    :header-rows: 1
@@ -130,14 +140,20 @@ The spine between the rows carries the engine, its three SRAMs and the capture c
    * - Edge
      - Ports
    * - west
-     - ``pkt_*``, ``clk_core``, ``clk_bus``, ``clk_scan``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``, ``cap_in_data``, ``cap_in_valid``, all at the spine
+     - ``pkt_*``, ``clk_core``, ``clk_bus``, ``clk_scan``, ``clk_ch0`` to ``clk_ch3``, ``rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``, ``cap_in_data``, ``cap_in_valid``, all within the spine (1,100 to
+       1,448 um from the south edge)
    * - east
-     - ``cap_out_data``, ``cap_out_valid``, at the spine
+     - ``cap_out_data``, ``cap_out_valid``, within the spine
    * - north
-     - ``clk_ch0``, ``ch0_*`` over ``u_ch0``, and ``clk_ch1``, ``ch1_*`` over ``u_ch1``
+     - ``ch0_*`` over ``u_ch0`` (1,755 to 1,818 um from the west edge) and ``ch1_*`` over ``u_ch1`` (3,278 to
+       3,342 um)
    * - south
-     - ``clk_ch2``, ``ch2_*`` under ``u_ch2``, and ``clk_ch3``, ``ch3_*`` under ``u_ch3``
+     - ``ch2_*`` under ``u_ch2`` and ``ch3_*`` under ``u_ch3``, within a micron of the positions in the north row
+
+Note that the channel clocks ``clk_ch0`` to ``clk_ch3`` enter on the west edge with the other clocks, not next to
+their channels' sample ports. Inside the block each partition has its channel pins, ``clk_ch`` included, in the middle
+of its channel edge, and its spine pins on the east quarter of the edge that faces the spine.
 
 Place the block so that the packet source and the capture-bus input are to its west, the capture buffer memory to its
 east, and the converters of channels 0 and 1 to its north and of 2 and 3 to its south. The capture bus uses its full
@@ -179,7 +195,7 @@ budget.
 Not yet available
 =================
 
-No GDS, LEF, Liberty, netlist, SPEF or SDC exists yet, because no synthesis or layout has been run, and there is
-no record of the stop-restart run yet. The die size, pin
-positions, clock latencies at the ports, chain lengths, power and IR drop will come from the runs and will replace the
-estimates above. Until the block passes sign-off at both levels, the README says that it is not signed off.
+No GDS, netlist after routing, SPEF or SDC for hand-off exists yet, because no level has been routed, and there is no
+record of the stop-restart run yet. The LEF and Liberty views of the partition are from placement with ideal clocks.
+Clock latencies at the ports, power and IR drop will come from the routed design and will replace the estimates above.
+Until the block passes sign-off at both levels, the README says that it is not signed off.

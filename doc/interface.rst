@@ -255,7 +255,7 @@ from a top register, and every ``clk_core`` output comes from a partition regist
      - input overflow flag, synchronized from ``clk_ch``
    * - sts_consume
      - out
-     - [PATHS-1:0]
+     - [PATHS-1:0], [3:0] at four paths
      - clk_core
      - consume toggle per path
 
@@ -373,7 +373,7 @@ Partition registers
 ===================
 
 The registers are written through CFG packets and cannot be read back. They keep their values through stops, gates and
-restarts, and only the chip reset clears them. ``p`` is the path, from 0 to ``PATHS - 1``.
+restarts, and only the chip reset clears them. ``p`` is the path, from 0 to ``PATHS - 1`` (0 to 3 at four paths).
 
 .. list-table::
    :header-rows: 1
@@ -425,20 +425,20 @@ Status, gains and consume toggles
      - input overflow flag of channels 0 to 3 (``sts_overflow``)
      - 0
 
-``pkt_status`` is a top register loaded every cycle from the partitions' ``sts_*`` registers. A stop flag is 1 while the
-channel's clock is taken as stopped or the channel is restarting. It is set by the chip reset and clears when the
-channel's first toggle is seen. The overflow flag is sticky. It sets when an input sample is dropped at a full input
-buffer, and only a reset of the channel's ``clk_ch`` domain clears it.
+``pkt_status`` is a top register that resets to 0x0F and then loads every cycle from the partitions' ``sts_*``
+registers. A stop flag is 1 while the channel's clock is taken as stopped or the channel is restarting. It is set by
+the chip reset and clears when the channel's first toggle is seen. The overflow flag is sticky. It sets when an input
+sample is dropped at a full input buffer, and only a reset of the channel's ``clk_ch`` domain clears it.
 
 The gain bus of each partition carries at most one gain per cycle. A ``gain_valid`` pushes ``{gain_i, gain_q}`` into
 the two-entry buffer of path ``gain_path``. The top sends a gain only against a credit, so the buffer never
 overflows (the RTL asserts this). A gain that reaches a partition whose core datapath is in reset is dropped, because
 it belongs to the run before the stop.
 
-``sts_consume[p]`` flips once for every entry that path ``p`` pops, and holds its level otherwise. Every reset of the
-channel's core datapath (chip reset, clock stop, rate-change restart) returns it to 0. The top compares it with a
-registered copy and returns a credit on every change, except the one that such a reset causes. The credit rules are in
-the specification.
+``sts_consume[p]`` flips once for every entry that path ``p`` pops, and holds its level otherwise. It is kept through
+clock stops, rate-change restarts and gates, and only the core reset ``rst_core_n`` returns it to 0. The top compares
+it with a registered copy and returns a credit on every change. The credit rules, including those for a restart, are
+in the specification.
 
 
 Sample ports and capture bus
@@ -500,6 +500,10 @@ then waits one cycle, until ``pkt_ready`` rises.
      - zero, then one credit per path when the channel is first seen running
      - held at zero, then reloaded after the reinitialization
      - kept, no jobs while gated
+   * - consume toggles (``sts_consume``)
+     - 0
+     - kept
+     - kept
    * - START, gate request
      - cleared
      - kept

@@ -24,94 +24,116 @@ to ``u_ch3``, in the top ``erie_fce``. Both levels read ``PATHS`` and the other 
 its wrapper (``fce_sram_256x48``, ``fce_sram_256x32``, ``fce_clock_gate``, ``fce_clock_mux``, ``fce_sync`` and
 ``fce_reset_sync``).
 
-.. list-table:: Units and cell estimates at PATHS = 6
+.. list-table:: Units
    :header-rows: 1
-   :widths: 12 18 55 15
+   :widths: 12 18 70
 
    * - Level
      - Unit
      - Contents
-     - Cells
    * - erie_fce
      - packet receiver
      - packet decode, coefficient writes, profile and seed registers, configuration buses (``fce_packet_rx``)
-     - 1,500
    * - erie_fce
      - noise lanes
      - two lanes (I, Q) with one 96-bit LFSR state per channel and lane (``fce_noise``)
-     - 2,500
    * - erie_fce
      - biquad engine
      - job scheduler, two 24x18 MAC lanes, round and saturate, three 256x48 SRAMs (``fce_engine``)
-     - 5,000
    * - erie_fce
      - gain distributor
      - credits, stop latch, gate sequencing, gain buses, ``pkt_status`` (``fce_gain_dist``)
-     - 1,500
    * - erie_fce
      - capture retimer
      - 129-bit capture bus, two ``clk_bus`` stages (``fce_capture_retimer``)
-     - 700
    * - erie_fce
      - clocking
      - scan clock muxes, core and bus reset synchronizers (``fce_top_clocking``)
-     - 100
    * - fce_channel
      - channel clocking
      - stop detector, root clock gate, scan clock muxes, channel reset synchronizers (``fce_ch_clocking``)
-     - 200
    * - fce_channel
      - elastic buffers
      - input and output buffers, 8 x 32 bits, Gray pointers (``fce_async_fifo``)
-     - 1,000
    * - fce_channel
      - gain interpolators
      - two cascaded order-2 CIC interpolators for I and Q, time-shared over the paths, gain buffers
-     - 6,000
    * - fce_channel
      - delay line
      - four 256x32 banks, write pointer, fill count, read addresses
-     - 1,200
    * - fce_channel
      - Farrow and tap
      - cubic Farrow filter, complex tap gain, path accumulator, output rounding
-     - 7,000
    * - fce_channel
      - configuration
      - delay, fraction, shift, line-of-sight and rate registers
-     - 2,000
 
-The estimates come to 12,000 cells for the top's own logic and 18,000 for each partition, 84,000 placed in all. They
-are estimates until the first synthesis replaces them.
+The plan estimated 12,000 cells for the top's own logic and 18,000 for each partition, 84,000 in all. Synthesis gives
+far more. The counts below leave out buffers, because the floorplan removes the mapper's buffers and placement
+buffers again from wire lengths.
+
+.. list-table:: Cells without buffers at PATHS = 4, latest synthesis
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Level
+     - Cells
+     - Flip-flops
+   * - fce_channel, each of four
+     - 29,962
+     - 4,184
+   * - erie_fce, own logic
+     - 24,233
+     - 3,630
+   * - total
+     - about 144,000
+     - 20,366
+
+Each partition also holds its four 256x32 banks, and the top its three 256x48 SRAMs.
 
 
 Path count and throughput
 -------------------------
 
-A sample period is ``2 x PATHS + 4`` core cycles, so a channel sustains 140 MHz / (2 x PATHS + 4). At ``PATHS`` = 6 the
-period is 16 cycles and the rate is 8.75 MS/s, which the requirements ask for and which is enough for 5 MHz channels.
+A sample period is ``2 x PATHS + 4`` core cycles, so a channel sustains 140 MHz / (2 x PATHS + 4). The locked goal
+``bench_channel_msps`` >= 8.75 allows at most six paths. ``PATHS`` was set after the first synthesis of both levels at
+four, five and six paths.
 
-.. list-table:: Sample period and sustained rate
+.. list-table:: Path count, first synthesis (cells without buffers)
    :header-rows: 1
 
    * - PATHS
      - Cycles per sample
      - Sustained rate (MS/s)
+     - Partition cells
+     - Top cells
+     - Total cells
    * - 4
      - 12
      - 11.67
+     - 29,799
+     - 21,770
+     - about 141,000
    * - 5
      - 14
      - 10.00
+     - 32,716
+     - 22,080
+     - about 153,000
    * - 6
      - 16
      - 8.75
-   * - 8
-     - 20
-     - 7.00
+     - 34,513
+     - 22,266
+     - about 160,000
 
-``PATHS`` is 6 for now. Eight paths would give 7.0 MS/s, below the required 8.75 MS/s, so ``PATHS`` stays between 4
-and 6. The choice within that range waits for the cell counts of the first synthesis.
+Every total is above the planned 84,000, and four paths comes nearest, so ``PATHS`` is 4. Eight paths would give
+20 cycles and 7.0 MS/s, below the goal. The cycles and rates in the table are derived from the formula, and the cell
+counts were measured. At four paths a sample period is 12 cycles (85.7 ns) and a channel sustains 140 MHz / 12 =
+11.67 MS/s. The workload run measures 11.667 MS/s on every channel (``FIGURE channel_msps``).
+
+Every other figure in this document that depends on ``PATHS`` is given at four paths and is derived, unless it is
+marked as measured.
 
 
 Fading generation
@@ -122,14 +144,16 @@ Memories
 
 The engine uses three ``fce_sram_256x48`` macros: the I state, the Q state and the coefficients. A state word holds
 ``{w1[23:0], w2[23:0]}`` of one section of one path, at address ``gp x 8 + s``. Here ``gp = c x PATHS + p`` is the global
-path index of path ``p`` of channel ``c``, sections 0 to 3 are the Doppler filter and 4 to 7 the interpolator. At six
-paths 192 of the 256 words are used. After a chip reset the engine clears all 256 words of both state SRAMs, one word a
-cycle, before it starts any job.
+path index of path ``p`` of channel ``c``, sections 0 to 3 are the Doppler filter and 4 to 7 the interpolator. At four
+paths 4 x PATHS x 8 = 128 of the 256 words are used. After a chip reset the engine clears all 256 words of both state
+SRAMs, one word a cycle, before it starts any job.
 
 The coefficient SRAM holds eight profiles of eight sections, two words a section, so 128 words are used. The address
 and record layout are those of the COEF packet. The coefficient SRAM is never cleared, so you load the profiles you use
 before you start a channel. The section counts ``nd`` and ``ni`` of each profile and the profile of each path are held
-in flip-flops.
+in flip-flops. Each profile's counts are written through a fixed field of their own, selected by comparing the
+address. A write at a variable bit offset becomes a shift by a negative amount in the synthesized netlist, which
+Verilator simulates as a right shift.
 
 
 Noise lanes
@@ -152,6 +176,16 @@ draw from its state, in that channel's job order. The default seed of channel ``
 is::
 
    {16'hACE1 ^ {12'd0, c[1:0], l, 1'b1}, 80'h5A5A_3C3C_9696_0F0F_1234}
+
+The 96-step leap is one XOR network, and the twelve-byte sum would follow it in the same cycle, which does not fit the
+core period. The lanes therefore keep each state, and each seed register, one leap ahead, and a draw takes its value
+from the stored state while it stores the next leap. Every cycle, each stored state's twelve bytes are reduced in a
+carry-save tree to a sum row and a carry row, which are registered. A draw then only selects its channel's two rows
+and adds them into the output register, which holds the value from the cycle after the request.
+
+The rows trail their state by one cycle, so no channel may be drawn in the cycle after its state moved (by a draw, a
+seed write or a reload). An assertion in ``fce_noise`` holds this. The engine meets it, because draws are issued in the
+first cycle of a 5-cycle slot and a reinitialization loads the seeds before the channel's credits return.
 
 
 Biquad section
@@ -195,8 +229,10 @@ reinitializing). Eligible channels are served round robin. Because no channel's 
 its own noise state, a channel's gains depend only on its own job count, configuration and profiles. That keeps the
 running channels sample-exact while another one is stopped, gated or restarted.
 
-The Doppler condition staggers Doppler jobs over the global path index, so while the channels run in step at most two
-Doppler jobs fall in one round.
+The Doppler condition staggers Doppler jobs over the global path index. At four paths the 16 global paths take the 16
+phases of the condition one each, so while the channels run in step exactly one Doppler job falls in each round. A
+channel's paths have consecutive phases, so a restart can put at most one Doppler job per channel, four in all, into
+one round.
 
 
 Engine pipeline
@@ -238,37 +274,34 @@ Engine load
 
 A job is 4.25 sections on average (four interpolator sections, and four Doppler sections every 16th job), which is
 21.25 cycles. A path consumes one gain every ``R1 x R2`` samples, and ``R1 x R2`` is at least 64, so each path needs a
-job at most once per ``64 x (2 x PATHS + 4)`` core cycles. A round takes 20 cycles per path plus 20 per Doppler job.
-The worst round has one Doppler job from every channel at once, which a restart can cause, followed by the pipeline
-tail (11 cycles) and one channel's reinitialization (``8 x PATHS`` writes). After a chip reset the state SRAM clear
-(256 cycles) comes before the first round.
+job at most once per 64 x 12 = 768 core cycles. A round takes 20 cycles per path plus 20 per Doppler job. The worst
+round has one Doppler job from every channel at once, which a restart can cause, followed by the pipeline tail (11
+cycles) and one channel's reinitialization (``8 x PATHS`` = 32 writes). After a chip reset the state SRAM clear (256
+cycles) comes before the first round, which holds one Doppler job (global path 0).
 
-.. list-table:: Engine load and worst cases, in core cycles
+.. list-table:: Engine load at four paths, derived
    :header-rows: 1
+   :widths: 45 15 40
 
-   * - PATHS
-     - Average load
-     - Worst round, tail and reinitialization
-     - Clear and first round after reset
-     - First gain needed
-   * - 4
+   * - Case
+     - Core cycles
+     - Derivation
+   * - average load
      - 44 %
+     - 16 x 21.25 / 768
+   * - worst round, tail and reinitialization
      - 443
-     - 616
+     - 16 x 20 + 4 x 20 + 11 + 32
+   * - clear, first round and tail after a chip reset
+     - 607
+     - 256 + 16 x 20 + 20 + 11
+   * - first gain needed after the preloaded entry
      - 768
-   * - 6
-     - 50 %
-     - 619
-     - 796
-     - 1,024
-   * - 8
-     - 53 %
-     - 795
-     - 956
-     - 1,280
+     - 64 x 12
 
-At six paths, for example, the worst round is 24 x 20 + 4 x 20 + 11 + 48 = 619 cycles, and the first gain after the
-preloaded entry is needed 64 x 16 = 1,024 cycles after the channel starts. Every case fits its deadline.
+Both worst cases end before the first gain after the preloaded entry is needed. These figures are derived and not
+measured. The full-rate run resets the block with every channel at the full rate, ``R1 x R2`` = 64 and four Doppler and
+four interpolator sections on every path, and no input sample is dropped.
 
 
 Reinitialization
@@ -284,18 +317,19 @@ Gain delivery and credits
 -------------------------
 
 Each partition holds a two-entry gain buffer per path. After any channel reset the buffer holds one zero entry
-(``g[0]``). The gain distributor keeps a credit count (0 to 2) per path. It starts at one after a reset, a job issue
-takes one, and a change of the path's consume toggle returns one. The gain bus to each partition is registered and
-point to point, one gain per cycle. The consume toggle is a level that flips once per consumed entry, never a pulse,
-because the partition's clocks can stop in the middle of a pulse. A channel reset returns the toggles to zero, and the
-top counts no credit for that change.
+(``g[0]``). The gain distributor keeps a credit count (0 to 2) per path. A job issue takes one, and a change of the
+path's consume toggle returns one. The gain bus to each partition is registered and point to point, one gain per cycle.
+The consume toggle is a level that flips once per consumed entry, never a pulse, because the partition's clocks can
+stop in the middle of a pulse. The toggles are kept through stops, gates and restarts, and only the core reset
+``rst_core_n`` clears them, so a channel reset makes no change that the top would have to discount.
 
 Every rising ``sts_stopped`` sets the channel's restart latch, and a chip reset counts as a stop. The latch holds the
 credits at zero and requests the reinitialization. It also catches stops only just longer than the detection time,
-which would otherwise restart the channel before its fading state is reinitialized. Credits come back when the
-reinitialization is done and ``sts_stopped`` is low. Each path then gets one credit plus one for every consume change
-seen since ``sts_stopped`` fell, at most two. A path therefore never has more than two gains outstanding, and its gain
-buffer never overflows.
+which would otherwise restart the channel before its fading state is reinitialized. The top treats the channel as
+stopped for a window of the stop flag and the two cycles after it falls, which cover the release of the partition's
+datapath reset. Credits come back when the reinitialization is done and the window has closed. Each path then has one
+credit plus one for every consume change seen after the window, at most two. A path therefore never has more than two
+gains outstanding, and its gain buffer never overflows.
 
 
 Channel datapath
@@ -304,11 +338,20 @@ Channel datapath
 Sample period
 -------------
 
-The core side starts a sample period only when all of these hold: the channel is started (by its START packet), the
-input buffer is not empty, and, if the sample needs a new gain (``n mod (R1 x R2) == 0``), every path's gain buffer is
-not empty. The output is then a function of the accepted input samples alone, whatever the timing.
+The core side starts a sample period only when all of these hold:
 
-.. list-table:: Sample period (2 x PATHS + 4 core cycles)
+* the channel is started (by its START packet),
+* the input buffer is not empty,
+* the output buffer can take every sample in flight,
+* and, if the sample needs a new gain (``n mod (R1 x R2) == 0``), every path's gain buffer is not empty.
+
+The output is then a function of the accepted input samples alone, whatever the timing. For the output condition the
+core side counts the samples between their start and their push into the output buffer. A period starts only while
+that count plus the buffer's fill, as its writer sees it, is below eight. At four paths a period (85.7 ns) is shorter
+than a cycle of a 10 MHz converter clock, which drains one sample per cycle. Without the condition a backlog in the
+input buffer moves into the output buffer faster than it drains and overflows it.
+
+.. list-table:: Sample period (2 x PATHS + 4 = 12 core cycles)
    :header-rows: 1
    :widths: 20 80
 
@@ -316,7 +359,7 @@ not empty. The output is then a function of the accepted input samples alone, wh
      - Work
    * - 1
      - write the new sample into bank ``n mod 4`` at address ``(n / 4) mod 256``
-   * - 2 per path
+   * - 2 per path (8)
      - read four consecutive samples (one from each bank), Farrow, tap gain, accumulate
    * - 3
      - round, saturate and push the output sample
@@ -332,14 +375,15 @@ bits) is written on the gated ``clk_core`` and read on ``clk_ch``. Both use Gray
 input sample is written when ``ch_in_valid`` is high, the buffer is not full and ``rst_ch_n`` is released. A sample
 that finds the buffer full is dropped and sets the sticky overflow flag in the ``clk_ch`` domain, which only
 ``rst_ch_n`` clears. The output buffer raises ``ch_out_valid`` for one ``clk_ch`` cycle per sample whenever it is not
-empty.
+empty. The start condition above keeps it from filling, and an assertion checks that no sample is pushed into it
+while it is full.
 
 
 Delay line
 ----------
 
-Four ``fce_sram_256x32`` banks (``u_bank0`` to ``u_bank3``) keep 1,024 samples, 117 us at 8.75 MS/s. The taps of path
-``p`` are::
+Four ``fce_sram_256x32`` banks (``u_bank0`` to ``u_bank3``) keep 1,024 samples, 87.8 us at the full 11.67 MS/s. The
+taps of path ``p`` are::
 
    a = x[n-D]   b = x[n-D-1]   c = x[n-D-2]   e = x[n-D-3]
 
@@ -559,7 +603,8 @@ A chain never ends on the first stage of a synchronizer.
 Floorplan
 =========
 
-The figures below use the plan's estimates. They are estimates until the first synthesis replaces the cell area.
+The outlines below are derived from the measured synthesized area. Figures from placement are marked as such and
+remain estimates until a routed design exists.
 
 Partition
 ---------
@@ -569,34 +614,77 @@ Clock tree and timing repair add 15 to 20 percent to the synthesized cell area, 
 
    core area = (1.2 x synthesized scan area + macro area) / 0.52
 
-.. list-table:: Partition core, plan estimate
+The synthesized scan area is measured on the netlist after scan flop replacement, with the mapper's buffers removed.
+
+.. list-table:: Partition outline
    :header-rows: 1
-   :widths: 55 45
+   :widths: 60 40
 
    * - Quantity
-     - Estimate
-   * - synthesized area with scan flops (18,000 cells at about 24 um2)
-     - 0.432 mm2
+     - Value
+   * - synthesized area with scan flops (29,958 cells), measured
+     - 527,199 um2
    * - macro area (four 256x32 banks of 416.64 x 118.78 um)
-     - 0.198 mm2
-   * - core area ((1.2 x 0.432 + 0.198) / 0.52)
-     - 1.38 mm2
-   * - core at 1.4:1 (width x height)
-     - about 1,390 x 995 um
+     - 197,954 um2
+   * - core area ((1.2 x 527,199 + 197,954) / 0.52)
+     - 1,597,294 um2
+   * - core at 1.4:1, rounded up to whole sites and rows
+     - 1,495.68 x 1,069.74 um
+   * - die, with a 3.5 um margin rounded to the grid on each side
+     - 1,503.36 x 1,077.30 um (1.62 mm2)
 
-The channel edge is the north edge. The four banks sit near it as two facing pairs, the north pair in R0 with pins down
-and the south pair in MX with pins up, so all read data lands in one logic channel between them. The elastic buffers
-and the stop detector sit by the channel pins, and the Farrow and tap datapath fills the middle. The gain
-interpolators, gain buffers and configuration registers sit along the south edge, which faces the spine and holds the
-``gain_*``, ``cfg_*``, ``ctl_*``, ``sts_*``, reset, scan and ``clk_core`` pins near its east end. Signals route on Metal1
-to Metal5.
+.. list-table:: Partition after detailed placement (estimates)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - placed cells
+     - 33,318 (29,961 without buffers)
+   * - cell area
+     - 552,454 um2
+   * - utilization
+     - 46.9 percent
+   * - worst setup slack, slow corner, before the clock tree
+     - +0.009 ns
+
+Placement has added 5 percent to the synthesized cell area so far. The core reaches 52 percent when the cell area has
+grown by the full allowance of 20 percent, to 632,639 um2.
+
+The channel edge is the north edge. The four banks stand in two columns at the west and east ends of the north edge.
+In each column the upper bank (``u_bank0``, ``u_bank1``) is in R0 with its pins down and the lower one (``u_bank2``,
+``u_bank3``) in MX with its pins up, so their read data meet in the 80 um channel between them. The columns are
+662 um apart, and the channel pins (``ch_*``, ``clk_ch``) sit between them in the middle of the north edge. The spine
+pins (``gain_*``, ``cfg_*``, ``ctl_*``, ``sts_*``, ``rst_n``, ``rst_core_n``, ``clk_core``, ``clk_scan``, ``scan_*``,
+``test_mode``) sit on the east quarter of the south edge, which faces the spine. Only the banks and pins are fixed,
+and the standard cells are placed freely around them. Signals route up to Metal5, which leaves TopMetal1 to the supply
+straps.
 
 
 Top
 ---
 
-The die is twice as wide as tall. The partitions sit in two rows with at most 40 um between neighbours, and a spine runs
-west to east between the rows.
+The die is twice as wide as tall. Its height is two partition rows, a 350 um spine between them and a 20 um margin at
+the north and south edges. The two partitions of a row are 20 um apart, inside the limit of 40 um.
+
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - height (2 x (1,077.30 + 20) + 350 = 2,544.60 um, rounded up to whole rows)
+     - 2,547.72 um
+   * - width (twice the height, rounded to the site grid)
+     - 5,095.68 um
+   * - die area
+     - 12.98 mm2
+   * - width of a partition row (2 x 1,503.36 um and a 20.16 um channel)
+     - 3,026.88 um
+   * - spine between the partition rows, as placed
+     - 347.76 um
+   * - three 256x48 SRAMs in a row (596.48 x 118.78 um each, 20 um apart)
+     - 1,830 x 119 um
 
 .. list-table:: Partition placement
    :header-rows: 1
@@ -622,29 +710,16 @@ west to east between the rows.
      - R180
      - south
 
-The mirroring puts every partition's spine pins at the die's centre. The spine holds the engine and noise lanes at the
-centre, the three 256x48 SRAMs in a row beside the engine with their pins facing it, and a capture corridor of
-standard-cell rows kept free of SRAMs and other logic and routed on Metal3 and Metal5, so the capture bus never crosses
-an SRAM. The packet receiver, the clock, reset and scan ports and ``cap_in_*`` are on the west edge at the spine, and
-``cap_out_*`` is on the east edge. The first capture stage is at the west end and the second at the east end. The top
-routes signals up to TopMetal1.
+The mirroring puts every partition's spine pins at the die's centre. The three 256x48 SRAMs sit in a row along the
+north side of the spine, in R0 with their pins down towards the engine, and end 60 um west of the spine pins of
+``u_ch0``. A capture corridor 40 um tall runs along the south side of the spine and is kept free of other logic by a
+soft blockage. The 129 registers of the first capture stage are placed in the rows at its west end, and those of the
+second stage at its east end. The regions west and east of the partition rows (1,034 um wide each) are blocked, so the
+top's cells stay in the spine.
 
-.. list-table:: Top die, plan estimate
-   :header-rows: 1
-   :widths: 55 45
-
-   * - Quantity
-     - Estimate
-   * - height (two partition rows of 995 um, a spine of about 350 um, edge margins)
-     - about 2,350 um
-   * - width (twice the height)
-     - about 4,700 um
-   * - width of a partition row (2 x 1,390 um and a 40 um channel)
-     - 2,820 um
-   * - three 256x48 SRAMs in a row (596.48 x 118.78 um each)
-     - 1,790 x 119 um
-
-The regions west and east of the partition rows (about 940 um each) hold only port logic.
+The packet port, every clock port (``clk_ch0`` to ``clk_ch3`` included), the reset, the scan ports and ``cap_in_*`` are
+on the west edge within the spine, and ``cap_out_*`` is on the east edge. Each channel's sample ports are on the north
+or south edge, right above or below its partition's channel pins. The top routes signals up to TopMetal1.
 
 
 Power grid and IR drop
@@ -689,7 +764,7 @@ derates. Uncertainty is 3 percent of each period for setup and 50 ps for hold.
      - 0.3 ns
      - 2.7 ns
      - 0.5 ns
-     - a designed trunk along the spine, so the west and east capture stages, 4.7 mm apart, see the same edge
+     - a designed trunk along the spine, so the west and east capture stages, about 4.9 mm apart, see the same edge
    * - clk_scan
      - 1.2 ns
      - none given

@@ -3,12 +3,11 @@ ERIE-FCE verification
 =====================
 
 ERIE-FCE is checked against a bit-exact, untimed reference model by one self-checking testbench at the top level. The
-model and the testbench are written from the specification and the interface documents, and the testbench by someone
-other than the author of the RTL. The partition is tested where it stands, inside the top. Sign-off then adds the
-``signoff`` command at both levels and a few scripts of the project's own for the targets that the command does not
-measure.
+model and the testbench are written from the specification and the interface documents, apart from the RTL. The
+partition is tested where it stands, inside the top. Sign-off then adds the ``signoff`` command at both levels and a
+few scripts of the project's own for the targets that the command does not measure.
 
-No run has been made yet, so this document holds no results. Results go into the run records under ``runs/``.
+The results measured so far are given under Results. No check has run on a routed design yet.
 
 
 Reference model
@@ -56,46 +55,59 @@ mutants repeat them.
    * - Run
      - What it does
      - What it checks
+   * - ``+test=workload``
+     - runs all four channels at the full rate (seven samples every 24 ``clk_ch`` cycles at 40 MHz, 11.67 MS/s)
+       with traffic on the capture bus
+     - no overflow, outputs equal to the model, the throughput line ``FIGURE channel_msps`` (review row 5), and the
+       activity for the power check
+   * - ``+test=stop_restart`` (``+seed=1`` and ``+seed=2``)
+     - stops and restarts every channel clock eight times and gates every channel eight times, in random order and at
+       random phases, including in the middle of jobs. The clock comes back at a random period from 25 to 100 ns.
+     - running channels equal to the model sample by sample, restarted channels equal to the model after the restart,
+       the stop seen at ``pkt_status`` within 32 core cycles of the last edge, the first output within 64 ``clk_ch``
+       cycles of the restart (review row 3)
    * - ``+test=reset``
      - applies the chip reset in mid-traffic with the channel clocks at 10 and 40 MHz, then offers a packet word and
        input samples in the first cycle after each domain leaves reset
      - ``pkt_ready`` low during reset, ``pkt_status`` after reset, no channel flagged stopped once its clock runs, no
        sample lost after the release, outputs equal to the model (review row 1)
    * - ``+test=config``
-     - writes registers to running, gated and stopped channels, including delays 0, 1 and 1,020, a write of 1,023,
-       clamped rates and ignored addresses
+     - sends every packet type, including ignored types, custom and all-zero seeds, and writes registers to running,
+       gated and stopped channels, including delays 0, 1 and 1,020, a write of 1,023, clamped rates and ignored
+       addresses
      - outputs equal to the model after the ungate or restart, the delay saturation (review rows 2 and 4)
-   * - ``+test=stop_restart``
-     - stops and restarts every channel clock and every gate eight times at random phases, including in the middle of
-       jobs
-     - running channels equal to the model sample by sample, restarted channels equal to the model after the restart,
-       the stop seen at ``pkt_status`` within 32 core cycles of the last edge, the first output within 64 ``clk_ch``
-       cycles of the restart (review row 3)
-   * - ``+test=workload``
-     - runs all four channels at 140 MHz / (2 x PATHS + 4) for a sustained period
-     - no overflow, outputs equal to the model, the throughput line ``FIGURE channel_msps`` (review row 5), and the
-       activity for the power check
-   * - ``+test=full_rate``
-     - resets with all channels at the full rate and ``R1 x R2`` = 64
-     - no gain late (no overflow at the full rate, and the gain buffer assertion in the RTL holds), outputs equal to the
-       model (review row 8)
-   * - ``+test=short_stop``
-     - stops each channel clock for just over the detection time
-     - the channel is restarted with reinitialized fading state and matches the model after the restart (review row 9)
-   * - ``+test=start``
-     - sends samples and packets before START, loads the coefficients after reset, starts the channels one at a time
-     - no output before START, the first eight samples kept, outputs equal to the model after START (review row 10)
-   * - ``+test=rate_change``
-     - changes ``L1`` and ``L2`` on running channels, and writes a rate that clamps to the current one
-     - a restart only on a real change, outputs equal to the model with ``channel_restart`` after the change (review
-       row 11)
    * - ``+test=capture``
      - sends random capture words and applies the chip reset in mid-traffic
      - ``cap_out_*`` equal to ``cap_in_*`` two ``clk_bus`` cycles earlier, ``cap_out_valid`` low in reset, a word taken
        in the first cycle after the release
    * - ``+test=overflow``
-     - offers samples faster than the sustained rate, before START and while gated
+     - offers more than eight samples before START and while gated, then clears the flags by a clock stop or a rate
+       change, with channels 1 and 3 coming back at 10 MHz
      - the overflow flags in ``pkt_status``, that they stay set and clear only on a restart, the kept samples equal to
+       the model
+   * - ``+test=rate_change``
+     - changes ``L1`` and ``L2`` on running channels, and writes a rate that clamps to the current one
+     - a restart only on a real change, the stop flag held for at least 40 core cycles, outputs equal to the model
+       with ``channel_restart`` after the change (review row 11)
+   * - ``+test=short_stop``
+     - stops each channel clock eight times for just over the detection time
+     - the channel is restarted with reinitialized fading state and matches the model after the restart (review row 9)
+   * - ``+test=gate_pulse``
+     - gates each channel, restarts it by a rate change while gated with eight samples waiting, and then runs its root
+       clock for 72 to 95 edges through short GATE(0) and GATE(1) pairs. It then withdraws gates while they drain,
+       wait or have just closed.
+     - exactly one more output for every 12 more root clock edges, so no sample period is gained or lost across a
+       gate, the channel running on after the ungate, outputs equal to the model (review rows 2 and 11)
+   * - ``+test=start``
+     - sends samples with no packet for 100 us after the reset, then loads the coefficients and starts the channels
+       one at a time
+     - no output before START, the first eight samples kept, outputs equal to the model after START (review row 10)
+   * - ``+test=full_rate``
+     - resets in mid-traffic, loads four Doppler and four interpolator sections on every path with ``R1 x R2`` = 64
+       and starts all channels at the full rate. It then parks one channel at a time while the others keep the engine
+       busy, and writes coefficients to an unused profile with register writes right behind them.
+     - no input dropped at the full rate and the gain buffer assertion holding (review row 8), coefficient writes that
+       wait one and two cycles for the SRAM port with ``pkt_ready`` low, no word lost behind them, outputs equal to
        the model
 
 ``FIGURE channel_msps`` becomes the figure ``bench_channel_msps``, which the locked limits hold to at least 8.75.
@@ -108,16 +120,70 @@ Every reset is tested alone, in mid-traffic and with an access in the first cycl
    * - Reset
      - Runs
    * - chip reset (``rst_core_n`` and the channel resets)
-     - ``+test=reset``
+     - ``+test=reset``, ``+test=full_rate``
    * - a channel's ``clk_ch`` domain, by a clock stop
-     - ``+test=stop_restart``, ``+test=short_stop``
+     - ``+test=stop_restart``, ``+test=short_stop``, ``+test=overflow``
    * - a channel's ``clk_ch`` domain, by a rate-change restart
-     - ``+test=rate_change``
+     - ``+test=rate_change``, ``+test=gate_pulse``, ``+test=overflow``
    * - the capture bus reset ``rst_bus_n``
      - ``+test=capture``
 
 For the channel resets the testbench offers a sample in every cycle from the moment the clock returns, so the first
 cycle after the release carries a sample.
+
+
+Results
+=======
+
+The ``signoff`` command measured these on the RTL of ``erie_fce``. Coverage and mutants were measured before the last
+change to the noise lanes (the registered byte rows), and the bench after it.
+
+.. list-table:: Function checks
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Check
+     - Result
+     - Limit
+   * - bench
+     - 12 of 12 runs pass, ``bench_channel_msps`` = 11.667 on every channel
+     - every run, and at least 8.75
+   * - coverage
+     - 98.9 percent of lines (1,221 of 1,235) and 98.5 percent of branches (474 of 481)
+     - at least 90 percent each
+   * - mutants
+     - 29 of 30 caught (96.7 percent), and 19 of 20 in control logic (95 percent)
+     - at least 85 and 70 percent
+
+In the same bench runs a stop was shown at ``pkt_status`` at most 24 core cycles after the last ``clk_ch`` edge (the
+limit is 32), and the first output came at most 29 ``clk_ch`` cycles after a restart (the limit is 64).
+
+Two mutants survive, and neither can be seen at a port.
+
+* ``u_ch0.u_status.sts_consume[0]`` inverted makes the top see one false consume change right after the chip reset.
+  That change falls in the stop window that follows the reset, where the credits are held at zero, so it is absorbed.
+* ``u_ch1.u_tap_sum.op_last`` inverted changes a redundant state that matters only for back-to-back loads of the tap
+  sum, which never occur.
+
+Verification also found two design faults. They are not rows of the design review, because the plan did not contain
+them.
+
+.. list-table:: Faults found by verification
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Found by
+     - Fault
+     - Fix
+   * - ``+test=overflow``, ``+test=stop_restart`` (seeds 11 to 24)
+     - At four paths a sample period (85.7 ns) is shorter than a 10 MHz converter cycle. A backlog moved into the
+       output buffer faster than it drained, and a later clock stop overflowed it.
+     - A sample period starts only when the output buffer can take every sample in flight.
+   * - mutants, run with no mutant on the RTL as Yosys reads it
+     - The profile section counts were written at a variable bit offset. In that reading the write becomes a shift by
+       a negative amount, which Verilator simulates as a right shift, so profiles 1 to 7 kept no sections and 9 of 15
+       runs mismatched.
+     - Each profile's counts are written through a fixed field of their own.
 
 
 Sign-off
@@ -152,43 +218,50 @@ configurations include the locked limits. ``fce_channel`` is run whole first, th
      - lock, rebuilt, levels, goals, faults, record
      - the locked limits, the hand-off views, ``bench_channel_msps``
 
-CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants once a landing's testbench passes and
-coverage from RTL freeze. It also runs the flow of ``fce_channel`` through global placement, ``signoff run --early`` on
-each level, and the floorplan check. ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the
-command and the scripts below. The design is signed off when one such run gives ``SIGNOFF PASS`` at both levels and the
-scripts pass.
+CI (``scripts/ci.sh``) runs the lock check and ``signoff run --only lock,design,bench`` at both levels on every
+landing. It also runs the flow of ``fce_channel`` through global placement, ``signoff run --early`` on the placed
+partition and on the top's netlist, and the floorplan check of the placed partition. The flow runs both levels through
+detailed placement so far, and the top reads the partition's abstract and timing views written from its placed
+database with ideal clocks. The design is signed off when one run from a clean checkout to GDS gives ``SIGNOFF PASS``
+at both levels and the scripts below pass.
 
 
 Project scripts
 ===============
 
-These scripts cover what the command does not measure, such as timing across the two levels. None of them exists yet,
-and all are planned.
+These scripts cover what the command does not measure, such as timing and clock skew across the two levels. Each
+prints its progress and ends with PASS or FAIL. A script that cannot run fails, and each is seen to fail once on a bad
+input before its result is trusted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 22 43 35
 
    * - Script
      - What it checks
      - Status
-   * - scan shift simulation
-     - shifts a pattern through every chain of the final netlist in shift mode and compares it at ``scan_out``
-     - planned
-   * - four-state simulation
-     - a short Icarus run of the RTL in which no control output (``pkt_ready``, ``pkt_status``, ``chN_out_valid``,
-       ``cap_out_valid``) is unknown after reset
-     - planned
-   * - flat timing
-     - both levels' final netlists and parasitics timed together in OpenSTA, in both modes at both corners
-     - planned
-   * - skew and insertion
+   * - ``scripts/scan_shift.sh``
+     - traces every chain in a level's database, then shifts a pattern through every chain of its netlist in shift
+       mode (the top with the partition's netlist in every instance) and compares it at ``scan_out``
+     - run on placed databases only. Fails on a partition whose chain 2 is cut by ``tests/cases/scan_cut_chain.tcl``.
+   * - ``scripts/four_state.sh``
+     - an Icarus run of the RTL with the reset applied in traffic, in which no output (``pkt_ready``, ``pkt_status``,
+       ``chN_out_*``, ``cap_out_*``, ``scan_out``) is unknown after reset
+     - passes on the RTL, 13 outputs. Fails with ``tests/cases/four_state_stop_flag_reset.patch``, which removes the
+       stop flag's reset.
+   * - ``scripts/flat_timing.tcl``
+     - both levels' netlists and parasitics timed together in OpenSTA, in both modes at both corners
+     - run on placed databases only, with parasitics estimated from placement and ideal clocks
+   * - ``scripts/clock_report.tcl``
      - ``clk_core`` insertion 6.0 ns and skew 0.7 ns across both levels, ``clk_ch`` 4.6 ns and 0.5 ns, ``clk_bus``
        2.7 ns and 0.5 ns, ``clk_scan`` skew 0.5 ns in shift mode
-     - planned
-   * - utilization and floorplan check
-     - partition utilization at most 52 percent on the final placed design, aspect up to 1.4:1, top channels at most
-       40 um, keep-outs, pin sides, macro orientation, scan chains and routing layers
-     - planned
+     - run on databases from placement and from a trial clock tree only, with parasitics estimated from placement
+   * - ``scripts/utilization.tcl``
+     - utilization of a placed database (cells and macros over the core, fill left out) against a limit
+     - run on placed databases only. 46.9 percent on the placed partition against 52. Fails with a limit of 40.
+   * - ``scripts/check_floorplan.tcl``
+     - partition utilization at most 52 percent, aspect up to 1.4:1, top channels at most 40 um, keep-outs, pin
+       sides, macro orientation, scan flops and routing layers
+     - run in CI on the placed partition
 
-A script that cannot run fails. Each one is shown to fail once on a bad input before it is trusted.
+None of these results counts for sign-off until the scripts run on the routed design of both levels.
