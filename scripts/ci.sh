@@ -34,7 +34,7 @@ step lock signoff lock
 
 # Sources and bench at both levels
 for level in fce_channel erie_fce; do
-  step "$level-function" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench --out "$build/ci/$level"
+  step "$level-function" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench,coverage,mutants --out "$build/ci/$level"
 done
 
 # Partition flow through global placement
