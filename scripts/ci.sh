@@ -37,18 +37,18 @@ for level in fce_channel erie_fce; do
   step "$level-function" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench,coverage,mutants --out "$build/ci/$level"
 done
 
-# Partition flow through global placement
-step fce_channel-place make "fce_channel-global_place" NUM_THREADS="$threads" BUILD="$build"
+# Partition flow through detailed placement
+step fce_channel-place make "fce_channel-detail_place" NUM_THREADS="$threads" BUILD="$build"
 
 # Constraints of the placed partition and of the top's netlist
 step fce_channel-early signoff run signoff/fce_channel.toml -j "$threads" \
-  --early "$build/fce_channel/5_global_place.odb" --out "$build/ci/fce_channel.early"
+  --early "$build/fce_channel/6_detail_place.odb" --out "$build/ci/fce_channel.early"
 step erie_fce-synth make "erie_fce-synth" NUM_THREADS="$threads" BUILD="$build"
 step erie_fce-early signoff run signoff/erie_fce.toml -j "$threads" \
   --early "$build/erie_fce/1_synth.v" --out "$build/ci/erie_fce.early"
 
 # Floorplan and scan targets of the placed partition
-step fce_channel-floorplan env LEVEL=fce_channel DB="$build/fce_channel/5_global_place.odb" BUILD_DIR="$build" \
+step fce_channel-floorplan env LEVEL=fce_channel DB="$build/fce_channel/6_detail_place.odb" BUILD_DIR="$build" \
   openroad -no_splash -threads "$threads" -exit scripts/check_floorplan.tcl
 
 if ((failed)); then
