@@ -86,7 +86,8 @@ fce_channel-views: $(VIEWS)
 all: fce_channel erie_fce
 fce_channel: fce_channel-detail_place fce_channel-views
 erie_fce: erie_fce-detail_place
-ci: fce_channel-global_place
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -47,6 +47,9 @@ step erie_fce-synth make "erie_fce-synth" NUM_THREADS="$threads" BUILD="$build"
 step erie_fce-early signoff run signoff/erie_fce.toml -j "$threads" \
   --early "$build/erie_fce/1_synth.v" --out "$build/ci/erie_fce.early"
 
+# Control outputs known after reset, four-state RTL simulation
+step four-state bash scripts/four_state.sh
+
 # Floorplan and scan targets of the placed partition
 step fce_channel-floorplan env LEVEL=fce_channel DB="$build/fce_channel/6_detail_place.odb" BUILD_DIR="$build" \
   openroad -no_splash -threads "$threads" -exit scripts/check_floorplan.tcl
