@@ -19,7 +19,7 @@ SDC_fce_channel ?= constraints/fce_channel.sdc
 SDC_erie_fce ?= constraints/erie_fce.sdc
 
 LEVELS := fce_channel erie_fce
-STAGES := synth scan floorplan pdn global_place detail_place
+STAGES := synth scan floorplan pdn global_place detail_place cts global_route detail_route final
 COMMON := flow/platform.tcl flow/common.tcl flow/checks.tcl flow/reports.tcl flow/run_stage.sh
 
 # stage outputs, in flow order
@@ -29,11 +29,19 @@ OUTPUT_floorplan := 3_floorplan.odb
 OUTPUT_pdn := 4_pdn.odb
 OUTPUT_global_place := 5_global_place.odb
 OUTPUT_detail_place := 6_detail_place.odb
+OUTPUT_cts := 7_cts.odb
+OUTPUT_global_route := 8_global_route.odb
+OUTPUT_detail_route := 9_detail_route.odb
+OUTPUT_final := 10_final.odb
 PREVIOUS_scan := synth
 PREVIOUS_floorplan := scan
 PREVIOUS_pdn := floorplan
 PREVIOUS_global_place := pdn
 PREVIOUS_detail_place := global_place
+PREVIOUS_cts := detail_place
+PREVIOUS_global_route := cts
+PREVIOUS_detail_route := global_route
+PREVIOUS_final := detail_route
 
 # stage inputs beyond the shared scripts
 INPUTS_synth = flow/synth.tcl $(RTL_FILES)
@@ -42,13 +50,14 @@ INPUTS_floorplan = flow/floorplan.tcl flow/$(1)/floorplan.tcl
 INPUTS_pdn = flow/pdn.tcl flow/$(1)/grid.tcl
 INPUTS_global_place = flow/global_place.tcl flow/scan_chains.tcl $(SDC_$(1))
 INPUTS_detail_place = flow/detail_place.tcl flow/layout_image.py $(SDC_$(1))
+INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl flow/$(1)/clock.tcl flow/layout_image.py $(SDC_$(1))
+INPUTS_global_route = flow/global_route.tcl $(SDC_$(1))
+INPUTS_detail_route = flow/detail_route.tcl $(SDC_$(1))
+INPUTS_final = flow/final.tcl flow/stream.py flow/layout_image.py $(SDC_$(1))
 
-# The top places the partition by its abstract and times it by its Liberty views
+# The top places and routes the partition by its abstract, times it by its Liberty views and streams its GDS
 VIEWS := $(BUILD)/fce_channel/views/fce_channel.lef
-LEVEL_INPUTS_erie_fce_scan := $(BUILD)/fce_channel/stamps/views.sha
-LEVEL_INPUTS_erie_fce_floorplan := $(BUILD)/fce_channel/stamps/views.sha
-LEVEL_INPUTS_erie_fce_global_place := $(BUILD)/fce_channel/stamps/views.sha
-LEVEL_INPUTS_erie_fce_detail_place := $(BUILD)/fce_channel/stamps/views.sha
+$(foreach stage,$(filter-out synth,$(STAGES)),$(eval LEVEL_INPUTS_erie_fce_$(stage) := $(BUILD)/fce_channel/stamps/views.sha))
 
 TOOL_synth := yosys
 
@@ -65,16 +74,16 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# Partition views for the top, from its latest stage, one corner a session
-VIEW_STAGE := detail_place
-VIEW_CLOCKS := ideal
+# Partition views for the top, from the routed partition after extraction, one corner a session
+VIEW_STAGE := final
+VIEW_CLOCKS := propagated
 VIEW_CORNERS := slow typ fast
 $(BUILD)/fce_channel/stamps/views.sha: FORCE $(BUILD)/fce_channel/stamps/$(VIEW_STAGE).sha
 	@flow/stamp.sh $@ $(COMMON) flow/fce_channel/settings.tcl flow/views.tcl $(SDC_fce_channel) $(filter-out FORCE,$^)
 
 $(VIEWS): $(BUILD)/fce_channel/stamps/views.sha | $(BUILD)/fce_channel/$(OUTPUT_$(VIEW_STAGE))
 	@for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_SOURCE=$(OUTPUT_$(VIEW_STAGE)) VIEW_CLOCKS=$(VIEW_CLOCKS) SDC_FILE=$(SDC_fce_channel) \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(basename $(OUTPUT_$(VIEW_STAGE))) VIEW_CLOCKS=$(VIEW_CLOCKS) SDC_FILE=$(SDC_fce_channel) \
 	    flow/run_stage.sh fce_channel views_$$corner openroad flow/views.tcl || exit 1; \
 	done
 
@@ -84,8 +93,8 @@ fce_channel-views: $(VIEWS)
 # Levels, CI and clean-up
 .PHONY: all ci fce_channel erie_fce clean FORCE
 all: fce_channel erie_fce
-fce_channel: fce_channel-detail_place fce_channel-views
-erie_fce: erie_fce-detail_place
+fce_channel: fce_channel-final fce_channel-views
+erie_fce: erie_fce-final
 ci:
 	bash scripts/ci.sh
 

@@ -40,7 +40,8 @@ if {$shifting} {
 }
 
 # clk_scan and the functional clocks meet only behind the root muxes, which test_mode switches while the clocks are
-# stopped, so no path is launched by one and captured by the other.
+# stopped, so no path is launched by one and captured by the other. The functional clocks stay out of any group
+# among themselves, as in func, so that each crossing keeps the bound of its own exception below.
 if {$free} {
   set_clock_groups -logically_exclusive -group clk_scan -group {clk_core clk_ch}
 }
@@ -180,9 +181,37 @@ if {$sdc_mode eq "func"} {
   set_max_delay -ignore_clock_latency 10.0 -to [get_ports scan_out*]
 }
 
-set scan_data [get_pins -quiet -of_objects [all_registers -cells] -filter "lib_pin_name==SCD"]
-if {$functional && [llength $scan_data]} {
-  # Bound the chains on the functional clocks, which never shift them
-  set_max_delay -ignore_clock_latency 10.0 -from [get_clocks {clk_core clk_ch}] -to $scan_data
-  set_false_path -hold -from [get_clocks {clk_core clk_ch}] -to $scan_data
+# A lockup latch joins two chain segments and passes shift data only, so its data pin takes the same bound as the
+# scan data pins. The scan data pins behind it, past any buffer, are launched at the latch's opening edge, up to half
+# a converter period after the flop before it, so they take one converter period. The latch's enable pin is left
+# out, because an exception to it times the clock arrival itself as data.
+set lockup_data [get_pins -quiet scan_lockup_*/D]
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+set lockup_loads [expr {[llength $lockup_outputs] ? [get_fanout -from $lockup_outputs -endpoints_only -flat] : {}}]
+set lockup_load_names [lmap pin $lockup_loads {get_full_name $pin}]
+set scan_data [concat [get_pins -quiet -of_objects [all_registers -cells] -filter "lib_pin_name==SCD"]]
+set scan_data [concat [lmap pin $scan_data {if {[get_full_name $pin] in $lockup_load_names} continue; set pin}] \
+  $lockup_data]
+if {$sdc_mode eq "func"} {
+  # Bound the chains, which the functional clocks never shift. The exceptions name endpoints only, because a clock
+  # in their -from would carry the whole pin list into the tag of every clock path and make each query of the mean
+  # clock arrival take minutes. In func the endpoints see the functional clocks alone.
+  set_max_delay -ignore_clock_latency 10.0 -to $scan_data
+  set_false_path -hold -to $scan_data
+  if {[llength $lockup_loads]} {
+    set_max_delay -ignore_clock_latency 25.0 -to $lockup_loads
+    set_false_path -hold -to $lockup_loads
+  }
+} elseif {$functional} {
+  # In flow a scan data pin is timed on its own root's functional clock like any short path, and on clk_scan in
+  # shift. A chain changes root only at a lockup latch, so the latch's data pin and the scan data pins behind it
+  # are the crossings on the functional clocks, and take the bounds and the hold cut.
+  if {[llength $lockup_data]} {
+    set_max_delay -ignore_clock_latency 10.0 -from [get_clocks {clk_core clk_ch}] -to $lockup_data
+    set_false_path -hold -from [get_clocks {clk_core clk_ch}] -to $lockup_data
+  }
+  if {[llength $lockup_loads]} {
+    set_max_delay -ignore_clock_latency 25.0 -from [get_clocks {clk_core clk_ch}] -to $lockup_loads
+    set_false_path -hold -from [get_clocks {clk_core clk_ch}] -to $lockup_loads
+  }
 }

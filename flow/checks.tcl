@@ -62,6 +62,32 @@ proc check_constraints {report} {
   puts "constraints: every endpoint constrained ([llength $bounded] by set_max_delay only)"
 }
 
+proc check_crossings {report} {
+  # Fail on a path between two clocks that no exception bounds, because every clock is asynchronous to the others
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  set timed {}
+  foreach from $clocks {
+    foreach to $clocks {
+      if {$from eq $to} {
+        continue
+      }
+      foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$path_end is_path_delay]} {
+          lappend timed "$from to $to at [get_full_name [$path_end pin]]"
+        }
+      }
+    }
+  }
+  set handle [open $report w]
+  puts $handle [join $timed "\n"]
+  close $handle
+  if {[llength $timed] > 0} {
+    error "[llength $timed] paths between asynchronous clocks are timed as synchronous, see $report"
+  }
+  puts "constraints: every path between [llength $clocks] clocks is bounded or excluded"
+}
+
 proc check_supply_pins {} {
   set loose {}
   foreach inst [[ord::get_db_block] getInsts] {

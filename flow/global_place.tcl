@@ -14,12 +14,19 @@ check_supply_grid
 # Stitch the scan chains along a first, rough placement
 global_placement -skip_nesterov_place
 source $flow_dir/scan_chains.tcl
+
+# Read the constraints again, since the lockup latches that they name exist only now
+read_constraints $::env(SDC_FILE)
 check_constraints $level_dir/reports/unconstrained.rpt
+check_crossings $level_dir/reports/crossings.rpt
 
 # Release the clock cells while repair buffers their select and enable nets, which fails on a protected load;
 # the cells themselves must come out unchanged
 set clock_cells_before [clock_cell_masters]
 protect_clock_cells 0
+
+# Buffer every port, so that no port meets logic directly
+buffer_ports
 
 # Place
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1

@@ -41,5 +41,24 @@ set abc_load_ff 6.0
 # supplies
 set supply_nets {VDD VSS}
 
+# clock tree cells
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set delay_cell sg13g2_dlygate4sd3_1
+
+# Physical cells. Fill only, because the decap cells break rule M1.b.
+set antenna_cell {sg13g2_antennanp A}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # timing
 set ocv_derate 0.05
+
+# Extraction, with sign-off's capacitance spread of the slow and fast corners
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set capacitance_scale(slow) 1.12
+set capacitance_scale(typ) 1.0
+set capacitance_scale(fast) 0.88
+
+# Layout streams
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set layer_map $platform_dir/sg13g2.map

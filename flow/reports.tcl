@@ -4,9 +4,12 @@ proc ns {seconds} {
   return [format "%.3f" [expr {$seconds * 1e9}]]
 }
 
-proc report_stage_timing {stage} {
+proc report_stage_timing {stage {parasitics placement}} {
+  # parasitics: placement or global_routing to estimate them, anything else to keep those read
   global level_dir
-  estimate_parasitics -placement
+  if {$parasitics in {placement global_routing}} {
+    estimate_parasitics -$parasitics
+  }
   set setup_wns [sta::worst_slack_scene slow max]
   set setup_tns [sta::total_negative_slack_scene_cmd slow max]
   set hold_wns [sta::worst_slack_scene fast min]

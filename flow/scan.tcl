@@ -22,6 +22,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $plain] > 0} {
   error "[llength $plain] sequential cells have no scan twin: [lrange $plain 0 9]"
 }
+# Rename a register that carries the name of the port it drives. Parasitics name a port's
+# nodes PORT:N, which reads as a pin of an instance of the same name.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set inst [$block findInst [$bterm getName]]
+  if {$inst ne "NULL"} {
+    $inst rename "[$bterm getName]_reg"
+  }
+}
+
 set scan_flops [llength [get_cells -quiet -filter "ref_name == sg13g2_sdfrbp_1" *]]
 puts "scan flops $scan_flops"
 

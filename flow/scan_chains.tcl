@@ -170,6 +170,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
     odb::dbNet_destroy $output_net
+  } elseif {$output_net ne "NULL"} {
+    # Rename the net that the port has left but other pins keep (a shared tie, or the link from a partition), since
+    # a written netlist would join a net of the port's name to the port
+    $output_net rename scan_link_$chain
   }
   puts "scan: chain $chain has [llength [lindex $chains $chain]] flops"
 }

@@ -62,7 +62,7 @@ abc -D $clock_period_ps -script $abc_script -liberty $cell_lib(slow) -constr $co
 # Clean up for the netlist
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$min_buffer
 check -assert -mapped
 

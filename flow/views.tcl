@@ -3,21 +3,31 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Time one corner a session, so that each view keeps its own corner's delays
-set corners [list $::env(VIEW_CORNER)]
-read_db $level_dir/$::env(VIEW_SOURCE)
+set corner $::env(VIEW_CORNER)
+set corners [list $corner]
+set source $level_dir/$::env(VIEW_SOURCE)
+read_db $source.odb
 read_libraries
 
+# Take the corner's extracted parasitics where the source has them
+set extracted [file exists ${source}_$corner.spef]
+if {$extracted} {
+  read_spef ${source}_$corner.spef
+  puts "views: parasitics from ${source}_$corner.spef"
+}
+
 # Read the constraints without their port drivers, which the model would otherwise count into every arc
-foreach command {::set_driving_cell ::sta::set_driving_cell} {
-  rename $command ${command}_kept
-  proc $command {args} {}
+set ::sdc_mode views
+if {$::env(VIEW_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
 }
 load_timing
-foreach command {::set_driving_cell ::sta::set_driving_cell} {
-  rename $command {}
-  rename ${command}_kept $command
+if {!$extracted} {
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
+if {$::env(VIEW_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 
 set view_dir $level_dir/views
 file mkdir $view_dir

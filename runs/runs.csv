@@ -6,3 +6,19 @@ top-place1,2026-12-20,erie_fce,detail_place,-1.690,-10.628,-0.245,,,528368,first
 bench-rtl1,2026-12-20,erie_fce,bench,,,,,,,testbench on RTL: 10 of 11 runs pass; +test=overflow stops on the output-buffer assertion at 4 paths; fixed by the output-room rule
 mutants1,2026-12-20,erie_fce,mutants,,,,,,,mutant check: the unmutated Yosys reading fails 9 of 15 runs by a few LSB; fixed by writing profile counts through fixed slices; then 27 of 30 and 18 of 20 caught
 top-noise2,2026-12-20,erie_fce,global_place,0.006,0.000,-0.245,,,525347,placement after the noise lane fix; the -1.69 ns noise path is gone; the stage then stopped on a script edited during the run
+ch-cts1,2026-12-20,fce_channel,detail_place,-37.908,-37.908,-0.169,,,552454,the tree builder stopped with CTS-0118 on its dummy loads; a bound on the lockup enable pin timed the clock as data
+ch-cts2,2026-12-20,fce_channel,cts (stopped),0.009,0.000,-0.169,,,552454,tree built; reading the constraints after the tree took over 20 minutes (clock -from in the scan bound); stopped
+ch-cts3,2026-12-20,fce_channel,global_place,-0.681,-2.067,-0.166,,,,endpoint-only scan bound also bounded the tester's scan inputs in flow; stopped
+ch-cts4,2026-12-20,fce_channel,global_place (failed),,,,,,,crossing check: two lockup crossings unbounded because the constraints were read before stitching
+ch-cts5,2026-12-20,fce_channel,cts,-2.295,-2.295,0.020,,,599837,trees built and matched; the one miss is the bound of 10 ns behind a clk_ch lockup latch (half a period); bound raised to 25 ns
+ch-grt1,2026-12-20,fce_channel,global_route,-0.062,-0.213,0.038,0,,600933,no overflow (Metal2 47.7%, Metal3 47.0%, Metal4 6.5%, Metal5 8.7%); repair at global route from -0.453; no antenna violation
+ch-drt2,2026-12-20,fce_channel,detail_route,-0.084,-0.155,-0.176,0,0,601004,routed clean in 637 s with one antenna round (4 nets); hold at an SRAM data pin reads -0.176 ns on global-route estimates; ch-drt1 stopped at once on DRT-0509 (-bottom_routing_layer)
+ch-final1,2026-12-20,fce_channel,final,-0.085,-0.172,-0.044,0,0,601004,fill; GDS with the SRAM layouts; extracted parasitics; 40 hold endpoints at SRAM data pins and reset removal to 0.044 ns; views written from the routed partition
+top-place2,2026-12-20,erie_fce,detail_place,0.053,0.000,-1.431,,,,placement on the routed partition views; hold at the partition pins waits for the tree (TNS -218.790)
+top-cts1,2026-12-20,erie_fce,cts (stopped),,,,,,,trees built; SRAMs 1.28 ns ahead of the core registers; a bound behind a lockup latch named a buffer pin; stopped and fixed
+top-cts2,2026-12-20,erie_fce,cts,0.041,0.000,0.034,,,573154,trees built in 330 s; 8 buffers split the bus leaf nets to 8 loads; core registers +0.28 ns and SRAMs +1.22 ns matched to the partitions; west stage +1.79 ns; 774 hold buffers; first global route stopped on a missing helper (pin_centre)
+top-grt1,2026-12-20,erie_fce,global_route (stopped),,,,not cleared after 11 of 50 iterations,,,603 diodes beside the partitions' pins; congestion iterations took 20 to 90 s each; stopped
+top-grt2,2026-12-20,erie_fce,global_route (stopped),,,,not cleared after 12 of 20 iterations,,,less capacity held back (Metal2 0.5 Metal3 0.35 above 0.1); still overflowing; stopped
+top-grt-diag,2026-12-20,erie_fce,global_route (diagnosis),,,,86133,,,two iterations with congestion allowed: horizontal overflow on Metal3 (50194) and Metal5 (23926); two thirds in gcells of no capacity over the western partitions
+clock-cts1,2026-12-20,both,cts (top) final (partition),,,,,,,scripts/clock_report.tcl FAIL: clk_core skew 1.187 ns slow; clk_bus skew 1.386 ns; clk_scan skew 2.094 ns; clk_ch within limits; disagrees with the flow's measurement; SPEF nodes of nets named like instances dropped (8339 warnings)
+top-spine500,2026-12-20,erie_fce,global_route (stopped),-0.804,-56.903,-0.020,not cleared after 6 of 20 iterations,,550906,spine 500 um (die 5390 x 2695 um): still overflowing; tree matching overshot the SRAMs by 1.1 ns (SRAM read paths -0.804 ns); matching now measured after every cell; spine set back to 350 um

@@ -22,8 +22,8 @@ proc fail {message} {
 
 # Each mode and corner runs in a session of its own, which this script starts
 if {![info exists ::env(CLOCK_MODE)]} {
-  # Take the stages from STAGE and PARTITION_STAGE, 6_final by default
-  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+  # Take the stages from STAGE and PARTITION_STAGE, 10_final by default
+  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "10_final"}]
   set partition_stage [expr {[info exists ::env(PARTITION_STAGE)] ? $::env(PARTITION_STAGE) : $stage}]
   file mkdir $out_dir
   puts "clock report: $top at $stage, $partition at $partition_stage"

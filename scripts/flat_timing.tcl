@@ -16,8 +16,8 @@ proc fail {message} {
 
 # Each mode runs in a session of its own, which this script starts
 if {![info exists ::env(FLAT_MODE)]} {
-  # Take the stages from STAGE and PARTITION_STAGE, 6_final by default
-  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+  # Take the stages from STAGE and PARTITION_STAGE, 10_final by default
+  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "10_final"}]
   set partition_stage [expr {[info exists ::env(PARTITION_STAGE)] ? $::env(PARTITION_STAGE) : $stage}]
   set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift"}]
   file mkdir $out_dir

@@ -29,7 +29,7 @@ database_of() {
 level=${1:-}
 [[ $level == fce_channel || $level == erie_fce ]] \
   || fail "usage: scripts/scan_shift.sh fce_channel|erie_fce [STAGE|DATABASE] [PARTITION_STAGE|PARTITION_DATABASE]"
-database=$(database_of "$level" "${2:-6_final}")
+database=$(database_of "$level" "${2:-10_final}")
 out=$build/scripts/scan_shift/$level
 mkdir -p "$out"
 for tool in openroad yosys verilator timeout; do
@@ -44,7 +44,7 @@ sources=()
 partition_table=""
 partition_trace_status=0
 if [[ $level == erie_fce ]]; then
-  partition_database=$(database_of $partition "${3:-${2:-6_final}}")
+  partition_database=$(database_of $partition "${3:-${2:-10_final}}")
   echo "scan shift: partition $partition from $partition_database"
   DATABASE=$partition_database OUT_DIR=$out/$partition SCAN_CHAINS=$chains \
     openroad -no_splash -no_init -threads "$threads" -exit scripts/scan_shift.tcl 2>&1 | grep -v '^\[INFO'

@@ -8,7 +8,7 @@ proc fail {message} {
 # Take the database and the limit in percent
 foreach variable {DATABASE MAX_UTILIZATION} {
   if {![info exists ::env($variable)]} {
-    fail "$variable is not set (DATABASE=build/fce_channel/6_final.odb MAX_UTILIZATION=52)"
+    fail "$variable is not set (DATABASE=build/fce_channel/10_final.odb MAX_UTILIZATION=52)"
   }
 }
 set database $::env(DATABASE)

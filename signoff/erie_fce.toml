@@ -5,7 +5,7 @@ design = "designs/erie_fce.json"
 # The flow's build folder and the stage whose layout is judged
 [vars]
 build = "build"
-stage = "6_final"
+stage = "10_final"
 
 [files]
 synth = "${build}/erie_fce/1_synth.v"
@@ -36,7 +36,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "fce_channel"
 lef = "${build}/fce_channel/views/fce_channel.lef"
-gds = "${build}/fce_channel/6_final.gds"
+gds = "${build}/fce_channel/10_final.gds"
 lib = { slow = "${build}/fce_channel/views/fce_channel_slow.lib", typical = "${build}/fce_channel/views/fce_channel_typ.lib", fast = "${build}/fce_channel/views/fce_channel_fast.lib" }
 
 # Clock-domain crossings
@@ -54,3 +54,9 @@ reason = "the flow replaces every flop by its scan twin and stitches the chains 
 
 [power]
 workload = "test=workload"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chain segments where a chain changes clock root or level, so that shift keeps hold"

@@ -5,7 +5,7 @@ design = "designs/fce_channel.json"
 # The flow's build folder and the stage whose layout is judged
 [vars]
 build = "build"
-stage = "6_final"
+stage = "10_final"
 
 [files]
 synth = "${build}/fce_channel/1_synth.v"
@@ -147,3 +147,14 @@ reason = "the flow replaces every flop by its scan twin and stitches the chains 
 
 [power]
 workload = "test=workload"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chain segments where a chain changes clock root, so that shift keeps hold"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "no channel register uses bits 31 to 28 of the configuration word; the bus keeps the packet's full 32-bit data word"

@@ -122,7 +122,7 @@ foreach stage {u_cap_west u_cap_east} {
 set_io_pin_constraint -pin_names [ports_matching $pin_west] -region left:$spine_bottom-$spine_top
 set_io_pin_constraint -pin_names [ports_matching $pin_east] -region right:$spine_bottom-$spine_top
 
-# Channel ports above and below their partitions' channel pins
+# Channel ports and their converter clock above and below their partitions' channel pins
 foreach inst $partitions channel {0 1 2 3} edge {top top bottom bottom} {
   set low 1e12
   set high -1e12
@@ -134,11 +134,11 @@ foreach inst $partitions channel {0 1 2 3} edge {top top bottom bottom} {
     set low [expr {min($low, [microns [$box xMin]])}]
     set high [expr {max($high, [microns [$box xMax]])}]
   }
-  set_io_pin_constraint -pin_names [ports_matching [list ch${channel}_*]] \
+  set_io_pin_constraint -pin_names [ports_matching [list ch${channel}_* clk_ch$channel]] \
     -region $edge:[expr {$low - $channel_pin_margin}]-[expr {$high + $channel_pin_margin}]
 }
 
-set placed [ports_matching [concat $pin_west $pin_east ch0_* ch1_* ch2_* ch3_*]]
+set placed [ports_matching [concat $pin_west $pin_east ch0_* ch1_* ch2_* ch3_* clk_ch0 clk_ch1 clk_ch2 clk_ch3]]
 set loose [lmap bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[lsearch -exact $placed $name] >= 0} continue

@@ -17,6 +17,8 @@ foreach corner {slow typ fast} {
   set macro_lib($partition,$corner) $build_dir/$partition/views/${partition}_$corner.lib
 }
 set macro_masters [concat $sram_masters $block_masters]
+set macro_gds($sram) $sram_dir/gds/$sram.gds
+set macro_gds($partition) $build_dir/$partition/10_final.gds
 
 # Floorplan
 set aspect 2.0
@@ -32,7 +34,7 @@ set corridor_height 40.0
 set stage_width 150.0
 set pin_layer_h Metal3
 set pin_layer_v Metal2
-set pin_west {pkt_* clk_* rst_n test_mode scan_* cap_in_*}
+set pin_west {pkt_* clk_core clk_bus clk_scan rst_n test_mode scan_* cap_in_*}
 set pin_east {cap_out_*}
 set channel_pin_margin 20.0
 
@@ -51,6 +53,21 @@ set place_density 0.60
 set min_routing_layer Metal2
 set setup_margin 0.05
 set max_routing_layer TopMetal1
+
+# Clock tree; Liberty's fanout limit of 8 binds the clock nets too. The port trunks run 2.5 mm to the partitions, so
+# their buffers stand further apart than inside a partition.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set bus_trunk_pitch 600.0
+
+# Repair after the tree, with a hold margin for extraction
+set hold_margin 0.05
+
+# Global route. The spine carries the capture bus, the gain buses and the packet port between the partitions and the
+# SRAMs, so less capacity is held back than in a partition, and a congested route fails early for its picture.
+set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set congestion_iterations 20
 
 # Scan
 set scan_chains 4

@@ -14,6 +14,7 @@ foreach corner {slow typ fast} {
   set macro_lib($sram,$corner) $sram_dir/lib/${sram}_$sram_corner($corner).lib
 }
 set macro_masters [concat $sram_masters $block_masters]
+set macro_gds($sram) $sram_dir/gds/$sram.gds
 
 # Floorplan
 set utilization 0.52
@@ -40,8 +41,21 @@ set macro_strap_pitch 20.0
 # Placement
 set place_density 0.62
 set min_routing_layer Metal2
-set setup_margin 0.05
+set setup_margin 0.15
 set max_routing_layer Metal5
+
+# Clock tree; Liberty's fanout limit of 8 binds the clock nets too
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# Repair after the tree, with a hold margin for extraction
+set hold_margin 0.1
+
+# Global route. Hold back capacity on Metal2 and Metal3, which the cell pins crowd, so that detailed routing
+# converges sooner.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
 
 # Scan
 set scan_chains 4

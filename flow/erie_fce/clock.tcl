@@ -1,0 +1,203 @@
+# Top clock trees
+
+set block [ord::get_db_block]
+set partitions [macro_instances $block_masters]
+set srams [lmap inst [macro_instances $sram_masters] {$inst getName}]
+
+proc partition_latency {clock_pin} {
+  # Clock insertion in ns inside the partition behind one of its clock pins, from its slow view
+  global macro_lib partition
+  set handle [open $macro_lib($partition,slow)]
+  set text [read $handle]
+  close $handle
+  if {![regexp -indices "pin\\s*\\(\\s*\"?$clock_pin\"?\\s*\\)" $text found]} {
+    error "the view of $partition has no pin $clock_pin"
+  }
+  set start [lindex $found 1]
+  set pin_text [string range $text $start end]
+  if {[regexp -indices {pin\s*\(} $pin_text next]} {
+    set pin_text [string range $pin_text 0 [lindex $next 0]]
+  }
+  set bounds {}
+  foreach type {min max} {
+    if {![regexp "${type}_clock_tree_path.*?values\\s*\\(\\s*\"(\[^\"\]*)\"" $pin_text -> values]} {
+      error "the view of $partition gives no clock insertion at $clock_pin"
+    }
+    lappend bounds [tcl::mathfunc::max {*}[split [string map {" " ""} $values] ","]]
+  }
+
+  # Take the middle of the earliest and latest register, as the top's own registers are measured
+  return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
+}
+
+# Find the roots from the clock ports
+set core_mux [port_load clk_core]
+set bus_mux [port_load clk_bus]
+set core_net [[$core_mux findITerm X] getNet]
+set bus_net [[$bus_mux findITerm X] getNet]
+set core_sinks [lmap name [net_sinks $core_net] {if {$name in $srams} continue; set name}]
+puts "clock tree: [llength $core_sinks] core registers, [llength $srams] SRAMs, [llength [net_sinks $bus_net]] bus sinks"
+
+# Put the core mux between the four partitions' clock pins, where the port's trunk also ends
+set partition_pins [lmap inst $partitions {$inst findITerm clk_core}]
+lassign [centre_of $partition_pins] centre_x centre_y
+move_cell $core_mux $centre_x $centre_y
+
+# Split the bus sinks into the west and east capture stages
+set west_loads {}
+set east_loads {}
+foreach iterm [net_loads $bus_net] {
+  lassign [pin_centre $iterm] x y
+  if {$x < $centre_x} {
+    lappend west_loads $iterm
+  } else {
+    lappend east_loads $iterm
+  }
+}
+lassign [centre_of $west_loads] west_x west_y
+lassign [centre_of $east_loads] east_x east_y
+set west_sinks [lmap iterm $west_loads {[$iterm getInst] getName}]
+set east_sinks [lmap iterm $east_loads {[$iterm getInst] getName}]
+
+# Run a trunk of equal buffers along the spine from the bus mux at the west stage to a tap at the east stage. The
+# west stage gets a tap of its own at the mux, which is delayed below to the trunk's arrival.
+move_cell $bus_mux $west_x $west_y
+set west_net [new_net clk_bus_west]
+new_buffer $clock_root_buffer clk_bus_west_tap $west_x $west_y $bus_net $west_net
+
+# Chain the trunk. Its links are named apart from their buffers, because a parasitics reader takes a node of a net
+# that shares an instance's name for a pin of that instance, and drops the net's wire.
+set segments [expr {int(ceil(($east_x - $west_x) / $bus_trunk_pitch))}]
+set input $bus_net
+for {set index 1} {$index <= $segments} {incr index} {
+  set output [new_net [expr {$index == $segments ? "clk_bus_east" : "clk_bus_link_$index"}]]
+  set x [expr {$west_x + $index * ($east_x - $west_x) / $segments}]
+  new_buffer $clock_root_buffer clk_bus_trunk_$index $x $east_y $input $output
+  set input $output
+}
+set east_net $input
+foreach iterm $west_loads {
+  $iterm disconnect
+  $iterm connect $west_net
+}
+foreach iterm $east_loads {
+  $iterm disconnect
+  $iterm connect $east_net
+}
+puts "clock tree: bus trunk of $segments buffers, [llength $west_loads] sinks west, [llength $east_loads] east"
+detailed_placement
+
+# Build the trees below the roots and the taps, and the port trunks to the partitions and muxes
+set tree_nets [list [[[$block findBTerm clk_core] getNet] getName] [[[$block findBTerm clk_scan] getNet] getName] \
+  [$core_net getName] [$west_net getName] [$east_net getName]]
+clock_tree_synthesis {*}[tree_arguments] -clk_nets $tree_nets
+report_cts -out_file $level_dir/reports/cts_tree.txt
+
+# Split the tree's nets that drive more than eight loads, which the builder leaves above its clusters when their
+# region is smaller than one of its wire segments, by buffering neighbouring loads in eights
+proc exact_pin {iterm} {
+  # The timer's pin for an instance pin whose name may hold an index
+  return [get_pins [string map {[ \\[ ] \\]} [$iterm getName]]]
+}
+
+proc tree_nets_below {net} {
+  set found [list $net]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set found [concat $found [tree_nets_below [[$inst findITerm X] getNet]]]
+    }
+  }
+  return $found
+}
+
+set split 0
+foreach root [lmap name $tree_nets {$block findNet $name}] {
+  foreach net [tree_nets_below $root] {
+    while {[llength [set loads [net_loads $net]]] > $cts_cluster_size} {
+      set ordered [lsort -real -index 1 [lmap iterm $loads {concat [list $iterm] [pin_centre $iterm]}]]
+      for {set first 0} {$first < [llength $ordered]} {incr first $cts_cluster_size} {
+        set group [lrange $ordered $first [expr {$first + $cts_cluster_size - 1}]]
+        lassign [centre_of [lmap entry $group {lindex $entry 0}]] x y
+        set name clock_split_$split
+        insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap entry $group {exact_pin [lindex $entry 0]}] \
+          -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        incr split
+      }
+    }
+  }
+}
+puts "clock tree: $split buffers split nets of more than $cts_cluster_size loads"
+detailed_placement
+
+# Groups for the branch report
+set clock_groups [list \
+  "core registers" clk_core $core_sinks \
+  "core SRAMs" clk_core $srams \
+  "bus west" clk_bus $west_sinks \
+  "bus east" clk_bus $east_sinks \
+  "shift core" clk_scan $core_sinks \
+  "shift bus" clk_scan [concat $west_sinks $east_sinks]]
+report_clock_groups $level_dir/reports/cts_clocks_built.txt $clock_groups
+
+# Latency at the partitions' registers: the arrival at their pins plus the insertion that their view gives. With
+# a pin named, only that partition's.
+proc partitions_mean {clock pin {iterm ""}} {
+  global partitions
+  update_clocks
+  set inside [partition_latency $pin]
+  set pins [expr {$iterm eq "" ? [lmap inst $partitions {$inst findITerm $pin}] : [list $iterm]}]
+  set total 0.0
+  foreach pin_iterm $pins {
+    set arrival [pin_latency $pin_iterm $clock slow]
+    if {$arrival eq ""} {
+      error "no $clock at [$pin_iterm getName]"
+    }
+    set total [expr {$total + $arrival + $inside}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc balance {label early_pins late measure} {
+  # Delay the early branch at each of its pins by its distance behind the late one; measure, given the pin, returns
+  # the branch's latency behind it
+  foreach iterm $early_pins {
+    set pin_measure [concat $measure [list $iterm]]
+    set needed [expr {$late - [{*}$pin_measure]}]
+    puts [format "clock tree: %s %.3f ns early at %s" $label $needed [$iterm getName]]
+    match_delay $iterm $needed clock_delay_[string map {" " _} $label] $pin_measure
+  }
+}
+
+# Bring the top's core registers and SRAMs to the partitions' registers, or the partitions to them
+puts [format "clock tree: %.3f ns of clk_core and %.3f ns of clk_scan insertion inside the partition" \
+  [partition_latency clk_core] [partition_latency clk_scan]]
+set top_mean [branch_mean clk_core $core_sinks]
+set partition_mean [partitions_mean clk_core clk_core]
+if {$top_mean < $partition_mean} {
+  balance "core registers" [list [$core_mux findITerm A0]] $partition_mean [list branch_mean clk_core $core_sinks]
+} else {
+  balance "core partitions" $partition_pins $top_mean [list partitions_mean clk_core clk_core]
+}
+
+# Bring the SRAMs, which the tree builder clocks from a branch of its own, to the core registers
+set sram_roots [lsort -unique [lmap name $srams {branch_root [[$block findInst $name] findITerm A_CLK] $core_net}]]
+balance "core SRAMs" $sram_roots [branch_mean clk_core $core_sinks] [list branch_mean clk_core $srams]
+
+# Bring the west capture stage to the east one
+balance "bus west" [list [[$block findInst clk_bus_west_tap] findITerm A]] [branch_mean clk_bus $east_sinks] \
+  [list branch_mean clk_bus $west_sinks]
+
+# In shift, bring the top's core registers and the capture stages to the partitions' registers through the muxes'
+# scan inputs, or the partitions to the core registers
+set partition_mean [partitions_mean clk_scan clk_scan]
+set top_mean [branch_mean clk_scan $core_sinks]
+if {$top_mean < $partition_mean} {
+  balance "shift core" [list [$core_mux findITerm A1]] $partition_mean [list branch_mean clk_scan $core_sinks]
+  set shift_mean $partition_mean
+} else {
+  balance "shift partitions" [lmap inst $partitions {$inst findITerm clk_scan}] $top_mean \
+    [list partitions_mean clk_scan clk_scan]
+  set shift_mean $top_mean
+}
+balance "shift bus" [list [$bus_mux findITerm A1]] $shift_mean [list branch_mean clk_scan [concat $west_sinks $east_sinks]]

@@ -1,0 +1,87 @@
+# Global route
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $level_dir/7_cts.odb
+read_libraries
+set ::clock_tree_built 1
+load_timing
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Guard each net across a partition's edge with a diode beside the partition's input pin and beside each gate that
+# the partition drives, because its abstract carries no antenna areas and the repair below cannot see those nets
+set diodes 0
+set diode_master [[ord::get_db] findMaster [lindex $antenna_cell 0]]
+foreach partition [macro_instances $block_masters] {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set guarded [list $iterm]
+    } else {
+      set guarded {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend guarded $load
+        }
+      }
+    }
+    foreach pin $guarded {
+      set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+      [$diode findITerm [lindex $antenna_cell 1]] connect $net
+      set box [$pin getBBox]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+if {$diodes > 0} {
+  global_connect
+  detailed_placement
+  check_placement -verbose -report_file_name $level_dir/reports/global_route_check.rpt
+  puts "antennas: $diodes diodes beside the partitions' pins"
+}
+
+# Route signals up to the level's top layer, with the capacity that the level holds back on each layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, and keep a failed result for the congestion picture
+set congestion $level_dir/reports/global_route_congestion.rpt
+if {[catch {global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion -verbose} \
+    message]} {
+  write_db $level_dir/8_global_route_failed.odb
+  error "global route failed: $message, congestion in $congestion"
+}
+report_stage_timing global_route_unrepaired global_routing
+
+# Repair what the routed wires show, then reroute the moved cells' nets
+set setup_wns [sta::worst_slack_scene slow max]
+set hold_wns [sta::worst_slack_scene fast min]
+if {$setup_wns < 0 || $hold_wns < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  global_connect
+}
+
+# Repair antennas with diodes and jumpers, with a margin on the ratio
+repair_antennas [lindex $antenna_cell 0] -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose -report_file_name $level_dir/reports/global_route_check.rpt
+check_antennas -report_file $level_dir/reports/global_route_antennas.rpt
+check_supply_pins
+
+report_stage_design global_route
+report_stage_timing global_route global_routing
+write_db $level_dir/8_global_route.odb
