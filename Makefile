@@ -91,12 +91,15 @@ $(VIEWS): $(BUILD)/fce_channel/stamps/views.sha | $(BUILD)/fce_channel/$(OUTPUT_
 fce_channel-views: $(VIEWS)
 
 # Levels, CI and clean-up
-.PHONY: all ci fce_channel erie_fce clean FORCE
+.PHONY: all ci signoff fce_channel erie_fce clean FORCE
 all: fce_channel erie_fce
 fce_channel: fce_channel-final fce_channel-views
 erie_fce: erie_fce-final
 ci:
 	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
