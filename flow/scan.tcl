@@ -26,9 +26,9 @@ if {[llength $plain] > 0} {
 # nodes PORT:N, which reads as a pin of an instance of the same name.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
-  set inst [$block findInst [$bterm getName]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [$bterm getName]]]
   if {$inst ne "NULL"} {
-    $inst rename "[$bterm getName]_reg"
+    $inst rename "[$inst getName]_reg"
   }
 }
 

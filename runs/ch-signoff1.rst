@@ -54,5 +54,8 @@ with all but the renaming (ch-fix1) gave:
      - 49.9 percent
      - not measured
 
-The renaming was added after ch-fix1 and has not yet been through a sign-off run. Not run on this
+The first renaming looked the register up by the port's name, but the instance names carry
+escaped brackets (``sts_consume\[0\]``), so it renamed nothing and a check of ch-fix2 showed the same
+36 nets. The lookup now escapes the brackets and renames all 36; that version has not yet been
+through a sign-off run. Not run on this
 level yet: ``--record`` (runs/signoff.csv has no row).

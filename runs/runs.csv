@@ -24,3 +24,4 @@ clock-cts1,2026-12-20,both,cts (top) final (partition),,,,,,,scripts/clock_repor
 top-spine500,2026-12-20,erie_fce,global_route (stopped),-0.804,-56.903,-0.020,not cleared after 6 of 20 iterations,,550906,spine 500 um (die 5390 x 2695 um): still overflowing; tree matching overshot the SRAMs by 1.1 ns (SRAM read paths -0.804 ns); matching now measured after every cell; spine set back to 350 um
 ch-signoff1,2026-12-20,fce_channel,signoff,-0.085,-0.172,-0.044,0,0,601004,first full sign-off of the routed partition: 23 checks pass (DRC and LVS clean); fail: slack, electrical, parasitics, power, ir, record
 ch-fix1,2026-12-20,fce_channel,final,0.097,0.000,-0.015,0,0,,port buffers, one tie cell per constant bit, setup margin 0.15 and hold margin 0.1; sign-off on it: slack 1 hold endpoint (-0.015 ns shift fast), electrical 1 pin (A_DOUT 66.5 fF), parasitics still 36 port nets
+ch-fix2,2026-12-20,fce_channel,final,0.097,0.000,-0.015,0,0,,ch-fix1 plus the register renaming; the renaming matched nothing (escaped brackets), so parasitics kept the same 36 port nets; lookup fixed
