@@ -19,7 +19,7 @@ SDC_fce_channel ?= constraints/fce_channel.sdc
 SDC_erie_fce ?= constraints/erie_fce.sdc
 
 LEVELS := fce_channel erie_fce
-STAGES := synth scan floorplan pdn global_place detail_place cts global_route detail_route final
+STAGES := synth scan floorplan pdn global_place detail_place cts global_route detail_route eco final
 COMMON := flow/platform.tcl flow/common.tcl flow/checks.tcl flow/reports.tcl flow/run_stage.sh
 
 # stage outputs, in flow order
@@ -32,6 +32,7 @@ OUTPUT_detail_place := 6_detail_place.odb
 OUTPUT_cts := 7_cts.odb
 OUTPUT_global_route := 8_global_route.odb
 OUTPUT_detail_route := 9_detail_route.odb
+OUTPUT_eco := 9_eco.odb
 OUTPUT_final := 10_final.odb
 PREVIOUS_scan := synth
 PREVIOUS_floorplan := scan
@@ -41,7 +42,8 @@ PREVIOUS_detail_place := global_place
 PREVIOUS_cts := detail_place
 PREVIOUS_global_route := cts
 PREVIOUS_detail_route := global_route
-PREVIOUS_final := detail_route
+PREVIOUS_eco := detail_route
+PREVIOUS_final := eco
 
 # stage inputs beyond the shared scripts
 INPUTS_synth = flow/synth.tcl $(RTL_FILES)
@@ -53,6 +55,7 @@ INPUTS_detail_place = flow/detail_place.tcl flow/layout_image.py $(SDC_$(1))
 INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl flow/$(1)/clock.tcl flow/layout_image.py $(SDC_$(1))
 INPUTS_global_route = flow/global_route.tcl $(SDC_$(1))
 INPUTS_detail_route = flow/detail_route.tcl $(SDC_$(1))
+INPUTS_eco = flow/eco.tcl flow/extract.tcl $(SDC_$(1))
 INPUTS_final = flow/final.tcl flow/stream.py flow/layout_image.py $(SDC_$(1))
 
 # The top places and routes the partition by its abstract, times it by its Liberty views and streams its GDS

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $level_dir/9_detail_route.odb
+read_db $level_dir/9_eco.odb
 read_libraries
 set ::clock_tree_built 1
 load_timing

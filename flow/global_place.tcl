@@ -31,9 +31,10 @@ buffer_ports
 # Place
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
-# Repair slew, capacitance, fanout and long wires
+# Repair slew, capacitance, fanout and long wires, with margins for the routed wires (an SRAM output pin met its
+# limit here and missed it after routing)
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_stage_timing global_place_unrepaired
 
 # Repair setup with a margin for the clock tree

@@ -67,7 +67,7 @@ set setup_wns [sta::worst_slack_scene slow max]
 set hold_wns [sta::worst_slack_scene fast min]
 if {$setup_wns < 0 || $hold_wns < 0} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

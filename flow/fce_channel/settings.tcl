@@ -41,6 +41,9 @@ set macro_strap_pitch 20.0
 # Placement
 set place_density 0.62
 set min_routing_layer Metal2
+# Design repair aims this many percent inside the slew and capacitance limits, for the routed wires
+set slew_margin 10
+set cap_margin 20
 set setup_margin 0.15
 set max_routing_layer Metal5
 

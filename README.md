@@ -63,7 +63,7 @@ IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform in
 | `make ci` | the test command: locked limits, design, bench, coverage and mutants at both levels, the partition through detailed placement, `signoff --early` at both levels, the four-state run and the floorplan check |
 | `make all` | both levels from RTL through the final stage (`10_final`: database, GDS, DEF, netlist, SPEF), with the partition's views from its routed layout; the top stops at its global route while that overflows |
 | `make signoff` | `make all`, then the `signoff` command at both levels and the project's own checks (scan shift, four-state, flat timing, clock report, utilization); takes hours |
-| `make fce_channel-<stage>` | one level up to one stage (`synth`, `scan`, `floorplan`, `pdn`, `global_place`, `detail_place`, `cts`, `global_route`, `detail_route`, `final`) |
+| `make fce_channel-<stage>` | one level up to one stage (`synth`, `scan`, `floorplan`, `pdn`, `global_place`, `detail_place`, `cts`, `global_route`, `detail_route`, `eco`, `final`) |
 | `signoff run signoff/<level>.toml --out build/signoff/<name>` | the sign-off checks of one level |
 
 Results go to `build/`, which is best made a link to a folder outside the checkout. A stage is
