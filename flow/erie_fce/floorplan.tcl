@@ -47,18 +47,20 @@ set corridor_west [expr {$margin_x + $stage_width}]
 set corridor_east [expr {$die_width - $margin_x - $stage_width}]
 create_blockage -region [list $corridor_west $corridor_bottom $corridor_east $corridor_top] -soft
 
-# Row the SRAMs along the north side of the spine, pins down to the engine, ending west of the spine pins of the
-# partition above them
-set spine_pin_x 1e12
-set north_west [lindex $partitions 0]
-set north_west_bottom [[$north_west getBBox] yMin]
-foreach iterm [$north_west getITerms] {
+# Row the SRAMs along the north side of the spine, pins down to the engine, starting east of the spine pins of the
+# partition above them. Placed west of them (top-grt), the placer put the noise lanes' state under the SRAMs and the
+# engine's multiply-accumulate lanes 2 mm east of their SRAMs, and the spine had more nets across its middle than
+# tracks; east of them, the engine and the SRAMs share the eastern half and the noise lanes keep the western half.
+set spine_pin_x -1e12
+set north_east [lindex $partitions 1]
+set north_east_bottom [[$north_east getBBox] yMin]
+foreach iterm [$north_east getITerms] {
   if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
     continue
   }
   set box [$iterm getBBox]
-  if {[$box yMin] - $north_west_bottom < round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])} {
-    set spine_pin_x [expr {min($spine_pin_x, [microns [$box xMin]])}]
+  if {[$box yMin] - $north_east_bottom < round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])} {
+    set spine_pin_x [expr {max($spine_pin_x, [microns [$box xMax]])}]
   }
 }
 set srams [macro_instances $sram_masters]
@@ -66,12 +68,11 @@ set sram_master [[ord::get_db] findMaster $sram]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 set sram_y [snap_down [expr {$spine_top - $macro_halo - $sram_height}] 0.42]
-set sram_x [expr {$spine_pin_x - $sram_clearance}]
-foreach inst [lreverse $srams] {
-  set sram_x [snap_down [expr {$sram_x - $sram_width}] $site_width]
+set sram_x [snap_up [expr {$spine_pin_x + $sram_clearance}] $site_width]
+foreach inst $srams {
   place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  set sram_x [expr {$sram_x - $sram_gap}]
+  set sram_x [snap_up [expr {$sram_x + $sram_width + $sram_gap}] $site_width]
 }
 
 # Place each capture stage's registers in the rows at its end of the corridor, found from the capture ports

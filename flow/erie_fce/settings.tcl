@@ -22,7 +22,9 @@ set macro_gds($partition) $build_dir/$partition/10_final.gds
 
 # Floorplan
 set aspect 2.0
-set spine_height 350.0
+# The spine is 500 um tall, not the plan's 350: the noise lanes' leap matrices connect their state so densely that
+# about 1,300 nets cross the middle of their strip (top-place3), where a 350 um spine has about 1,280 horizontal tracks
+set spine_height 500.0
 set partition_gap 20.0
 set edge_margin 20.0
 set core_margin 3.5
@@ -51,6 +53,9 @@ set macro_strap_pitch 20.0
 # Placement
 set place_density 0.60
 set min_routing_layer Metal2
+# Design repair aims this many percent inside the slew and capacitance limits, for the routed wires
+set slew_margin 10
+set cap_margin 20
 set setup_margin 0.05
 set max_routing_layer TopMetal1
 
@@ -66,7 +71,7 @@ set hold_margin 0.05
 
 # Global route. The spine carries the capture bus, the gain buses and the packet port between the partitions and the
 # SRAMs, so less capacity is held back than in a partition, and a congested route fails early for its picture.
-set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set congestion_iterations 20
 
 # Scan
