@@ -651,6 +651,49 @@ The synthesized scan area is measured on the netlist after scan flop replacement
 Placement has added 5 percent to the synthesized cell area so far. The core reaches 52 percent when the cell area has
 grown by the full allowance of 20 percent, to 632,639 um2.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the outline is derived again from the final placed design of run ch-eco1 (cells after the clock tree,
+repair and the ECO, fill left out), at 52 percent utilization and an aspect of 1.4:1. This pass's layouts still use the
+outline above (49.9 percent); the derived one is the goal for the next.
+
+.. list-table:: Partition outline derived at RTL freeze (ch-eco1)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - cell area of the final placed design
+     - 604,293 um2 (35,235 cells)
+   * - macro area
+     - 197,954 um2
+   * - core area at 52 percent ((604,293 + 197,954) / 0.52)
+     - 1,542,783 um2
+   * - core at 1.4:1, rounded up to whole sites and rows
+     - 1,469.76 x 1,050.84 um (1.399:1, 51.9 percent)
+   * - die, with the 3.5 um margin rounded to the grid
+     - 1,477.44 x 1,058.40 um, 1.564 mm2
+   * - this pass's die, for comparison
+     - 1,506.72 x 1,081.08 um, 1.629 mm2
+
+.. list-table:: Top outline derived at RTL freeze
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - height (2 x (1,058.40 + 20) + 500 um spine, rounded up to whole rows)
+     - 2,657.34 um
+   * - width (twice the height, rounded to the site grid)
+     - 5,315.52 um
+   * - die area
+     - 14.13 mm2
+   * - channels between the partitions of a row, and at the die's north and south edges
+     - 20 um each, within the limit of 40 um
+
+The spine is 500 um, not the plan's 350 um, for the reason given under Top below.
+
 The channel edge is the north edge. The four banks stand in two columns at the west and east ends of the north edge.
 In each column the upper bank (``u_bank0``, ``u_bank1``) is in R0 with its pins down and the lower one (``u_bank2``,
 ``u_bank3``) in MX with its pins up, so their read data meet in the 80 um channel between them. The columns are
@@ -664,25 +707,28 @@ straps.
 Top
 ---
 
-The die is twice as wide as tall. Its height is two partition rows, a 350 um spine between them and a 20 um margin at
+The die is twice as wide as tall. Its height is two partition rows, a 500 um spine between them and a 20 um margin at
 the north and south edges. The two partitions of a row are 20 um apart, inside the limit of 40 um.
 
-.. list-table:: Top outline
+The plan's spine was about 350 um. At that height the top's global route overflowed (runs top-grt, top-place3): the
+noise lanes' leap matrices connect their state so densely that about 1,300 nets cross the middle of their strip of the
+spine, against about 1,280 horizontal tracks on Metal3 and Metal5 in 350 um. With 500 um the spine has about 1,960,
+and global route converges without overflow (run top-route1).
+
+.. list-table:: Top outline (this pass, partition of run ch-eco1)
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
      - Value
-   * - height (2 x (1,077.30 + 20) + 350 = 2,544.60 um, rounded up to whole rows)
-     - 2,547.72 um
+   * - height (2 x (1,081.08 + 20) + 500 = 2,702.16 um, rounded up to whole rows)
+     - 2,702.70 um
    * - width (twice the height, rounded to the site grid)
-     - 5,095.68 um
+     - 5,405.76 um
    * - die area
-     - 12.98 mm2
-   * - width of a partition row (2 x 1,503.36 um and a 20.16 um channel)
-     - 3,026.88 um
-   * - spine between the partition rows, as placed
-     - 347.76 um
+     - 14.61 mm2
+   * - width of a partition row (2 x 1,506.72 um and a 20.16 um channel)
+     - 3,033.60 um
    * - three 256x48 SRAMs in a row (596.48 x 118.78 um each, 20 um apart)
      - 1,830 x 119 um
 
@@ -711,11 +757,12 @@ the north and south edges. The two partitions of a row are 20 um apart, inside t
      - south
 
 The mirroring puts every partition's spine pins at the die's centre. The three 256x48 SRAMs sit in a row along the
-north side of the spine, in R0 with their pins down towards the engine, and end 60 um west of the spine pins of
-``u_ch0``. A capture corridor 40 um tall runs along the south side of the spine and is kept free of other logic by a
-soft blockage. The 129 registers of the first capture stage are placed in the rows at its west end, and those of the
-second stage at its east end. The regions west and east of the partition rows (1,034 um wide each) are blocked, so the
-top's cells stay in the spine.
+north side of the spine, in R0 with their pins down towards the engine, and start 60 um east of the spine pins of
+``u_ch1``. West of those pins (the first floorplan), the placer put the noise lanes under the SRAMs and the engine's
+multiply-accumulate lanes 2 mm east of them; east of the pins, the engine sits under its SRAMs. A capture corridor 40
+um tall runs along the south side of the spine and is kept free of other logic by a soft blockage. The 129 registers
+of the first capture stage are placed in the rows at its west end, and those of the second stage at its east end. The
+regions west and east of the partition rows (1,182 um wide each) are blocked, so the top's cells stay in the spine.
 
 The packet port, every clock port (``clk_ch0`` to ``clk_ch3`` included), the reset, the scan ports and ``cap_in_*`` are
 on the west edge within the spine, and ``cap_out_*`` is on the east edge. Each channel's sample ports are on the north

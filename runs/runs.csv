@@ -25,3 +25,8 @@ top-spine500,2026-12-20,erie_fce,global_route (stopped),-0.804,-56.903,-0.020,no
 ch-signoff1,2026-12-20,fce_channel,signoff,-0.085,-0.172,-0.044,0,0,601004,first full sign-off of the routed partition: 23 checks pass (DRC and LVS clean); fail: slack, electrical, parasitics, power, ir, record
 ch-fix1,2026-12-20,fce_channel,final,0.097,0.000,-0.015,0,0,,port buffers, one tie cell per constant bit, setup margin 0.15 and hold margin 0.1; sign-off on it: slack 1 hold endpoint (-0.015 ns shift fast), electrical 1 pin (A_DOUT 66.5 fF), parasitics still 36 port nets
 ch-fix2,2026-12-20,fce_channel,final,0.097,0.000,-0.015,0,0,,ch-fix1 plus the register renaming; the renaming matched nothing (escaped brackets), so parasitics kept the same 36 port nets; lookup fixed
+ch-eco1,2026-12-20,fce_channel,final,0.157,0.000,0.032,0,0,604293,new machine: partition rebuilt from RTL with repair margins (slew 10 and capacitance 20 percent) and the new eco stage; before eco hold -0.020 ns and one SRAM output at 66.5 fF; eco buffered that driver and repaired hold (6 cells); utilization 49.9 percent
+ch-signoff2,2026-12-20,fce_channel,signoff,0.157,0.000,0.032,0,0,604293,full sign-off of ch-eco1: every check passes (DRC 0 and LVS clean in 1464 s); power 66.7 mW on the workload; IR drop 0.10 percent; fails only the pending rows that nothing failed under any more
+top-region1,2026-12-20,erie_fce,global_place (failed),,,,,,,engine and noise lanes held in placement regions (odb groups) with the side areas blocked: the placer counts every blockage into every region and diverged (GPL-0305)
+top-region2,2026-12-20,erie_fce,global_place (stopped),-27.322,-10217.944,-1.314,,,,regions without the side blockages: placed, but each region's cells scattered over it (0.1 pF nets between every gate); setup -27 ns before repair; regions dropped
+top-place3,2026-12-20,erie_fce,detail_place,-0.254,-0.378,-1.323,,,,SRAM row moved east of the north-east partition's spine pins: the engine's lanes now sit under their SRAMs (east) and the noise lanes west; still 1311 nets cross the middle of the noise lanes' strip against about 1280 horizontal tracks of a 350 um spine; spine raised to 500 um
