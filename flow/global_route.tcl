@@ -71,7 +71,16 @@ if {$setup_wns < 0 || $hold_wns < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+
+  # The incremental route has no congestion iterations of its own; where it leaves overflow, route every net again
+  if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+    puts "global route: the incremental route left congestion ($message); routing every net again"
+    if {[catch {global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion \
+        -verbose} message]} {
+      write_db $level_dir/8_global_route_failed.odb
+      error "global route failed after repair: $message, congestion in $congestion"
+    }
+  }
   global_connect
 }
 
