@@ -186,6 +186,16 @@ them.
      - Each profile's counts are written through a fixed field of their own.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 56feef8, the last change to ``rtl/`` (the noise lanes' byte rows as two registered rows).
+The routed runs of this pass (ch-eco1, top-route1) called for no change to the RTL that was kept: one trial change to
+the engine's multiply-accumulate lanes (run top-rtl1) made the top's placement slower and was dropped. From here on a
+change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit, and is followed by
+the function checks (``bench``, ``coverage``, ``mutants``) at both levels.
+
+
 Sign-off
 ========
 

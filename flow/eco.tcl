@@ -94,9 +94,21 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
   # driver beside its pin, so that the long wire hangs on the buffer
   set buffered 0
   foreach name [capacitance_violators] {
-    set pin [get_pins $name]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # An output port over its limit: buffer the pin that drives it
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        error "eco: cannot find $name, which the capacitance report lists"
+      }
+      set pin [lindex [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0]
+      if {$pin eq ""} {
+        error "eco: no cell drives the port $name, which the capacitance report lists"
+      }
+    }
+    puts "eco: [get_full_name $pin] is over its capacitance limit"
     set net [get_nets -of_objects $pin]
-    set iterm [[ord::get_db_block] findITerm $name]
+    set iterm [sta::sta_to_db_pin $pin]
     lassign [pin_centre $iterm] x y
     insert_buffer -buffer_cell $eco_buffer -net $net -location [list $x $y] -buffer_name eco_load_$buffered \
       -net_name eco_load_${buffered}_net

@@ -30,3 +30,6 @@ ch-signoff2,2026-12-20,fce_channel,signoff,0.157,0.000,0.032,0,0,604293,full sig
 top-region1,2026-12-20,erie_fce,global_place (failed),,,,,,,engine and noise lanes held in placement regions (odb groups) with the side areas blocked: the placer counts every blockage into every region and diverged (GPL-0305)
 top-region2,2026-12-20,erie_fce,global_place (stopped),-27.322,-10217.944,-1.314,,,,regions without the side blockages: placed, but each region's cells scattered over it (0.1 pF nets between every gate); setup -27 ns before repair; regions dropped
 top-place3,2026-12-20,erie_fce,detail_place,-0.254,-0.378,-1.323,,,,SRAM row moved east of the north-east partition's spine pins: the engine's lanes now sit under their SRAMs (east) and the noise lanes west; still 1311 nets cross the middle of the noise lanes' strip against about 1280 horizontal tracks of a 350 um spine; spine raised to 500 um
+top-rtl1,2026-12-20,erie_fce,detail_place (stopped),-2.324,-31.361,-1.286,,,,trial RTL change: each MAC holds its phase-0 restart in a register of its own (a bench run passed); resynthesis mapped the MAC's rounding path 68 cells deep (u_mac_q.shifted[0] to gain_out_q[0]); setup -2.324 ns at placement against -0.654 ns; change not kept
+top-route1,2026-12-20,erie_fce,global_route,-0.626,-6.646,0.008,0,,552646,500 um spine (die 5405.76 x 2702.70 um) and SRAMs east: global route converged without overflow after 17 extra iterations (Metal3 12.7 and Metal5 5.8 percent); the incremental route after repair left congestion (GRT-0116) and a full route cleared it; setup -0.626 ns from u_engine.phase to the MAC accumulators; 668 diodes at the partitions' pins
+top-bus1100,2026-12-20,erie_fce,cts,,,,,,,trial bus trunk at 1,100 um pitch with its first buffer at the mux: east stage 3.56 ns at slow against 3.31 ns at 600 um (the clock wire estimate is 2.5 ohm/um); not kept

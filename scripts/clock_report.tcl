@@ -101,6 +101,15 @@ set corner $::env(CLOCK_CORNER)
 load_flat_design [list $corner] {*}$::env(FLAT_NETLISTS) {*}$::env(FLAT_SPEF)
 set ::env(SIGNOFF_MODE) $mode
 read_sdc constraints/$top.sdc
+
+# A test case may add constraints after the top's own (tests/cases)
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  if {![file exists $::env(EXTRA_SDC)]} {
+    fail "the extra constraints $::env(EXTRA_SDC) do not exist"
+  }
+  puts "clock report: $mode, extra constraints from $::env(EXTRA_SDC)"
+  read_sdc $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # Sort the clock pins of registers and macros; integrated clock gates are part of the tree, not sinks

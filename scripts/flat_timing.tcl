@@ -91,6 +91,15 @@ set blocks [load_flat_design $corners {*}$::env(FLAT_NETLISTS) {*}$::env(FLAT_SP
 set ::env(SIGNOFF_MODE) $mode
 read_sdc constraints/$top.sdc
 
+# A test case may add constraints after the top's own (tests/cases)
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  if {![file exists $::env(EXTRA_SDC)]} {
+    fail "the extra constraints $::env(EXTRA_SDC) do not exist"
+  }
+  puts "flat timing: $mode, extra constraints from $::env(EXTRA_SDC)"
+  read_sdc $::env(EXTRA_SDC)
+}
+
 # Carry the partition's own exceptions to each instance. Its clocks, port budgets, case analysis and derates are left
 # out, because the top's constraints set them for the whole design.
 set skipped_commands {create_clock set_clock_uncertainty set_clock_groups set_timing_derate set_case_analysis
