@@ -1,5 +1,6 @@
 # Layout stream
 
+import os
 import re
 import sys
 
@@ -8,7 +9,15 @@ import klayout.db as db
 # Read the routed DEF over the cells' abstracts
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = lefs.split()
+# The reader takes a relative LEF path from the DEF's folder and skips a LEF that it does not find there; the top's
+# partition abstract, given relative to the checkout, was skipped, and each mirrored partition was then mirrored about
+# its corner, its layout off its place (top-signoff1, LVS). Give absolute paths, and fail on a missing LEF.
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+missing = [path for path in lef_paths if not os.path.isfile(path)]
+if missing:
+    print(f"stream: FAIL, LEF files not found: {', '.join(missing)}")
+    sys.exit(1)
+config.lef_files = lef_paths
 config.read_lef_with_def = False
 config.map_file = layer_map
 config.produce_cell_outlines = False

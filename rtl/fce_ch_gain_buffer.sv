@@ -97,7 +97,7 @@ module fce_ch_gain_buffer
     end
 
     // credits from the top never overrun the buffer
-    overrun_check : assert property (@(posedge clk) !(push[p] && !pop[p] && count[p] == 2'd2));
+    overrun_check : assert property (@(posedge clk) disable iff (!rst_dp_n) !(push[p] && !pop[p] && count[p] == 2'd2));
   end
 
   assign ready = &filled;

@@ -201,7 +201,7 @@ module fce_channel
 
   assign out_room = ({1'b0, out_level} + {2'b00, in_flight}) < 5'd8;
 
-  out_room_check : assert property (@(posedge clk_core_gated) !(out_valid && out_full));
+  out_room_check : assert property (@(posedge clk_core_gated) disable iff (!rst_dp_n) !(out_valid && out_full));
 
   // gated core datapath
   fce_ch_sequencer u_sequencer (

@@ -41,10 +41,24 @@ lib = { slow = "${build}/fce_channel/views/fce_channel_slow.lib", typical = "${b
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_ch0.rst_n", "u_ch1.rst_n", "u_ch2.rst_n", "u_ch3.rst_n"]
+reason = "chip reset into each partition, which releases it through its own synchronizer on each of its clocks; the partition's sign-off checks those synchronizers (crossings, reset scheme)"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 reason = "chip reset, asserted asynchronously and released by each clock's own synchronizer"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_ch0.scan_in"]
+reason = "scan data: in func mode scan_en is held at 0, so no scan flop loads it; it moves only in shift mode, on clk_scan, within the tester's port budget"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
