@@ -33,3 +33,11 @@ top-place3,2026-12-20,erie_fce,detail_place,-0.254,-0.378,-1.323,,,,SRAM row mov
 top-rtl1,2026-12-20,erie_fce,detail_place (stopped),-2.324,-31.361,-1.286,,,,trial RTL change: each MAC holds its phase-0 restart in a register of its own (a bench run passed); resynthesis mapped the MAC's rounding path 68 cells deep (u_mac_q.shifted[0] to gain_out_q[0]); setup -2.324 ns at placement against -0.654 ns; change not kept
 top-route1,2026-12-20,erie_fce,global_route,-0.626,-6.646,0.008,0,,552646,500 um spine (die 5405.76 x 2702.70 um) and SRAMs east: global route converged without overflow after 17 extra iterations (Metal3 12.7 and Metal5 5.8 percent); the incremental route after repair left congestion (GRT-0116) and a full route cleared it; setup -0.626 ns from u_engine.phase to the MAC accumulators; 668 diodes at the partitions' pins
 top-bus1100,2026-12-20,erie_fce,cts,,,,,,,trial bus trunk at 1,100 um pitch with its first buffer at the mux: east stage 3.56 ns at slow against 3.31 ns at 600 um (the clock wire estimate is 2.5 ohm/um); not kept
+top-eco2,2026-12-20,erie_fce,eco (trial),-2.818,,0.035,0,0,,trials on a copy of the routed top: ECO rounds judged on new extraction with the best kept; weakest buffers barred from design repair; setup repair left out: setup -1.459 and -2.818 ns after the first round against -0.865 ns before; not kept
+top-signoff1,2026-12-20,erie_fce,signoff (stopped),-1.378,-19.790,-0.021,0,0,553243,first full sign-off of the routed top: LVS found the mirrored partitions off their places in the GDS (a relative LEF path skipped by the stream); crossings listed rst_n into the partitions and scan_in; gatesim fired a partition assertion from a random start; stopped during DRC after the fixes
+clock-final0,2026-12-20,both,final,,,,,,,scripts/clock_report.tcl on the routed levels: the flat session held only the last partition's parasitics (OpenSTA drops what it read at each read_spef); clk_core skew read 1.06 ns; fixed by one merged SPEF
+clock-final1,2026-12-20,both,final,,,,,,,scripts/clock_report.tcl with one merged SPEF: clk_core 4.28 ns and skew 0.59 ns; clk_ch 1.11 ns and 0.20 ns; clk_bus 3.94 ns and skew 2.60 ns (0.68 ns between the capture stages); clk_scan skew 2.60 ns; FAIL on clk_bus and clk_scan
+flat-final1,2026-12-20,both,final,-3.282,,-3.185,,,,scripts/flat_timing.tcl with one merged SPEF: the top's port budgets were taken from the ideal clock (no ::clock_tree_built); fixed
+flat-final2,2026-12-20,both,final,-1.378,,-0.100,,,,scripts/flat_timing.tcl: every path across the partitions' pins meets setup and hold in both modes; misses the top's setup (-1.378 ns) and hold (-0.021 ns func fast) and shift hold of 0.100 ns from cap_in into the first capture stage
+scan-final1,2026-12-20,both,final,,,,,,,scripts/scan_shift.sh passes on the routed partition (4 chains) and the routed top (4 chains through the four partitions)
+four-state-final,2026-12-20,erie_fce,rtl,,,,,,,scripts/four_state.sh passes on the RTL: no control output unknown after reset

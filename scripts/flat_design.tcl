@@ -102,14 +102,19 @@ proc load_flat_design {corners top_netlist partition_netlist top_spef partition_
   if {[llength $blocks] != [llength $instances]} {
     fail "found [llength $blocks] instances of $partition, expected [llength $instances]"
   }
+  # OpenSTA drops what it has read at each read_spef, so the levels' parasitics are merged into one file first
+  global root out_dir
   foreach corner $corners {
-    if {[dict get $top_spef $corner] ne ""} {
-      read_spef -corner $corner [dict get $top_spef $corner]
-    }
-    if {[dict get $partition_spef $corner] ne ""} {
-      foreach instance $instances {
-        read_spef -corner $corner -path $instance [dict get $partition_spef $corner]
+    set top_file [dict get $top_spef $corner]
+    set partition_file [dict get $partition_spef $corner]
+    if {$top_file ne "" && $partition_file ne ""} {
+      set merged $out_dir/flat_$corner.spef
+      if {[catch {exec python3 $root/scripts/merge_spef.py $merged $top_file $partition_file {*}$instances} message]} {
+        fail "cannot merge the parasitics: $message"
       }
+      read_spef -corner $corner $merged
+    } elseif {$top_file ne "" || $partition_file ne ""} {
+      fail "only one level has parasitics at the $corner corner ($top_file$partition_file)"
     }
   }
   return $blocks

@@ -87,8 +87,12 @@ if {![info exists ::env(FLAT_MODE)]} {
 set mode $::env(FLAT_MODE)
 set blocks [load_flat_design $corners {*}$::env(FLAT_NETLISTS) {*}$::env(FLAT_SPEF)]
 
-# Read the top's constraints in this mode
+# Read the top's constraints in this mode. With the trees built, the port budgets follow the mean register arrival
+# (at_mean_arrival); without the flag they were taken from the ideal clock, 4 ns off at the ports (flat-final1).
 set ::env(SIGNOFF_MODE) $mode
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/$top.sdc
 
 # A test case may add constraints after the top's own (tests/cases)

@@ -11,45 +11,54 @@ hardened once and placed four times (`u_ch0` to `u_ch3`), and the top `erie_fce`
 
 ![Routed partition fce_channel](runs/fce_channel.png)
 
-The picture is the routed partition `fce_channel` with fill (run ch-final1): the four 256x32
-delay-line banks sit at the north edge in two facing pairs, and the read data land in the logic
-channel between each pair.
+The routed partition `fce_channel` with fill (run ch-eco1): the four 256x32 delay-line banks sit at the north edge
+in two facing pairs, and the read data land in the logic channel between each pair.
+
+![Routed top erie_fce](runs/erie_fce.png)
+
+The routed top `erie_fce` (run top-route1): the four partitions (outlines) in two rows, the 500 um spine between
+them with the three 256x48 SRAMs east of the centre, the noise lanes west of it and the capture stages at the two
+ends of the spine.
 
 ## Status
 
-The design is **not signed off**. The partition `fce_channel` is routed to GDS and has had one
-full sign-off run (ch-signoff1): 23 of 29 checks pass, DRC and LVS among them. The top `erie_fce`
-is placed and has its clock trees, but its global route still overflows (runs top-grt, top-spine500),
-so it has no layout and no sign-off run yet. The table gives the specification's targets against
-what has been measured. Figures marked placement use estimated parasitics and ideal clocks.
+The design is **not signed off**. The partition `fce_channel` is signed off: `signoff run` gave SIGNOFF PASS
+(runs ch-signoff2 and ch-signoff3, the latter on the final GDS and RTL). The top `erie_fce` is routed to GDS and has
+had full sign-off runs (top-signoff2, top-signoff3); it misses setup and hold, two capacitance limits, one reset
+crossing and gate-level simulation from one random start, each listed in `signoff/pending` with its figure. The RTL
+is frozen (see `doc/verification.rst`, RTL freeze). The table gives the specification's targets against what has
+been measured, each with its run and the commit whose flow made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput per channel | at least 8.75 MS/s | 11.667 MS/s (`FIGURE channel_msps`) | bench +test=workload, e559783 |
-| testbench runs | all pass | 12 of 12 | ch-signoff1, 7a48e37 |
-| line and branch coverage | 90 percent each | 99.2 and 99.5 percent (partition instance) | ch-signoff1, 7a48e37 |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (partition) | ch-signoff1, 7a48e37 |
-| setup, slow corner, 5 percent OCV, partition | no negative slack | -0.085 ns routed (ch-signoff1); +0.097 ns after the flow fixes (ch-fix1) | 7a48e37 |
-| hold, fast corner, partition | no negative slack | -0.044 ns (ch-signoff1); -0.015 ns, one endpoint (ch-fix1) | 7a48e37 |
-| setup, slow corner, top | no negative slack | +0.041 ns after the clock tree (placement parasitics) | top-cts2, 7a48e37 |
-| DRC and LVS, partition | no marker | 0 and clean | ch-signoff1, 7a48e37 |
-| partition utilization | 52 percent on the final placed design | 49.9 percent routed, without fill | ch-signoff1, 7a48e37 |
-| partition aspect | at most 1.4:1 | 1.395:1 (1503.36 x 1077.30 um) | place-p4, f98750c |
-| top aspect | 2:1 | 2:1 (5095.68 x 2547.72 um) | top-place1, f98750c |
-| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | skew 1.19 ns at slow (top before routing, figures disputed) | clock-cts1, 7a48e37 |
-| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 0.88 to 1.24 ns, skew at most 0.26 ns | clock-cts1, 7a48e37 |
-| clk_bus insertion and skew | 2.7 ns and 0.5 ns | up to 3.05 ns east stage, skew 1.39 ns | top-cts2, clock-cts1 |
+| throughput per channel | at least 8.75 MS/s | 11.667 MS/s (`FIGURE channel_msps`) | ch-signoff2, 1ce043b |
+| testbench runs | all pass | 12 of 12 | ch-signoff2, 1ce043b |
+| line and branch coverage | 90 percent each | 99.2 and 99.5 percent | ch-signoff2, 1ce043b |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | ch-signoff2, 1ce043b |
+| setup, slow corner, 5 percent OCV, partition | no negative slack | +0.157 ns | ch-signoff2, 1ce043b |
+| hold, fast corner, partition | no negative slack | +0.032 ns | ch-signoff2, 1ce043b |
+| setup, slow corner, top (partitions by their views) | no negative slack | -1.378 ns, 49 endpoints (packet registers to the noise lanes' seed state, engine accumulators) | top-signoff2, 32a4f95 |
+| hold, fast corner, top | no negative slack | -0.021 ns, one SRAM data input | top-signoff2, 32a4f95 |
+| flat timing, both levels, both modes | no negative slack | see runs/flat-final.rst | flat-final2, this commit |
+| DRC and LVS, partition | no marker | 0 and clean | ch-signoff2, 1ce043b |
+| static IR drop | 1.5 percent per level | partition 0.10 percent; top within its limit (ir passes) | ch-signoff2, top-signoff2 |
+| partition utilization | 52 percent on the final placed design | 49.9 percent routed, without fill | ch-eco1, 5b85cc7 |
+| partition aspect | at most 1.4:1 | 1.394:1 (1506.72 x 1081.08 um) | ch-eco1, 5b85cc7 |
+| top aspect and channels | 2:1, channels at most 40 um | 2:1 (5405.76 x 2702.70 um), 20 um | top-route1, 7ff46fe |
+| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 4.28 ns, skew 0.59 ns (slow) | clock-final1, f8de517 |
+| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 1.11 ns, skew 0.20 ns | clock-final1, f8de517 |
+| clk_bus insertion and skew | 2.7 ns and 0.5 ns | 3.94 ns, skew 2.60 ns (0.68 ns between the capture stages) | clock-final1, f8de517 |
+| clk_scan skew, both levels | 0.5 ns | 2.60 ns | clock-final1, f8de517 |
 | cells | about 84,000 planned | about 144,000 (4 x 29,962 + 24,233 without buffers, synthesis) | synth-paths, a0fdcac |
-| control outputs after reset | never unknown | none unknown (Icarus, four-state) | scripts/four_state.sh, 2a714a8 |
-| scan shift | every chain shifts | 4 chains of 1,046 flops shift in the routed partition | scripts/scan_shift.sh, 7a48e37 |
-| static IR drop | 1.5 percent per level | not computed (power did not run) | ch-signoff1 |
+| control outputs after reset | never unknown | none unknown (Icarus, four-state) | four-state-final, 32a4f95 |
+| scan shift | every chain shifts | 4 chains shift at both routed levels | scan-final1, f8de517 |
 
-Open items, each listed in `signoff/pending`: the partition's port nets with partial parasitics, its
-power and IR drop, one hold endpoint and one SRAM output over its capacitance limit; the top's
-routing congestion, its clock skew on clk_core, clk_bus and clk_scan, and its whole sign-off;
-flat timing across both levels on routed databases. The cell count is far above the plan's 84,000 at
-every allowed path count; four paths came nearest, and the plan's size is corrected in the
-specification.
+Open items, each listed in `signoff/pending` with its figure: the top's setup and hold, its two capacitance misses,
+the scan stitching that follows a reset synchronizer's first stage with a lockup latch, the gate-level run that
+fires a partition assertion from one random start, the clock insertion and skew of `clk_bus` and `clk_scan`, and
+flat timing. The cell count is far above the plan's 84,000 at every allowed path count; four paths came nearest,
+and the plan's size is corrected in the specification. The top's spine is 500 um, not the plan's 350 um, because
+the noise lanes did not route in 350 um (specification, Floorplan).
 
 ## Building
 
