@@ -7,7 +7,8 @@ model and the testbench are written from the specification and the interface doc
 partition is tested where it stands, inside the top. Sign-off then adds the ``signoff`` command at both levels and a
 few scripts of the project's own for the targets that the command does not measure.
 
-The results measured so far are given under Results. No check has run on a routed design yet.
+The results measured so far are given under Results. Both levels have been routed and signed (runs ch-signoff2,
+ch-signoff3, top-signoff2); the top's misses are listed in ``signoff/pending``.
 
 
 Reference model
@@ -228,12 +229,13 @@ configurations include the locked limits. ``fce_channel`` is run whole first, th
      - lock, rebuilt, levels, goals, faults, record
      - the locked limits, the hand-off views, ``bench_channel_msps``
 
-CI (``scripts/ci.sh``) runs the lock check and ``signoff run --only lock,design,bench`` at both levels on every
-landing. It also runs the flow of ``fce_channel`` through global placement, ``signoff run --early`` on the placed
-partition and on the top's netlist, and the floorplan check of the placed partition. The flow runs both levels through
-detailed placement so far, and the top reads the partition's abstract and timing views written from its placed
-database with ideal clocks. The design is signed off when one run from a clean checkout to GDS gives ``SIGNOFF PASS``
-at both levels and the scripts below pass.
+CI (``scripts/ci.sh``) runs the lock check and ``signoff run --only lock,design,bench,coverage,mutants`` at both
+levels on every landing. It also runs the flow of ``fce_channel`` through detailed placement, ``signoff run --early``
+on the placed partition and on the top's netlist, the four-state run and the floorplan check of the placed partition.
+The full flow (``make all``) takes both levels to GDS: the partition through an ECO stage on its routed database, its
+views written from the routed and extracted layout one corner a session, and the top placed, routed and streamed
+with them. The design is signed off when one run from a clean checkout to GDS gives ``SIGNOFF PASS`` at both levels
+and the scripts below pass.
 
 
 Project scripts
@@ -253,7 +255,8 @@ input before its result is trusted.
    * - ``scripts/scan_shift.sh``
      - traces every chain in a level's database, then shifts a pattern through every chain of its netlist in shift
        mode (the top with the partition's netlist in every instance) and compares it at ``scan_out``
-     - run on placed databases only. Fails on a partition whose chain 2 is cut by ``tests/cases/scan_cut_chain.tcl``.
+     - passes on both routed levels (scan-final1). Fails on a partition whose chain 2 is cut by
+       ``tests/cases/scan_cut_chain.tcl``.
    * - ``scripts/four_state.sh``
      - an Icarus run of the RTL with the reset applied in traffic, in which no output (``pkt_ready``, ``pkt_status``,
        ``chN_out_*``, ``cap_out_*``, ``scan_out``) is unknown after reset
@@ -261,17 +264,20 @@ input before its result is trusted.
        stop flag's reset.
    * - ``scripts/flat_timing.tcl``
      - both levels' netlists and parasitics timed together in OpenSTA, in both modes at both corners
-     - run on placed databases only, with parasitics estimated from placement and ideal clocks
+     - fails on the routed levels (flat-final2): every path across the partitions' pins meets timing, the top's own
+       setup and hold misses remain. Fails on its bad input ``tests/cases/flat_timing_fast_channel_clock.sdc``
+       (``EXTRA_SDC``). Reads one SPEF merged by ``scripts/merge_spef.py``
    * - ``scripts/clock_report.tcl``
      - ``clk_core`` insertion 6.0 ns and skew 0.7 ns across both levels, ``clk_ch`` 4.6 ns and 0.5 ns, ``clk_bus``
        2.7 ns and 0.5 ns, ``clk_scan`` skew 0.5 ns in shift mode
-     - run on databases from placement and from a trial clock tree only, with parasitics estimated from placement
+     - fails on the routed levels (clock-final1) on ``clk_bus`` and ``clk_scan``; ``clk_core`` and ``clk_ch`` meet
+       their limits. Fails on its bad input ``tests/cases/clock_report_late_channel_clock.sdc`` (``EXTRA_SDC``)
    * - ``scripts/utilization.tcl``
      - utilization of a placed database (cells and macros over the core, fill left out) against a limit
-     - run on placed databases only. 46.9 percent on the placed partition against 52. Fails with a limit of 40.
+     - 49.85 percent on the routed partition (ch-eco1) against 52. Fails with a limit of 40.
    * - ``scripts/check_floorplan.tcl``
      - partition utilization at most 52 percent, aspect up to 1.4:1, top channels at most 40 um, keep-outs, pin
        sides, macro orientation, scan flops and routing layers
      - run in CI on the placed partition
 
-None of these results counts for sign-off until the scripts run on the routed design of both levels.
+These results are from the routed designs of both levels, runs named above.

@@ -39,7 +39,7 @@ been measured, each with its run and the commit whose flow made it.
 | hold, fast corner, partition | no negative slack | +0.032 ns | ch-signoff2, 1ce043b |
 | setup, slow corner, top (partitions by their views) | no negative slack | -1.378 ns, 49 endpoints (packet registers to the noise lanes' seed state, engine accumulators) | top-signoff2, 32a4f95 |
 | hold, fast corner, top | no negative slack | -0.021 ns, one SRAM data input | top-signoff2, 32a4f95 |
-| flat timing, both levels, both modes | no negative slack | see runs/flat-final.rst | flat-final2, this commit |
+| flat timing, both levels, both modes | no negative slack | boundary paths all met; the top's setup -1.378 ns and hold -0.021 ns (func), -0.100 ns (shift, cap_in) | flat-final2, bb22f64 |
 | DRC and LVS, partition | no marker | 0 and clean | ch-signoff2, 1ce043b |
 | static IR drop | 1.5 percent per level | partition 0.10 percent; top within its limit (ir passes) | ch-signoff2, top-signoff2 |
 | partition utilization | 52 percent on the final placed design | 49.9 percent routed, without fill | ch-eco1, 5b85cc7 |
@@ -50,7 +50,7 @@ been measured, each with its run and the commit whose flow made it.
 | clk_bus insertion and skew | 2.7 ns and 0.5 ns | 3.94 ns, skew 2.60 ns (0.68 ns between the capture stages) | clock-final1, f8de517 |
 | clk_scan skew, both levels | 0.5 ns | 2.60 ns | clock-final1, f8de517 |
 | cells | about 84,000 planned | about 144,000 (4 x 29,962 + 24,233 without buffers, synthesis) | synth-paths, a0fdcac |
-| control outputs after reset | never unknown | none unknown (Icarus, four-state) | four-state-final, 32a4f95 |
+| control outputs after reset | never unknown | none unknown (Icarus, four-state) | four-state-final, bb22f64 |
 | scan shift | every chain shifts | 4 chains shift at both routed levels | scan-final1, f8de517 |
 
 Open items, each listed in `signoff/pending` with its figure: the top's setup and hold, its two capacitance misses,
