@@ -7,9 +7,10 @@ ERIE-FCE is delivered as one hard block, ``erie_fce``, which contains four copie
 channel ports and capture bus, and feed its supply pins on TopMetal2. Everything inside the block, the partitions
 included, is routed and checked at the block level.
 
-Both levels have been synthesized and placed, but no routed layout exists yet. The sizes below are from placement,
-and the partition views that the top uses are written from the placed partition with ideal clocks. Latency and power
-figures will come from the routed design.
+Both levels are routed to GDS (runs ch-eco1 and top-route1). The partition is signed off (ch-signoff3); the block
+is not, and its open items are listed in the README and in ``signoff/pending``. The sizes below are from the routed
+layouts, and the partition views that the top uses are written from the routed and extracted partition, one corner
+a session.
 
 
 Clocks
@@ -61,8 +62,8 @@ Hand-off views
 
 The Makefile builds every view from the repository into ``build/``. No view is committed. The record of the
 stop-restart run (``+test=stop_restart``) in ``runs/`` goes with the views. The table lists the views that the block
-is handed off with. So far only the partition's LEF and its Liberty views at the three corners exist, written from
-its placed database for the top's own flow.
+is handed off with. The partition's LEF and its Liberty views at the three corners are written from its routed
+and extracted database for the top's own flow.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +98,8 @@ The SRAM models of the kit have a fast view at -55 C, not -40 C. The fast corner
 Placement in the chip
 =====================
 
-The block is twice as wide as tall, 5,095.68 x 2,547.72 um (12.98 mm2) as placed. Each partition is 1,503.36 x
-1,077.30 um (1.62 mm2). The partitions sit in two rows, 20 um apart within a row, with a spine of 348 um between the
+The block is twice as wide as tall, 5,405.76 x 2,702.70 um (14.61 mm2) as routed. Each partition is 1,506.72 x
+1,081.08 um (1.63 mm2). The partitions sit in two rows, 20 um apart within a row, with a spine of 495 um between the
 rows. Their lower-left corners, in um from the block's lower-left corner, are these.
 
 .. list-table::
@@ -111,27 +112,27 @@ rows. Their lower-left corners, in um from the block's lower-left corner, are th
      - Channel edge
    * - u_ch0
      - north row, west of centre
-     - 1,034.40, 1,447.74
+     - 1,186.08, 1,598.94
      - R0
      - north
    * - u_ch1
      - north row, east of centre
-     - 2,557.92, 1,447.74
+     - 2,712.96, 1,598.94
      - MY
      - north
    * - u_ch2
      - south row, west of centre
-     - 1,034.40, 22.68
+     - 1,186.08, 22.68
      - MX
      - south
    * - u_ch3
      - south row, east of centre
-     - 2,557.92, 22.68
+     - 2,712.96, 22.68
      - R180
      - south
 
-The spine between the rows carries the engine, its three SRAMs along the spine's north side and the capture corridor
-along its south side, from west to east. The regions west and east of the partition rows hold no logic.
+The spine between the rows carries the noise lanes west of the centre, the engine under its three SRAMs east of the
+centre along the spine's north side, and the capture corridor along its south side, from west to east. The regions west and east of the partition rows hold no logic.
 
 .. list-table:: Pin sides of erie_fce
    :header-rows: 1
@@ -141,13 +142,13 @@ along its south side, from west to east. The regions west and east of the partit
      - Ports
    * - west
      - ``pkt_*``, ``clk_core``, ``clk_bus``, ``clk_scan``, ``clk_ch0`` to ``clk_ch3``, ``rst_n``, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``, ``cap_in_data``, ``cap_in_valid``, all within the spine (1,100 to
-       1,448 um from the south edge)
+       ``scan_en``, ``scan_in``, ``scan_out``, ``cap_in_data``, ``cap_in_valid``, all within the spine (1,104 to
+       1,599 um from the south edge)
    * - east
      - ``cap_out_data``, ``cap_out_valid``, within the spine
    * - north
-     - ``ch0_*`` over ``u_ch0`` (1,755 to 1,818 um from the west edge) and ``ch1_*`` over ``u_ch1`` (3,278 to
-       3,342 um)
+     - ``ch0_*`` over the channel pins of ``u_ch0`` and ``ch1_*`` over those of ``u_ch1``, each within 20 um of
+       them
    * - south
      - ``ch2_*`` under ``u_ch2`` and ``ch3_*`` under ``u_ch3``, within a micron of the positions in the north row
 
@@ -195,7 +196,7 @@ budget.
 Not yet available
 =================
 
-No GDS, netlist after routing, SPEF or SDC for hand-off exists yet, because no level has been routed, and there is no
-record of the stop-restart run yet. The LEF and Liberty views of the partition are from placement with ideal clocks.
-Clock latencies at the ports, power and IR drop will come from the routed design and will replace the estimates above.
-Until the block passes sign-off at both levels, the README says that it is not signed off.
+The block's own sign-off has open items (README, ``signoff/pending``): its setup and hold, two capacitance pins, the
+clock insertion and skew of ``clk_bus`` and ``clk_scan``, and the scan stitching after one reset synchronizer. The
+hand-off SDC and the record of the stop-restart run for the block's views are not written yet. Until the block passes
+sign-off at both levels, the README says that it is not signed off.

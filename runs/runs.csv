@@ -41,3 +41,6 @@ flat-final1,2026-12-20,both,final,-3.282,,-3.185,,,,scripts/flat_timing.tcl with
 flat-final2,2026-12-20,both,final,-1.378,,-0.100,,,,scripts/flat_timing.tcl: every path across the partitions' pins meets setup and hold in both modes; misses the top's setup (-1.378 ns) and hold (-0.021 ns func fast) and shift hold of 0.100 ns from cap_in into the first capture stage
 scan-final1,2026-12-20,both,final,,,,,,,scripts/scan_shift.sh passes on the routed partition (4 chains) and the routed top (4 chains through the four partitions)
 four-state-final,2026-12-20,erie_fce,rtl,,,,,,,scripts/four_state.sh passes on the RTL: no control output unknown after reset
+ch-signoff3,2026-12-20,fce_channel,signoff,0.157,0.000,0.032,0,0,604293,SIGNOFF PASS on the re-streamed GDS and the RTL with reset-gated assertions (28 checks); the top's levels and LVS checks read this run
+top-signoff2,2026-12-20,erie_fce,signoff (stopped),-1.378,-19.790,-0.021,0,0,553243,LVS and levels wait for a partition run on the same GDS and RTL (ch-signoff3); fails slack (setup -1.378 ns, hold -0.021 ns), electrical (2 pins over 300 fF), crossings (lockup latch after the clk_bus reset synchronizer's first stage), gatesim (final netlist, random start seed 2); ir, power, rtl, equiv, mutants, coverage pass; stopped in DRC for top-signoff3
+bad-inputs1,2026-12-20,both,final,,,,,,,bad inputs of the project's scripts: clock_report with tests/cases/clock_report_late_channel_clock.sdc fails (clk_ch0 5.9 ns against 4.6); flat_timing with tests/cases/flat_timing_fast_channel_clock.sdc fails (setup -17.605 ns in u_ch0)
