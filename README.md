@@ -70,13 +70,25 @@ IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform in
 | command | what it does |
 |---|---|
 | `make ci` | the test command: locked limits, design, bench, coverage and mutants at both levels, the partition through detailed placement, `signoff --early` at both levels, the four-state run and the floorplan check |
-| `make all` | both levels from RTL through the final stage (`10_final`: database, GDS, DEF, netlist, SPEF), with the partition's views from its routed layout; the top stops at its global route while that overflows |
+| `make all` | both levels from RTL through the final stage (`10_final`: database, GDS, DEF, netlist, SPEF), with an ECO stage on each routed database and the partition's views from its routed layout; about 45 minutes for the partition and 60 for the top at 8 threads (runs ch-eco1, top-route1) |
 | `make signoff` | `make all`, then the `signoff` command at both levels and the project's own checks (scan shift, four-state, flat timing, clock report, utilization); takes hours |
 | `make fce_channel-<stage>` | one level up to one stage (`synth`, `scan`, `floorplan`, `pdn`, `global_place`, `detail_place`, `cts`, `global_route`, `detail_route`, `eco`, `final`) |
 | `signoff run signoff/<level>.toml --out build/signoff/<name>` | the sign-off checks of one level |
 
 Results go to `build/`, which is best made a link to a folder outside the checkout. A stage is
-rebuilt only when the content of its inputs changes.
+rebuilt only when the content of its inputs changes (a hash of the input files, the level's
+settings and the previous stage's stamp).
+
+The project's own sign-off scripts, each of which ends with PASS or FAIL and fails on a bad input
+in `tests/cases/`:
+
+| script | what it checks |
+|---|---|
+| `scripts/scan_shift.sh LEVEL STAGE` | shifts a pattern through every scan chain of a level's netlist |
+| `scripts/four_state.sh` | no control output unknown after reset (Icarus, four-state) |
+| `STAGE=10_final sta -exit scripts/flat_timing.tcl` | both levels timed flat (one SPEF merged by `scripts/merge_spef.py`), both modes, both corners |
+| `STAGE=10_final sta -exit scripts/clock_report.tcl` | clock insertion and skew per clock across both levels against the specification |
+| `DATABASE=... MAX_UTILIZATION=52 openroad -exit scripts/utilization.tcl` | utilization of a placed database |
 
 ## Repository
 
