@@ -238,6 +238,17 @@ with them. The design is signed off when one run from a clean checkout to GDS gi
 and the scripts below pass.
 
 
+Timing exceptions inside one clock
+----------------------------------
+
+In func mode both levels' constraints bound the scan data pins (``SCD`` and the partitions' ``scan_in``) and the
+pins behind the lockup latches with a maximum delay and cut their hold checks (``constraints/erie_fce.sdc``, the
+``func`` branch of the scan bounds; the partition's alike). The cut rests on a proof: ``signoff``'s ``equiv`` check,
+which passes at both levels (ch-signoff3, top-signoff3), proves each final netlist equal, register by register, to
+the synthesized one with ``scan_en`` and ``test_mode`` held at 0, so no scan data pin can change a register's next
+state in func mode. Shift mode times those pins on ``clk_scan`` with no exception.
+
+
 Project scripts
 ===============
 

@@ -41,6 +41,7 @@ been measured, each with its run and the commit whose flow made it.
 | hold, fast corner, top | no negative slack | -0.021 ns, one SRAM data input | top-signoff2, 32a4f95 |
 | flat timing, both levels, both modes | no negative slack | boundary paths all met; the top's setup -1.378 ns and hold -0.021 ns (func), -0.100 ns (shift, cap_in) | flat-final2, bb22f64 |
 | DRC and LVS, partition | no marker | 0 and clean | ch-signoff2, 1ce043b |
+| LVS, top with the partitions' GDS | clean | clean (11 of 11 items) | top-signoff3, 32a4f95 |
 | static IR drop | 1.5 percent per level | partition 0.10 percent; top within its limit (ir passes) | ch-signoff2, top-signoff2 |
 | partition utilization | 52 percent on the final placed design | 49.9 percent routed, without fill | ch-eco1, 5b85cc7 |
 | partition aspect | at most 1.4:1 | 1.394:1 (1506.72 x 1081.08 um) | ch-eco1, 5b85cc7 |
