@@ -58,3 +58,14 @@ Sign-off findings that changed the flow
   ``signoff/pending``).
 - Crossings: the top's scan stitching follows ``u_clocking.u_sync_bus.stage1`` with a lockup latch, so the reset
   synchronizer's first stage feeds a second cell (listed in ``signoff/pending``).
+
+Full sign-off (top-signoff3)
+----------------------------
+
+``signoff run signoff/erie_fce.toml`` (12 jobs) on the re-streamed top, after the partition's own run on the same
+GDS and RTL (ch-signoff3) had passed. LVS of the whole block, with the partitions' GDS, passes (11 of 11 items), as do
+equiv, rtl, structure, grid, ir, power, parasitics, corners, clocks, sdc, constrained, exceptions, routing, antenna,
+macros, bench, coverage and mutants. Open, with their figures in ``signoff/pending``: slack (setup -1.378 ns, hold
+-0.021 ns), electrical (two pins over 300 fF), crossings (the lockup latch after the clk_bus reset synchronizer's
+first stage) and gatesim (the final netlist from random start seed 2). DRC: the main, front, back and well decks
+report nothing; of the six extra decks, one reports a Metal4 shape under the minimum area inside ``u_ch1`` (M4.d).
