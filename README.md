@@ -24,8 +24,9 @@ ends of the spine.
 
 The design is **not signed off**. The partition `fce_channel` is signed off: `signoff run` gave SIGNOFF PASS
 (runs ch-signoff2 and ch-signoff3, the latter on the final GDS and RTL). The top `erie_fce` is routed to GDS and has
-had full sign-off runs (top-signoff2, top-signoff3); it misses setup and hold, two capacitance limits, one reset
-crossing and gate-level simulation from one random start, each listed in `signoff/pending` with its figure. The RTL
+had full sign-off runs (top-signoff2, top-signoff3); LVS of the whole block passes, and it misses setup and hold,
+two capacitance limits, one reset crossing, gate-level simulation from one random start and one Metal4 minimum-area
+shape, each listed in `signoff/pending` with its figure. The RTL
 is frozen (see `doc/verification.rst`, RTL freeze). The table gives the specification's targets against what has
 been measured, each with its run and the commit whose flow made it.
 
