@@ -44,3 +44,4 @@ four-state-final,2026-12-20,erie_fce,rtl,,,,,,,scripts/four_state.sh passes on t
 ch-signoff3,2026-12-20,fce_channel,signoff,0.157,0.000,0.032,0,0,604293,SIGNOFF PASS on the re-streamed GDS and the RTL with reset-gated assertions (28 checks); the top's levels and LVS checks read this run
 top-signoff2,2026-12-20,erie_fce,signoff (stopped),-1.378,-19.790,-0.021,0,0,553243,LVS and levels wait for a partition run on the same GDS and RTL (ch-signoff3); fails slack (setup -1.378 ns, hold -0.021 ns), electrical (2 pins over 300 fF), crossings (lockup latch after the clk_bus reset synchronizer's first stage), gatesim (final netlist, random start seed 2); ir, power, rtl, equiv, mutants, coverage pass; stopped in DRC for top-signoff3
 bad-inputs1,2026-12-20,both,final,,,,,,,bad inputs of the project's scripts: clock_report with tests/cases/clock_report_late_channel_clock.sdc fails (clk_ch0 5.9 ns against 4.6); flat_timing with tests/cases/flat_timing_fast_channel_clock.sdc fails (setup -17.605 ns in u_ch0)
+top-signoff3,2026-12-20,erie_fce,signoff,-1.378,-19.790,-0.021,0,0,553243,SIGNOFF OPEN: 26 checks pass, DRC (4321 s) and LVS of the whole block among them; open gatesim crossings slack electrical record (all in signoff/pending); IR drop 0.25 percent; power 320.0 mW

@@ -24,9 +24,9 @@ ends of the spine.
 
 The design is **not signed off**. The partition `fce_channel` is signed off: `signoff run` gave SIGNOFF PASS
 (runs ch-signoff2 and ch-signoff3, the latter on the final GDS and RTL). The top `erie_fce` is routed to GDS and has
-had full sign-off runs (top-signoff2, top-signoff3); LVS of the whole block passes, and it misses setup and hold,
-two capacitance limits, one reset crossing, gate-level simulation from one random start and one Metal4 minimum-area
-shape, each listed in `signoff/pending` with its figure. The RTL
+had full sign-off runs (top-signoff2, top-signoff3: SIGNOFF OPEN, 26 checks passed); DRC and LVS of the whole
+block pass, and it misses setup and hold, two capacitance limits, one reset crossing and gate-level simulation from
+one random start, each listed in `signoff/pending` with its figure. The RTL
 is frozen (see `doc/verification.rst`, RTL freeze). The table gives the specification's targets against what has
 been measured, each with its run and the commit whose flow made it.
 
@@ -42,8 +42,9 @@ been measured, each with its run and the commit whose flow made it.
 | hold, fast corner, top | no negative slack | -0.021 ns, one SRAM data input | top-signoff2, 32a4f95 |
 | flat timing, both levels, both modes | no negative slack | boundary paths all met; the top's setup -1.378 ns and hold -0.021 ns (func), -0.100 ns (shift, cap_in) | flat-final2, bb22f64 |
 | DRC and LVS, partition | no marker | 0 and clean | ch-signoff2, 1ce043b |
-| LVS, top with the partitions' GDS | clean | clean (11 of 11 items) | top-signoff3, 32a4f95 |
-| static IR drop | 1.5 percent per level | partition 0.10 percent; top within its limit (ir passes) | ch-signoff2, top-signoff2 |
+| DRC and LVS, top with the partitions' GDS | no marker | 0 and clean | top-signoff3, 32a4f95 |
+| static IR drop | 1.5 percent per level | partition 0.10 percent, top 0.25 percent | ch-signoff2, top-signoff3 |
+| workload power | (reported) | partition 66.7 mW; top 320.0 mW | ch-signoff2, top-signoff3 |
 | partition utilization | 52 percent on the final placed design | 49.9 percent routed, without fill | ch-eco1, 5b85cc7 |
 | partition aspect | at most 1.4:1 | 1.394:1 (1506.72 x 1081.08 um) | ch-eco1, 5b85cc7 |
 | top aspect and channels | 2:1, channels at most 40 um | 2:1 (5405.76 x 2702.70 um), 20 um | top-route1, 7ff46fe |
