@@ -44,7 +44,7 @@ been measured, each with its run and the commit whose flow made it.
 | DRC and LVS, partition | no marker | 0 and clean | ch-signoff2, 1ce043b |
 | DRC and LVS, top with the partitions' GDS | no marker | 0 and clean | top-signoff3, 32a4f95 |
 | static IR drop | 1.5 percent per level | partition 0.10 percent, top 0.25 percent | ch-signoff2, top-signoff3 |
-| workload power | (reported) | partition 66.7 mW; top 320.0 mW | ch-signoff2, top-signoff3 |
+| workload power | no limit given | partition 66.7 mW; top 320.0 mW | ch-signoff2, top-signoff3 |
 | partition utilization | 52 percent on the final placed design | 49.9 percent routed, without fill | ch-eco1, 5b85cc7 |
 | partition aspect | at most 1.4:1 | 1.394:1 (1506.72 x 1081.08 um) | ch-eco1, 5b85cc7 |
 | top aspect and channels | 2:1, channels at most 40 um | 2:1 (5405.76 x 2702.70 um), 20 um | top-route1, 7ff46fe |
