@@ -45,3 +45,4 @@ ch-signoff3,2026-12-20,fce_channel,signoff,0.157,0.000,0.032,0,0,604293,SIGNOFF 
 top-signoff2,2026-12-20,erie_fce,signoff (stopped),-1.378,-19.790,-0.021,0,0,553243,LVS and levels wait for a partition run on the same GDS and RTL (ch-signoff3); fails slack (setup -1.378 ns, hold -0.021 ns), electrical (2 pins over 300 fF), crossings (lockup latch after the clk_bus reset synchronizer's first stage), gatesim (final netlist, random start seed 2); ir, power, rtl, equiv, mutants, coverage pass; stopped in DRC for top-signoff3
 bad-inputs1,2026-12-20,both,final,,,,,,,bad inputs of the project's scripts: clock_report with tests/cases/clock_report_late_channel_clock.sdc fails (clk_ch0 5.9 ns against 4.6); flat_timing with tests/cases/flat_timing_fast_channel_clock.sdc fails (setup -17.605 ns in u_ch0)
 top-signoff3,2026-12-20,erie_fce,signoff,-1.378,-19.790,-0.021,0,0,553243,SIGNOFF OPEN: 26 checks pass, DRC (4321 s) and LVS of the whole block among them; open gatesim crossings slack electrical record (all in signoff/pending); IR drop 0.25 percent; power 320.0 mW
+top-eco1,2026-12-20,erie_fce,eco,-1.378,-19.790,-0.021,0,0,553243,first ECO on the routed top (kept): extracted before setup -0.865 ns hold -0.124 ns and 19 electrical misses; repair of setup hold and design rerouted 238 nets; after setup -1.378 ns hold -0.021 ns and 2 capacitance misses (fanout buffers of buf_1 drove long routed wires)
