@@ -279,6 +279,14 @@ phase counter, so neither accumulator waits for a phase decode shared by both la
    * - 11
      - ``y`` is the operand of the next section
 
+Both roundings (``w`` and ``y``) test the range without waiting for the rounded sum. With ``t`` the bits of the
+halved value from the state's sign bit up and ``c`` the carry that the rounding brings into them, the result fits 24
+bits when ``t + c`` is 0 or -1; rounding cannot change the sign of a value out of range, so the input's sign selects
+the limit, and only the 23 bits below ``t`` wait for the increment. The first form, a range test on the rounded sum,
+mapped to 37 levels from the accumulator to the state write and missed setup by 0.742 ns on the extracted top
+(top-final2). The change keeps every cycle and value: the MAC lane before and after it was proven sequentially
+equivalent (``scripts/mac_equivalence.sh``, run top-round1).
+
 A result reaches its state 9 cycles and the next section 11 cycles after the state read, inside the 12 that the
 requirements allow. Reads and writes of the single-port state SRAMs fall in different cycles of each slot. A Doppler job
 requests its noise draw in the cycle between edges 0 and 1 of its first section, and the drawn value is that section's

@@ -22,16 +22,35 @@ module fce_engine_mac
   localparam int PRODUCT_W = STATE_W + COEF_W;
   localparam int SCALED_W = ACC_W - 15;
 
-  // round half up, then saturate to the state width
+  // Round half up, then saturate to the state width. The range test does not wait for the rounded sum: with
+  // t the bits from the state's sign bit up and c the carry that rounding brings into them, the rounded
+  // value fits the state when t + c is 0 or -1, that is t in {0, -1} without a carry and t in {-1, -2} with
+  // one. Rounding cannot change the sign of an out-of-range value, so the input's sign picks the limit. Only
+  // the bits below t wait for the increment, which keeps the path from the accumulator to the state write
+  // shallow (the range test on the rounded sum took 37 levels after placement).
+  localparam int TOP_W = SCALED_W - STATE_W;
+
   function automatic logic signed [STATE_W-1:0] round_saturate(input logic signed [SCALED_W-1:0] value);
-    logic signed [SCALED_W-1:0] floor_half;
-    logic signed [SCALED_W-1:0] halved;
-    logic signed [STATE_W-1:0] result;
-    floor_half = value >>> 1;
-    halved = floor_half + SCALED_W'(value[0]);
-    if (halved[SCALED_W-1:STATE_W-1] == {(SCALED_W - STATE_W + 1){halved[SCALED_W-1]}}) begin
-      result = halved[STATE_W-1:0];
-    end else if (halved[SCALED_W-1]) begin
+    logic [SCALED_W-2:0] floor_half;
+    logic [TOP_W-1:0]    top;
+    logic [STATE_W-2:0]  low;
+    logic                round_up;
+    logic                carry;
+    logic                in_range;
+    logic [STATE_W-1:0]  result;
+    floor_half = value[SCALED_W-1:1];
+    top = floor_half[SCALED_W-2:STATE_W-1];
+    low = floor_half[STATE_W-2:0];
+    round_up = value[0];
+    carry = round_up & (&low);
+    if (carry) begin
+      in_range = (&top[TOP_W-1:1]);
+    end else begin
+      in_range = (top == '0) | (&top);
+    end
+    if (in_range) begin
+      result = {top[0] ^ carry, low + (STATE_W - 1)'(round_up)};
+    end else if (value[SCALED_W-1]) begin
       result = {1'b1, {(STATE_W - 1){1'b0}}};
     end else begin
       result = {1'b0, {(STATE_W - 1){1'b1}}};
