@@ -53,6 +53,14 @@ if {$sdc_mode eq "flow"} {
   set_clock_groups -logically_exclusive -group clk_scan -group {clk_core clk_ch0 clk_ch1 clk_ch2 clk_ch3 clk_bus}
 }
 
+# Implementation only: repair holds every transition to 1.0 ns, well inside the library's 2.5 ns limit. At that limit
+# a weak gate could drive a long routed net in the noise lanes with a 2.25 ns transition and a 2.35 ns delay, which the
+# placement estimate understated (top-final2, noise_req to u_noise.ahead[205], -0.197 ns). Sign-off's modes keep the
+# library's limits.
+if {$sdc_mode eq "flow"} {
+  set_max_transition 1.0 [current_design]
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -31,6 +31,55 @@ buffer_ports
 # Place
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
+# Put each register that captures SRAM read data straight from a pin beside that pin, as the engine pipeline
+# (specification, Engine pipeline) assumes. The macro's clock-to-output takes most of the cycle, while the register's
+# own output has a whole cycle to reach its loads; timing-driven placement had pulled such registers up to 1 mm
+# towards their loads (top-final2: 0.83 ns of wire after the pin of the coefficient SRAM, -0.128 ns). A level asks
+# for this by setting sram_capture_gap, the distance in um from the macro's edge past its halo.
+proc place_sram_captures {gap} {
+  global sram_masters macro_halo
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      foreach load [[$iterm getNet] getITerms] {
+        set flop [$load getInst]
+        if {$flop eq $inst || [[$load getMTerm] getName] ne "D"} {
+          continue
+        }
+        set master [$flop getMaster]
+        set offset [ord::microns_to_dbu [expr {$macro_halo + $gap}]]
+        set x [expr {$pin_x - [$master getWidth] / 2}]
+        if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+          set y [expr {[$box yMin] - $offset - [$master getHeight]}]
+        } else {
+          set y [expr {[$box yMax] + $offset}]
+        }
+        $flop setLocation $x $y
+        $flop setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "global_place: $moved SRAM read registers placed beside their pins"
+  if {$moved == 0} {
+    error "global_place: sram_capture_gap is set, but no register captures an SRAM output"
+  }
+}
+if {[info exists sram_capture_gap]} {
+  place_sram_captures $sram_capture_gap
+}
+
 # Repair slew, capacitance, fanout and long wires, with margins for the routed wires (an SRAM output pin met its
 # limit here and missed it after routing)
 estimate_parasitics -placement

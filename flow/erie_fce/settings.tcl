@@ -56,6 +56,8 @@ set macro_strap_pitch 20.0
 
 # Placement
 set place_density 0.60
+# Registers that capture SRAM read data sit this far (um) past the halo from their SRAM's pins
+set sram_capture_gap 4.0
 set min_routing_layer Metal2
 # Design repair aims this many percent inside the slew and capacitance limits, for the routed wires
 set slew_margin 10
