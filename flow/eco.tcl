@@ -488,7 +488,9 @@ proc route_changes {signatures round} {
     }
   }
   puts "eco: $rerouted nets to route again"
-  global_route -end_incremental
+  # Leave overflow of the incremental route to the detailed router, whose markers then judge the round. Without this
+  # the router's estimate stopped a setup round that moved 68 cells (GRT-0116, top-final2).
+  global_route -end_incremental -allow_congestion
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
   set drc_report $level_dir/reports/eco_round${round}_drc.rpt
   set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
