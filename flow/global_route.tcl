@@ -92,6 +92,8 @@ proc remove_buffer_chains {} {
     detailed_placement
   }
 }
+# Remove them only here, before the first route: remove_buffers inside the incremental route crashed in the router's
+# net callback (signal 11 in GlobalRouter::removeNet, top-final3)
 remove_buffer_chains
 estimate_parasitics -placement
 
@@ -122,9 +124,11 @@ set hold_wns [sta::worst_slack_scene fast min]
 if {$setup_wns < 0 || $hold_wns < 0} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {![info exists route_setup_margin]} {
+    set route_setup_margin $setup_margin
+  }
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
-  remove_buffer_chains
   detailed_placement
 
   # The incremental route has no congestion iterations of its own; where it leaves overflow, route every net again

@@ -57,7 +57,14 @@ puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
 set abc_script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}"
-abc -D $clock_period_ps -script $abc_script -liberty $cell_lib(slow) -constr $constraint_file {*}$dont_use_args
+
+# ABC times the logic between registers alone, with no clock-to-output, setup or routed wires, and trades depth for
+# area on every path that it finds shorter than its target, so a level may give it a tighter target (abc_delay_ps)
+if {![info exists abc_delay_ps]} {
+  set abc_delay_ps $clock_period_ps
+}
+puts "synth: ABC delay target $abc_delay_ps ps"
+abc -D $abc_delay_ps -script $abc_script -liberty $cell_lib(slow) -constr $constraint_file {*}$dont_use_args
 
 # Clean up for the netlist
 splitnets

@@ -4,6 +4,10 @@
 set top erie_fce
 set clock_period_ps 7142
 set black_boxes {fce_channel}
+# ABC's own timing leaves out clock-to-output, setup, uncertainty and wires, so it is given 5 ns of the 7.142 ns
+# period. The MAC lanes' rounding and multiplier paths then map 0.55 to 1.3 ns shallower on ideal clocks, for 3 percent
+# more cells (top-final3 had missed on them at the period's target).
+set abc_delay_ps 5000
 
 # Views
 set sram RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -63,6 +67,9 @@ set min_routing_layer Metal2
 set slew_margin 10
 set cap_margin 20
 set setup_margin 0.05
+# Repair after global route aims further inside, since extraction read up to 0.39 ns slower than the routed
+# estimate (top-final1)
+set route_setup_margin 0.2
 set max_routing_layer TopMetal1
 
 # Clock tree; Liberty's fanout limit of 8 binds the clock nets too. Buffers 200 um apart left nets of 280 fF above
