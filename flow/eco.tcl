@@ -77,13 +77,19 @@ proc read_limits {text} {
 
 proc net_of {name} {
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    return [get_nets -of_objects $pin]
   }
-  if {$pin eq ""} {
-    error "eco: cannot find $name, which a limit report lists"
+
+  # Take a port's net from the database, since get_nets -of_objects refuses ports (STA-0100)
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    set net [[sta::sta_to_db_port $port] getNet]
+    if {$net ne "NULL"} {
+      return [get_nets [$net getName]]
+    }
   }
-  return [get_nets -of_objects $pin]
+  error "eco: cannot find $name, which a limit report lists"
 }
 
 proc driver_of {net} {
@@ -320,7 +326,7 @@ proc repair_electrical {} {
     if {$pin eq ""} {
       set pin [get_ports $name]
     }
-    set net [get_nets -of_objects $pin]
+    set net [net_of $name]
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       puts "eco: $name drives a clock net and is left to the clock tree"
       continue
