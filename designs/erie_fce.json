@@ -93,7 +93,7 @@
       "+test=stop_restart +seed=1",
       "+test=reset",
       "+test=config",
-      "+test=capture",
+      "+test=capture+round_edges",
       "+test=overflow",
       "+test=rate_change",
       "+test=short_stop",

@@ -65,7 +65,8 @@ every clock at its period (``clk_core`` 7.142 ns, ``clk_chN`` 25 ns unless a run
 sends packets, feeds the channels and the capture bus, and checks every output against the model. It uses only the
 ports, never reaches into ``dut``, writes no files and has a watchdog. It reports its progress as it runs and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. The runs together must finish in under 40 seconds, because gate simulation and
-mutants repeat them. They took 9.2 seconds in run bench-b1.
+mutants repeat them. They took 9.6 seconds in run bench-round1. The check takes twelve runs at most, so a run can
+chain tests with ``+``, each from its own chip reset (``+test=capture+round_edges``).
 
 Gate simulation starts every flop at a random value, and a simulated asynchronous reset acts only on an edge. A
 synchronized reset that starts low therefore never falls, and the flops behind it keep their start values until their
@@ -111,6 +112,14 @@ bench-gatesim1).
      - sends random capture words and applies the chip reset in mid-traffic
      - ``cap_out_*`` equal to ``cap_in_*`` two ``clk_bus`` cycles earlier, ``cap_out_valid`` low in reset, a word taken
        in the first cycle after the release
+   * - ``+test=round_edges`` (run behind ``+test=capture``)
+     - runs path 0 of channel 0 and path 3 of channel 3 on a probe profile, with the other channels at the full rate.
+       Five times it stops both channels, loads the probe profile and a seed per lane whose first draw has a chosen
+       sum, and restarts them. The sums of ``w`` and ``y`` in a probe section are then exactly +half, -half or in
+       [-half, -1], or next to both limits (-2^23 - 0.89, 2^23 - 0.5, -2^23 - 0.19 and their mirror images), on
+       both lanes
+     - outputs equal to the model, and every rounding edge met by ``w`` and ``y`` of both lanes as the model tallies
+       them (``round_edges summary``, run record bench-round1)
    * - ``+test=overflow``
      - offers more than eight samples before START and while gated, then clears the flags by a clock stop or a rate
        change, with channels 1 and 3 coming back at 10 MHz
@@ -178,9 +187,8 @@ cycle after the release carries a sample.
 Results
 =======
 
-The ``signoff`` command measured these on the RTL of ``erie_fce``. The bench was run on the RTL of commit 1030c43 with
-the runs listed above (run bench-b1). Coverage and mutants were measured before the noise lanes' registered byte rows
-and before commit 1030c43, with the earlier runs, and have not been measured again.
+The ``signoff`` command measured these on the RTL of ``erie_fce`` at commit 8fb9ff9, with the runs listed above
+(run bench-round1).
 
 .. list-table:: Function checks
    :header-rows: 1
@@ -190,17 +198,18 @@ and before commit 1030c43, with the earlier runs, and have not been measured aga
      - Result
      - Limit
    * - bench
-     - 12 of 12 runs pass in 9.2 s of simulation, ``bench_channel_msps`` = 11.667 on every channel
+     - 12 of 12 runs pass in 9.6 s of simulation, ``bench_channel_msps`` = 11.667 on every channel
      - every run, and at least 8.75
    * - coverage
-     - 98.9 percent of lines (1,221 of 1,235) and 98.5 percent of branches (474 of 481)
+     - 98.9 percent of lines (1,260 of 1,274) and 98.6 percent of branches (484 of 491)
      - at least 90 percent each
    * - mutants
      - 29 of 30 caught (96.7 percent), and 19 of 20 in control logic (95 percent)
      - at least 85 and 70 percent
 
-In the same bench runs a stop was shown at ``pkt_status`` at most 24 core cycles after the last ``clk_ch`` edge (the
-limit is 32), and the first output came at most 23 ``clk_ch`` cycles after a restart (the limit is 64). Over eight
+In the bench runs of commit 1030c43 (run bench-b1) a stop was shown at ``pkt_status`` at most 24 core cycles after
+the last ``clk_ch`` edge (the limit is 32), and the first output came at most 23 ``clk_ch`` cycles after a restart
+(the limit is 64). Over eight
 seeds on the RTL and three seeds from nine random starts on both final netlists the figures were 24 and 28 (stop-restart
 run record). In the full-rate run sample 64, the first to need a new gain entry, came about 800 core cycles after the
 release on every channel with the latency of the samples before it, so no channel waited for its first new gain.
@@ -216,8 +225,11 @@ These are listed misses and weaknesses:
   is not measured.
 * The stops placed during a job or during a reinitialization are placed by the specification's timing, and the run
   does not show that a job or a reinitialization was under way.
+* ``+test=round_edges`` meets each rounding edge at one or two sums, in sections with no output shift. A sum that
+  rounds exactly to 2^23 - 1 or to -2^23 is met but cannot fail, because a wrong saturation gives the same value.
 
-Two mutants survive, and neither can be seen at a port.
+Two mutants survive, and neither can be seen at a port. A third, which saturated a sum of ``w`` in [-half, -1] to
+-2^23 instead of rounding it to 0, survived until ``+test=round_edges`` was added (run bench-round1).
 
 * ``u_ch0.u_status.sts_consume[0]`` inverted makes the top see one false consume change right after the chip reset.
   That change falls in the stop window that follows the reset, where the credits are held at zero, so it is absorbed.

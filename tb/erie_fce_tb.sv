@@ -117,6 +117,7 @@ module erie_fce_tb;
   int          burst_left [CHANNELS];
   int          burst_index [CHANNELS];
   int          offer_budget [CHANNELS];
+  bit          loud_input [CHANNELS];
   int unsigned offered [CHANNELS];
   bit [31:0]   held [CHANNELS][$];
   int unsigned held_rise [CHANNELS][$];
@@ -232,6 +233,7 @@ module erie_fce_tb;
       burst_left[c] = 0;
       burst_index[c] = 0;
       offer_budget[c] = -1;
+      loud_input[c] = 1'b0;
       offered[c] = 0;
       resolve_mode[c] = 1'b0;
       collect_mode[c] = 1'b0;
@@ -591,7 +593,7 @@ module erie_fce_tb;
       offer(c, burst_sample(c, burst_index[c]));
       burst_index[c]++;
     end else if (in_enable[c] && offer_budget[c] != 0 && slot(frame_position[c], per_frame[c])) begin
-      offer(c, random_sample());
+      offer(c, loud_input[c] ? $urandom() : random_sample());
       if (offer_budget[c] > 0) begin
         offer_budget[c]--;
       end
@@ -2402,6 +2404,229 @@ module erie_fce_tb;
     offer_budget[c] = -1;
   endtask
 
+  // Rounding edges
+
+  // Path 0 of channel 0 and path 3 of channel 3 run the probe profile. After a restart their first jobs
+  // with a noise draw are the channel's first and second job, and each lane's draw is set by its seed.
+  localparam int PROBE_PROFILE = 7;
+  localparam int PROBE_OUTPUTS = 330;
+  localparam int MINUS_TWO = -131072;
+  localparam int NEAR_TWO = 131071;
+  localparam int UNITY = 65536;
+
+  bit [95:0]   probe_records [8];
+  int          probe_doppler = 0;
+  int          probe_interp = 0;
+
+  function automatic bit [95:0] probe_record(int g, int a1, int a2, int b1, int b2);
+    return {18'(g), 18'(a1), 18'(a2), 18'(b1), 18'(b2), 2'b00, 4'd0};
+  endfunction
+
+  function automatic bit [95:0] lfsr_unstep(bit [95:0] state);
+    return {state[0] ^ state[94] ^ state[49] ^ state[47], state[95:1]};
+  endfunction
+
+  // Make a seed whose first draw sums to sum: twelve bytes near sum / 12, offset in pairs by random
+  // amounts that cancel, then stepped back 96 times.
+  function automatic bit [95:0] seed_for_sum(int sum);
+    int base = sum / 12;
+    int rest = sum - 12 * base;
+    int bytes [12];
+    int offset;
+    bit [95:0] state;
+    for (int k = 0; k < 12; k++) begin
+      bytes[k] = base;
+      if (k < rest) bytes[k]++;
+      if (k < -rest) bytes[k]--;
+    end
+    for (int k = 0; k < 12; k += 2) begin
+      offset = int'($urandom_range(0, 80)) - 40;
+      bytes[k] += offset;
+      bytes[k + 1] -= offset;
+    end
+    for (int k = 0; k < 12; k++) begin
+      state[8 * k +: 8] = 8'(bytes[k]);
+    end
+    for (int i = 0; i < 96; i++) begin
+      state = lfsr_unstep(state);
+    end
+    if (noise_value(lfsr_leap(state)) != (sum <<< 8)) begin
+      fail($sformatf("round_edges: seed %h does not draw the sum %0d", state, sum));
+    end
+    return state;
+  endfunction
+
+  // Ties and sums just below zero. The first interpolator section takes the draw through a gain of 1 LSB,
+  // so a draw sum of S gives it the sum S / 256 in units of its result. In later jobs it doubles its state
+  // (a1 = -2) and gives about four times it as y (b1 near 2), so a w one LSB off reaches the gain within
+  // three jobs. The other sections multiply by -2, or the last by 1 with last_unity. A y one LSB off then
+  // shows in the same job for ties of one sign only, so each sign has a trial of its own.
+  function automatic void tie_probe(bit last_unity);
+    for (int section = 0; section < 4; section++) begin
+      probe_records[section] = '0;
+    end
+    probe_records[4] = probe_record(1, MINUS_TWO, 0, NEAR_TWO, 0);
+    probe_records[5] = probe_record(MINUS_TWO, 0, 0, 0, 0);
+    probe_records[6] = probe_record(MINUS_TWO, 0, 0, 0, 0);
+    probe_records[7] = probe_record(last_unity ? UNITY : MINUS_TWO, 0, 0, 0, 0);
+    probe_doppler = 0;
+    probe_interp = 4;
+  endfunction
+
+  // Limits. A draw sum of 512 makes the first section give 2 x first_gain, and five sections of -2 make
+  // that -64 x first_gain. The seventh section then sums -first_gain x third_gain / 1024, which the two
+  // gains place next to a limit, and the last passes the saturated value at unity. In both, b1 = 1
+  // returns w as y in the next job, so a wrong w shows too. A draw sum of -512 gives the mirror image.
+  function automatic void limit_probe(int first_gain, int third_gain);
+    probe_records[0] = probe_record(first_gain, 0, 0, 0, 0);
+    for (int section = 1; section < 6; section++) begin
+      probe_records[section] = probe_record(MINUS_TWO, 0, 0, 0, 0);
+    end
+    probe_records[6] = probe_record(third_gain, 0, 0, UNITY, 0);
+    probe_records[7] = probe_record(UNITY, 0, 0, UNITY, 0);
+    probe_doppler = 4;
+    probe_interp = 4;
+  endfunction
+
+  task automatic edge_stop(int c);
+    longint last_rise_core;
+    int detect;
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    stop_allowed[c] = 1'b1;
+    stop_seen[c] = 1'b0;
+    clear_seen[c] = 1'b0;
+    ch_hold_level[c] = 1'($urandom_range(0, 1));
+    ch_hold_request[c] = 1'b1;
+    wait (!ch_running[c]);
+    last_rise_core = rise_core[c];
+    wait_stop_shown(c, 80);
+    detect = stop_shown_cycle[c] - last_rise_core;
+    if (detect > max_detect_cycles[c]) begin
+      max_detect_cycles[c] = detect;
+    end
+    if (detect > STOP_DETECT_LIMIT) begin
+      fail($sformatf("ch%0d: stop shown %0d core cycles after the last clk_ch edge", c, detect));
+    end
+    flush(c);
+    model.channel_restart(c);
+    restarts[c]++;
+    stops[c]++;
+  endtask
+
+  task automatic edge_resume(int c);
+    restart_rise[c] = ch_rises[c];
+    ch_hold_request[c] = 1'b0;
+    wait (ch_running[c]);
+    wait_clear_shown(c, 400 + $rtoi(4.0 * ch_period[c] / core_period));
+    wait_rises(c, 4);
+    stop_allowed[c] = 1'b0;
+    awaiting_first[c] = 1'b1;
+    enable_input(c);
+  endtask
+
+  // Stop channels 0 and 3, load the probe profile and a seed per lane while they are stopped, so that
+  // no job reads them, and restart both. The sums are those of the first draw of channel 0 (I, Q)
+  // and channel 3 (I, Q).
+  task automatic edge_trial(string name, int sum_0i, int sum_0q, int sum_3i, int sum_3q);
+    int unsigned ticket;
+    $display("%0.3f ns: round_edges trial %s, draw sums %0d and %0d on ch0, %0d and %0d on ch3",
+             $realtime, name, sum_0i, sum_0q, sum_3i, sum_3q);
+    fork
+      edge_stop(0);
+      edge_stop(3);
+    join
+    for (int section = 0; section < 8; section++) begin
+      ticket = post_coef(PROBE_PROFILE * 16 + section * 2, probe_records[section][95:48]);
+      ticket = post_coef(PROBE_PROFILE * 16 + section * 2 + 1, probe_records[section][47:0]);
+    end
+    ticket = post_profile(PROBE_PROFILE, probe_doppler, probe_interp);
+    ticket = post_seed(0, 0, seed_for_sum(sum_0i));
+    ticket = post_seed(0, 1, seed_for_sum(sum_0q));
+    ticket = post_seed(3, 0, seed_for_sum(sum_3i));
+    ticket = post_seed(3, 1, seed_for_sum(sum_3q));
+    wait_packets(ticket);
+    fork
+      edge_resume(0);
+      edge_resume(3);
+    join
+    fork
+      wait_outputs(0, PROBE_OUTPUTS);
+      wait_outputs(3, PROBE_OUTPUTS);
+    join
+  endtask
+
+  // Give the probe path no shift and no line-of-sight term, and shift the other paths by 15. With
+  // full-scale inputs a gain one LSB off then moves the output by up to half an LSB.
+  task automatic quiet_probe_channel(int c, int probe_path);
+    int unsigned ticket;
+    loud_input[c] = 1'b1;
+    ticket = post_path_profile(c, probe_path, PROBE_PROFILE);
+    for (int p = 0; p < PATHS; p++) begin
+      ticket = post_cfg(c, CFG_SHIFT + p, (p == probe_path) ? 32'd0 : 32'd15);
+      ticket = post_cfg(c, CFG_LOS_I + p, 32'd0);
+      ticket = post_cfg(c, CFG_LOS_Q + p, 32'd0);
+    end
+    wait_packets(ticket);
+  endtask
+
+  task automatic test_round_edges();
+    int unsigned ticket;
+    power_up();
+    load_coefficients(0, 6);
+    load_profiles();
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b0);
+    end
+    for (int section = 0; section < 16; section++) begin
+      ticket = post_coef(PROBE_PROFILE * 16 + section, 48'd0);
+    end
+    ticket = post_profile(PROBE_PROFILE, 0, 0);
+    wait_packets(ticket);
+    quiet_probe_channel(0, 0);
+    quiet_probe_channel(3, 3);
+    for (int c = 0; c < CHANNELS; c++) begin
+      start_channel(c);
+      enable_input(c);
+    end
+    run_all(60);
+
+    // ties and sums just below zero
+    tie_probe(1'b0);
+    edge_trial("+half, [-half, -1]", 128, 128, -1, -1);
+    tie_probe(1'b1);
+    edge_trial("-half", -128, -128, -129, 127);
+
+    // limits, each with its mirror image on the other lane
+    limit_probe(65716, 130713);
+    edge_trial("-2^23 - 0.89", 512, -512, -512, 512);
+    limit_probe(-65552, 131040);
+    edge_trial("2^23 - 0.5", 512, -512, -512, 512);
+    limit_probe(65717, 130711);
+    edge_trial("-2^23 - 0.19", 512, -512, -512, 512);
+    report_edges();
+  endtask
+
+  // Print the rounding edges that the model met, and fail on any edge that a rounding or lane missed
+  task automatic report_edges();
+    longint hits;
+    string line;
+    for (int kind = 0; kind < EDGE_KINDS; kind++) begin
+      line = "";
+      for (int rounding = 0; rounding < 2; rounding++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          hits = model.edge_hits(rounding, lane, kind);
+          line = {line, $sformatf(", %s %s %0d", (rounding == 0) ? "w" : "y", (lane == 0) ? "I" : "Q", hits)};
+          if (hits == 0) begin
+            fail($sformatf("round_edges: no %s on lane %s of %s", edge_name(kind), (lane == 0) ? "I" : "Q",
+                           (rounding == 0) ? "w" : "y"));
+          end
+        end
+      end
+      $display("round_edges summary: %s%s", edge_name(kind), line);
+    end
+  endtask
+
   // Run
 
   function automatic realtime watchdog_for(string name);
@@ -2412,8 +2637,30 @@ module erie_fce_tb;
       "short_stop": return 600000.0;
       "start": return 400000.0;
       "config": return 500000.0;
+      "round_edges": return 400000.0;
       default: return 300000.0;
     endcase
+  endfunction
+
+  // A run may chain tests, as capture+round_edges, each from its own chip reset.
+  function automatic void split_tests(string names, ref string parts[$]);
+    int first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == "+") begin
+        parts.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic realtime watchdog_total(string names);
+    string parts[$];
+    realtime total = 0;
+    split_tests(names, parts);
+    foreach (parts[i]) begin
+      total += watchdog_for(parts[i]);
+    end
+    return total;
   endfunction
 
   task automatic quiesce();
@@ -2429,7 +2676,16 @@ module erie_fce_tb;
   endtask
 
   task automatic run_test();
-    case (test_name)
+    string parts[$];
+    split_tests(test_name, parts);
+    foreach (parts[i]) begin
+      run_one(parts[i]);
+    end
+    quiesce();
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "stop_restart": test_stop_restart();
       "reset": test_reset();
@@ -2442,9 +2698,9 @@ module erie_fce_tb;
       "full_rate": test_full_rate();
       "gate_pulse": test_gate_pulse();
       "seed_race": test_seed_race();
-      default: fail($sformatf("unknown test %s", test_name));
+      "round_edges": test_round_edges();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    quiesce();
   endtask
 
   task automatic finish_run();
@@ -2475,7 +2731,7 @@ module erie_fce_tb;
     void'($urandom(seed));
     model = new();
     $display("erie_fce_tb: test %s, seed %0d, clk_core %0.3f ns, watchdog %0.0f ns",
-             test_name, seed, core_period, watchdog_for(test_name));
+             test_name, seed, core_period, watchdog_total(test_name));
     run_test();
     finish_run();
   end
@@ -2483,8 +2739,8 @@ module erie_fce_tb;
   // watchdog
   initial begin
     #1;
-    #(watchdog_for(test_name));
-    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_for(test_name)));
+    #(watchdog_total(test_name));
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_total(test_name)));
     finish_run();
   end
 

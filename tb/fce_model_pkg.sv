@@ -80,34 +80,80 @@ package fce_model_pkg;
     return longint'($signed(record[low +: COEF_W]));
   endfunction
 
+  // Form the two sums of a section: feedback part, then feedforward on the same accumulator
+  function automatic void section_sums(bit [95:0] record, int x, int w1, int w2, output longint acc,
+                                       output longint acc2);
+    acc = record_field(record, 78) * longint'(x) - record_field(record, 60) * longint'(w1)
+          - record_field(record, 42) * longint'(w2);
+    acc2 = acc + record_field(record, 24) * longint'(w1) + record_field(record, 6) * longint'(w2);
+  endfunction
+
   // Run one biquad section on one lane
   function automatic int section_step(bit [95:0] record, int x, inout int w1, inout int w2);
-    longint g;
-    longint a1;
-    longint a2;
-    longint b1;
-    longint b2;
     int sh;
     longint acc;
     longint acc2;
     int w;
     int y;
-    g = record_field(record, 78);
-    a1 = record_field(record, 60);
-    a2 = record_field(record, 42);
-    b1 = record_field(record, 24);
-    b2 = record_field(record, 6);
     sh = int'(record[3:0]);
-
-    // feedback part, then feedforward on the same accumulator
-    acc = g * longint'(x) - a1 * longint'(w1) - a2 * longint'(w2);
+    section_sums(record, x, w1, w2, acc, acc2);
     w = int'(saturate((acc + (longint'(1) <<< 15)) >>> 16, STATE_W));
-    acc2 = acc + b1 * longint'(w1) + b2 * longint'(w2);
     y = int'(saturate((acc2 + (longint'(1) <<< (15 + sh))) >>> (16 + sh), STATE_W));
 
     w2 = w1;
     w1 = w;
     return y;
+  endfunction
+
+  // Rounding edges of a section sum, as a bit per kind
+  localparam int EDGE_KINDS = 9;
+  localparam int EDGE_BELOW_ZERO = 0;
+  localparam int EDGE_PLUS_HALF = 1;
+  localparam int EDGE_MINUS_HALF = 2;
+  localparam int EDGE_UPPER_INSIDE = 3;
+  localparam int EDGE_UPPER_OUTSIDE = 4;
+  localparam int EDGE_UPPER_CARRY = 5;
+  localparam int EDGE_LOWER_INSIDE = 6;
+  localparam int EDGE_LOWER_CARRY = 7;
+  localparam int EDGE_LOWER_OUTSIDE = 8;
+
+  // A carry edge rounds up across a multiple of 2^23: from just below 2^23 to 2^23, or from just below
+  // -2^23 to -2^23.
+  function automatic bit [EDGE_KINDS-1:0] rounding_edges(longint sum, int shift);
+    longint half;
+    longint floor_value;
+    longint rounded;
+    longint top;
+    bit [EDGE_KINDS-1:0] edges;
+    half = longint'(1) <<< (15 + shift);
+    floor_value = sum >>> (16 + shift);
+    rounded = (sum + half) >>> (16 + shift);
+    top = longint'(1) <<< (STATE_W - 1);
+    edges = '0;
+    edges[EDGE_BELOW_ZERO] = (sum >= -half) && (sum <= -1);
+    edges[EDGE_PLUS_HALF] = (sum == half);
+    edges[EDGE_MINUS_HALF] = (sum == -half);
+    edges[EDGE_UPPER_INSIDE] = (rounded == top - 1);
+    edges[EDGE_UPPER_OUTSIDE] = (rounded == top);
+    edges[EDGE_UPPER_CARRY] = (rounded == top) && (floor_value == top - 1);
+    edges[EDGE_LOWER_INSIDE] = (rounded == -top);
+    edges[EDGE_LOWER_CARRY] = (rounded == -top) && (floor_value == -top - 1);
+    edges[EDGE_LOWER_OUTSIDE] = (rounded == -top - 1);
+    return edges;
+  endfunction
+
+  function automatic string edge_name(int kind);
+    case (kind)
+      EDGE_BELOW_ZERO: return "sum in [-half, -1]";
+      EDGE_PLUS_HALF: return "sum +half";
+      EDGE_MINUS_HALF: return "sum -half";
+      EDGE_UPPER_INSIDE: return "rounds to 2^23-1";
+      EDGE_UPPER_OUTSIDE: return "rounds to 2^23";
+      EDGE_UPPER_CARRY: return "rounds up to 2^23";
+      EDGE_LOWER_INSIDE: return "rounds to -2^23";
+      EDGE_LOWER_CARRY: return "rounds up to -2^23";
+      default: return "rounds to -2^23-1";
+    endcase
   endfunction
 
   // Decide whether a job runs the Doppler sections
@@ -253,6 +299,9 @@ package fce_model_pkg;
     int pending_count [CHANNELS][PATHS];
     longint gains_taken [CHANNELS][PATHS];
 
+    // rounding edges seen, by rounding (0 for w, 1 for y), lane and kind
+    longint edge_count [2][2][EDGE_KINDS];
+
     // datapath state
     cic_state_t cic [CHANNELS][PATHS][2];
     bit [31:0] line [CHANNELS][LINE_SAMPLES];
@@ -263,6 +312,13 @@ package fce_model_pkg;
     function new();
       for (int address = 0; address < COEF_WORDS; address++) begin
         coef_mem[address] = '0;
+      end
+      for (int rounding = 0; rounding < 2; rounding++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          for (int kind = 0; kind < EDGE_KINDS; kind++) begin
+            edge_count[rounding][lane][kind] = 0;
+          end
+        end
       end
       chip_reset();
     endfunction
@@ -449,15 +505,33 @@ package fce_model_pkg;
     // The state goes through locals because Verilator 5 can drop inout writes to a class member indexed
     // through an array dimension of 6.
     function int section_lane(int c, int p, int section, int lane, int x);
+      bit [95:0] record;
       int w1;
       int w2;
       int y;
+      record = section_record(cfg_profile[c][p], section);
       w1 = state_w1[c][p][section][lane];
       w2 = state_w2[c][p][section][lane];
-      y = section_step(section_record(cfg_profile[c][p], section), x, w1, w2);
+      count_edges(record, x, w1, w2, lane);
+      y = section_step(record, x, w1, w2);
       state_w1[c][p][section][lane] = w1;
       state_w2[c][p][section][lane] = w2;
       return y;
+    endfunction
+
+    // Tally the rounding edges that the sums of a section meet
+    function void count_edges(bit [95:0] record, int x, int w1, int w2, int lane);
+      longint acc;
+      longint acc2;
+      bit [EDGE_KINDS-1:0] edges_w;
+      bit [EDGE_KINDS-1:0] edges_y;
+      section_sums(record, x, w1, w2, acc, acc2);
+      edges_w = rounding_edges(acc, 0);
+      edges_y = rounding_edges(acc2, int'(record[3:0]));
+      for (int kind = 0; kind < EDGE_KINDS; kind++) begin
+        edge_count[0][lane][kind] += longint'(edges_w[kind]);
+        edge_count[1][lane][kind] += longint'(edges_y[kind]);
+      end
     endfunction
 
     // Run the next job of a channel in its strict path order
@@ -680,6 +754,10 @@ package fce_model_pkg;
 
     function int path_tap_q(int c, int p);
       return last_tap_q[c][p];
+    endfunction
+
+    function longint edge_hits(int rounding, int lane, int kind);
+      return edge_count[rounding][lane][kind];
     endfunction
 
   endclass
