@@ -621,11 +621,16 @@ if {[needs_repair $results(0)] || [dict get $results(0) within] > 0} {
   set kept $round
   set current $round
 }
-if {[dict get $results($kept) setup_wns] < 0} {
+# Size for setup again while each round gains at least 10 ps, three rounds at most: in top-final3 one round took
+# -0.615 to -0.484 ns, and the paths that it sized were still the worst
+set setup_rounds 0
+while {[dict get $results($kept) setup_wns] < 0 && $setup_rounds < 3 && $current == $kept} {
   incr round
+  incr setup_rounds
   # A setup round whose incremental route leaves congestion is dropped like one that makes timing worse, since the
   # kept round's database is on disk (top-final2: GRT-0116 in round 2)
   set current $round
+  set before [dict get $results($kept) setup_wns]
   if {[catch {run_round $round {setup electrical hold} $input $results($kept)} outcome]} {
     progress "round $round dropped: $outcome, so the result before it is kept"
   } elseif {[no_worse $outcome $results($kept)]} {
@@ -633,6 +638,9 @@ if {[dict get $results($kept) setup_wns] < 0} {
     progress "round $round kept: setup [ns [dict get $results($kept) setup_wns]] -> [ns [dict get $outcome setup_wns]] ns,\
       TNS [ns [dict get $results($kept) setup_tns]] -> [ns [dict get $outcome setup_tns]] ns"
     set kept $round
+    if {[dict get $outcome setup_wns] - $before < 10e-12} {
+      break
+    }
   } else {
     set results($round) $outcome
     progress "round $round dropped: setup repair left [state_line $outcome] against [state_line $results($kept)],\
