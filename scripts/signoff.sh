@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 threads=${NUM_THREADS:-8}
+# A release run passes "--release --record" here
+read -r -a signoff_args <<<"${SIGNOFF_ARGS:-}"
 passed=0
 failed=0
 failures=()
@@ -65,10 +67,10 @@ declare -A background_pid
 # Rebuild the partition, then sign it off while the top, which needs only its views, is built. The partition's
 # signoff runs on fewer threads, so that the two together stay within the machine's cores.
 check build_fce_channel make fce_channel NUM_THREADS="$threads" BUILD="$build"
-start_check fce_channel signoff run signoff/fce_channel.toml -j "${SIGNOFF_THREADS:-6}" --out "$build/signoff/fce_channel"
+start_check fce_channel signoff run signoff/fce_channel.toml "${signoff_args[@]}" -j "${SIGNOFF_THREADS:-6}" --out "$build/signoff/fce_channel"
 check build_erie_fce make erie_fce NUM_THREADS="$threads" BUILD="$build"
 finish_check fce_channel
-check erie_fce signoff run signoff/erie_fce.toml -j "$threads" --out "$build/signoff/erie_fce"
+check erie_fce signoff run signoff/erie_fce.toml "${signoff_args[@]}" -j "$threads" --out "$build/signoff/erie_fce"
 
 # The hand-off views of both levels
 check views make views NUM_THREADS="$threads" BUILD="$build"
