@@ -58,7 +58,8 @@ if {$sdc_mode eq "flow"} {
 # placement estimate understated (top-final2, noise_req to u_noise.ahead[205], -0.197 ns). Sign-off's modes keep the
 # library's limits.
 if {$sdc_mode eq "flow"} {
-  set_max_transition 1.0 [current_design]
+  set ::flow_max_transition 1.0
+  set_max_transition $::flow_max_transition [current_design]
 }
 
 # On-chip variation

@@ -813,6 +813,18 @@ channels 2 and 3, each on Metal2 straight above or below the partition pin that 
 channel needs no horizontal wire (run top-bays1 overflowed there when the ports were placed anywhere along the pin
 span). The top routes signals up to TopMetal1.
 
+The engine shares the spine with the buses between the partitions and the SRAMs, so its local nets route longer than
+the placer estimates them. In top-final3 the Booth stage of a MAC lane's multiplier took 3.5 ns of logic on ideal
+clocks, 5.0 ns with the placement estimate of its wires and 7.2 ns extracted. The top is therefore built with three
+allowances that a partition does not need:
+
+* Synthesis maps the top's logic at a 5 ns target, because the mapper's own timing leaves out clock-to-output, setup,
+  uncertainty and wires. The MAC lanes' paths map 0.55 to 1.3 ns shallower for 3 percent more cells.
+* Repair after global route aims 0.2 ns inside the clock period, and the ECO sizes cells on the extracted layout for
+  as long as a round gains (top-final4).
+* Every register that captures SRAM read data is placed beside the SRAM's pin, and repair holds every transition to
+  1.0 ns, well inside the library's 2.5 ns (top-final3).
+
 
 Power grid and IR drop
 ======================

@@ -15,6 +15,15 @@ set started [clock seconds]
 # level's slew and capacitance margins, because the wires that the ECO reroutes can come out longer.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
+
+# Read the library's own transition limit, against which rounds are judged
+set handle [open $cell_lib(slow)]
+set library_text [read $handle]
+close $handle
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $library_text -> library_max_transition]} {
+  error "eco: no default_max_transition in $cell_lib(slow)"
+}
+unset library_text
 set split_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fanout_buffer sg13g2_buf_4
 set diode_master [lindex $antenna_cell 0]
@@ -163,7 +172,8 @@ proc measure {} {
   set state [electrical_state]
   return [dict create setup_wns [sta::worst_slack_scene slow max] setup_tns [sta::total_negative_slack_scene_cmd slow max] \
     hold_fast [sta::worst_slack_scene fast min] hold_slow [sta::worst_slack_scene slow min] \
-    slew [misses [dict get $state slew]] capacitance [misses [dict get $state capacitance]] \
+    slew [misses [dict get $state slew]] library_slew [library_slew_misses [dict get $state slew]] \
+    capacitance [misses [dict get $state capacitance]] \
     fanout [llength [dict get $state fanout]] diode_fanout [dict get $state diode_fanout] \
     within [dict size [margin_drivers $state]] electrical $state]
 }
@@ -181,6 +191,29 @@ proc hold_wns {result} {
 
 proc electrical_misses {result} {
   return [expr {[dict get $result slew] + [dict get $result capacitance] + [dict get $result fanout]}]
+}
+
+proc library_misses {result} {
+  # Misses against the library's limits, which sign-off judges, without the flow's tighter transition limit
+  return [expr {[dict get $result library_slew] + [dict get $result capacitance] + [dict get $result fanout]}]
+}
+
+proc library_slew_misses {entries} {
+  # A limit below the flow's own comes from the library; where the flow's limit is shown, the library allows its
+  # default
+  global library_max_transition
+  set flow_limit [expr {[info exists ::flow_max_transition] ? $::flow_max_transition : 1e9}]
+  set count 0
+  foreach entry $entries {
+    lassign $entry name limit value
+    if {$limit >= $flow_limit - 1e-4} {
+      set limit [expr {max($limit, $library_max_transition)}]
+    }
+    if {$value > $limit} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc net_ratios {net} {
@@ -582,11 +615,12 @@ proc run_round {round tasks input previous} {
 }
 
 proc no_worse {result kept} {
-  # Setup, hold and electrical no worse than the result kept so far
+  # Setup, hold and the library's electrical limits no worse than the result kept so far. In top-final4 a round that
+  # took setup from -0.022 to +0.030 ns was dropped for one more transition over the flow's own 1.0 ns.
   return [expr {min([dict get $result setup_wns], 0.0) >= min([dict get $kept setup_wns], 0.0) && \
     [dict get $result setup_tns] >= [dict get $kept setup_tns] && \
     min([hold_wns $result], 0.0) >= min([hold_wns $kept], 0.0) && \
-    [electrical_misses $result] <= [electrical_misses $kept]}]
+    [library_misses $result] <= [library_misses $kept]}]
 }
 
 proc needs_repair {result} {
