@@ -150,11 +150,13 @@ apart from the rows above, and each has the test or run named here.
        checked at both corners.
      - ``scripts/clock_report.tcl`` in shift at slow and fast; ``scripts/scan_shift.sh`` at both levels; shift hold
        at the fast corner in ``scripts/flat_timing.tcl``
-     - still open (``signoff/pending``, clock_report): every match is now a chain of clock buffers, the top's
-       registers spread 0.19 ns at the slow corner, ``clk_core`` 0.411 ns across both levels, and shift hold meets
-       at the fast corner (+0.004 ns, flat-final4). ``clk_scan`` spreads 0.718 ns across both levels at the slow
-       corner and 0.336 ns at the fast (clock-final3), because the four partitions' ``clk_scan`` pins are 0.43 ns
-       apart; the match between them (221137e) is not built yet
+     - still open (``signoff/pending``, clock_report): every match is a chain of clock buffers and ``clk_core``
+       spreads 0.563 ns across both levels (clock-final4, limit 0.7), but ``clk_scan`` spreads 0.941 ns at the slow
+       corner and 0.353 ns at the fast (clock-final4 on top-final4), against 0.883 and 0.718 ns in the two builds
+       before. The tree matches the partitions' ``clk_scan`` pins to one another (221137e) on the placement estimate
+       of the clock wires, which put ``u_ch0`` latest where extraction puts it earliest, and the top's registers
+       arrive 0.3 to 0.5 ns after the partitions' flops. Shift hold misses in flat timing at the partition boundary
+       (-0.077 ns slow, flat-final5). A match on the extracted layout, in the ECO, is the remaining step
    * - 11
      - A SEED write to a started channel can meet that channel's draw. The draw returns the old sequence's value and
        leaps the new seed, so the lane gives one old value and then the new sequence from its second value, which is

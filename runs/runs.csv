@@ -64,3 +64,11 @@ reset-timing2,2026-12-20,both,final,,,,,,,on top-final2: every reset pin and por
 scan-final2,2026-12-20,both,final,,,,,,,scripts/scan_shift.sh on ch-freeze1 and top-final2: PASS at both levels, synchronizer pairs adjacent
 four-state-final2,2026-12-20,erie_fce,rtl,,,,,,,scripts/four_state.sh: PASS
 top-signoff5,2026-12-20,erie_fce,signoff,-0.742,-18.110,0.020,0,0,579944,SIGNOFF FAIL: 28 passed incl. DRC LVS crossings electrical gatesim; open slack; antenna 4 nets (listed after the run began; open when run alone); IR 0.22 percent; 327.7 mW; recorded
+mac-equivalence1,2026-12-21,erie_fce,rtl,,,,,,,scripts/mac_equivalence.sh: MAC lane with the new rounding range test against 2162c07: 3605 equivalence cells proven; fails on tests/cases/mac_round_carry_dropped.sv: PASS
+bench-round1,2026-12-21,erie_fce,rtl,,,,,,,+test=capture+round_edges: rounding edges of w and y on both lanes; mutants 29 of 30 and 19 of 20 (the rounding survivor caught)
+top-final3,2026-12-21,erie_fce,eco,-0.484,-1.779,0.038,0,0,590749,rounding range test and SRAM read registers fixed; 1.0 ns flow transition limit; ECO -0.615 -> -0.484 ns; lane I multiplier left; antenna 0; not taken to final
+top-final4,2026-12-21,erie_fce,final,0.029,0.000,0.037,0,0,,ABC target 5 ns; route repair margin 0.2 ns; ECO setup rounds -0.209 -> -0.022 -> +0.030 ns (kept round 4: +0.029); the layout of release 1.0
+top-final5,2026-12-21,erie_fce,eco,-0.157,-0.588,0.037,0,,,top-final4 with a route repair margin of 0.5 ns: +0.165 ns at global route; stopped in the ECO's first round
+clock-final4,2026-12-21,both,final,,,,,,,on top-final4: clk_core 4.891-5.454 (0.563) clk_ch 0.202 clk_bus 1.122-1.465 (0.343) clk_scan 0.941 slow 0.353 fast: FAIL (clk_scan)
+flat-final5,2026-12-21,both,final,0.029,,-0.077,,,,on top-final4: func setup +0.029 hold +0.030 fast; shift hold -0.077 slow (u_gain_dist.consume_q[3]) -0.059 fast (pkt_data tester budget): FAIL
+scan-final3,2026-12-21,erie_fce,final,,,,,,,scripts/scan_shift.sh on top-final4: PASS 4 chains
