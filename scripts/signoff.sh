@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 threads=${NUM_THREADS:-8}
-# A release run passes "--release --record" here
+# A release run passes "--release" here. The release compares its figures with runs/signoff.csv, which a run of its
+# own writes (--record), so the two never go together.
 read -r -a signoff_args <<<"${SIGNOFF_ARGS:-}"
 passed=0
 failed=0
