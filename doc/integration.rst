@@ -7,10 +7,11 @@ ERIE-FCE is delivered as one hard block, ``erie_fce``, which contains four copie
 channel ports and capture bus, and feed its supply pins. Everything inside the block, the partitions included, is
 routed and checked at the block level.
 
-Both levels are routed to GDS at their new outlines (ERIE-FCE specification, Floorplan): the partition at the outline
-derived at RTL freeze, and the block with a 350 um spine and open west bays. The partition is signed off at its
-freeze outline (runs ch-signoff4 and ch-signoff5, on the layout of ch-freeze1). The block is not, and its open items
-are listed in the README and in ``signoff/pending``. The figures below come from these layouts and runs:
+The block that is released is top-final4: the top built by the flow of commit 1e58764 with the ECO of commit 7253fb1,
+on the partition of ch-freeze1. The partition is signed off at its freeze outline (runs ch-signoff4 and ch-signoff5).
+The block is not signed off, and its open items are listed in the README and in ``signoff/pending``. The release
+build (``make signoff`` from a clean checkout) makes the same layout again, and the README states whether its figures
+agree with those below. Every figure here was measured on top-final4 and ch-freeze1 unless its run says otherwise:
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -18,27 +19,25 @@ are listed in the README and in ``signoff/pending``. The figures below come from
 
    * - Run
      - What it gives here
-   * - ch-freeze1, ch-signoff4
+   * - ch-freeze1, ch-signoff4, ch-signoff5
      - the partition's layout and sign-off: its database (pins, straps, scan chains), IR drop and power
-   * - top-final1
-     - the block's first build at the new floorplan: its routed database (pins, straps, placement, scan chains)
-   * - clock-final2
-     - clock insertion of both levels of top-final1 timed flat, from the block's pins
-   * - flat-final3
-     - both levels of top-final1 timed flat, both modes, both corners (``scripts/flat_timing.tcl``)
-   * - top-signoff3
-     - the block's sign-off on the previous layout (top-route1 with the ECO of top-eco1): its IR drop and power
-   * - reset-timing1
+   * - top-final4
+     - the block's routed database, read with OpenROAD: pins, supply straps and the partitions' placement
+   * - clock-final4
+     - clock insertion and skew of both levels timed flat, from the block's pins (``scripts/clock_report.tcl``)
+   * - flat-final5
+     - both levels timed flat, both modes, both corners (``scripts/flat_timing.tcl``)
+   * - reset-timing3
      - recovery and removal at every reset pin, the core reset's release and the port budgets' slacks, both levels
-       of the previous layouts timed flat in func mode (``scripts/reset_timing.tcl``)
+       timed flat in func mode (``scripts/reset_timing.tcl``)
+   * - scan-final3
+     - the scan chains traced on both routed databases and shifted in simulation (``scripts/scan_shift.sh``)
+   * - top-signoff6
+     - the block's sign-off checks on top-final4: IR drop
+   * - top-signoff5
+     - the block's sign-off on top-final2: workload power
    * - unit-area1
-     - cells and area of each unit, from a synthesis that keeps the hierarchy
-
-The block's second build at this floorplan, top-final2, is being routed. Its pins, straps, floorplan and partition
-are those of top-final1, so the positions below stand, and its measurements will replace those of top-final1. A
-table marked "previous layouts" was measured on the layouts before the rebuild (top-route1 and ch-eco1, 5,405.76 x
-2,702.70 um and 1,506.72 x 1,081.08 um) and will be measured again. Pin sides, layers, budgets, resets and the chain
-count are as given.
+     - cells and area of each unit, from a synthesis of earlier RTL that keeps the hierarchy
 
 
 Clocks
@@ -77,7 +76,7 @@ The table gives the insertion of each clock from the block's pin to the clock pi
 percent late derate, at both corners. Balance your own tree to these figures. The port budgets below count from the
 mean register arrival, which lies between the two figures of a row.
 
-.. list-table:: Clock insertion from the block's pins in ns, earliest to latest register (clock-final2, on top-final1)
+.. list-table:: Clock insertion from the block's pins in ns, earliest to latest register (clock-final4)
    :header-rows: 1
    :widths: 16 10 22 22 30
 
@@ -88,29 +87,34 @@ mean register arrival, which lies between the two figures of a row.
      - Limit of the specification
    * - clk_core
      - func
-     - 3.849 to 4.223 (SRAMs 3.947 to 4.125)
-     - 1.708 to 1.875 (SRAMs 1.730 to 1.829)
+     - 4.891 to 5.454 (SRAMs 5.068 to 5.351)
+     - 2.066 to 2.281 (SRAMs 2.142 to 2.237)
      - 6.0 ns, skew 0.7 ns
    * - clk_ch0 to clk_ch3
      - func
-     - 0.887 to 1.106
-     - 0.380 to 0.484
+     - 0.896 to 1.108
+     - 0.383 to 0.485
      - 4.6 ns, skew 0.5 ns
    * - clk_bus
      - func
-     - 1.053 to 1.150
-     - 0.434 to 0.481
+     - 1.122 to 1.465
+     - 0.470 to 0.606
      - 2.7 ns, skew 0.5 ns
    * - clk_scan
      - shift
-     - 4.345 to 5.228 (SRAMs 4.522 to 4.929)
-     - 1.828 to 2.225 (SRAMs 1.917 to 2.179)
+     - 5.323 to 6.264 (SRAMs 5.500 to 6.162)
+     - 2.255 to 2.608 (SRAMs 2.344 to 2.564)
      - skew 0.5 ns (missed, an open item)
 
-The SRAMs are the block's three and the partitions' sixteen. Each channel clock spreads 0.202 ns at the slow corner.
-In shift mode the top's own registers arrive later than the partitions' flops (top 4.745 to 5.228 ns, partitions
-4.345 to 4.621 ns at the slow corner), which sets the 0.883 ns skew of ``clk_scan``. The clocks of top-final2 will be
-measured again and will replace this table.
+The SRAMs are the block's three and the partitions' sixteen. The skew of ``clk_core`` is 0.563 ns at the slow corner
+and 0.215 ns at the fast corner, with the top's own registers latest (5.118 to 5.454 ns) and the partitions at 4.891
+to 5.245 ns. Each channel clock spreads 0.202 ns at the slow corner and at most 0.100 ns at the fast corner, and
+``clk_bus`` 0.343 ns and 0.136 ns.
+
+In shift mode ``clk_scan`` spreads 0.941 ns at the slow corner and 0.353 ns at the fast corner, against 0.5 ns. The
+partitions' flops arrive at 5.323 to 5.911 ns, with their first flops 0.353 ns apart (``u_ch0`` earliest at 5.323
+ns, ``u_ch3`` latest at 5.676 ns), and the top's own registers arrive after them at 5.869 to 6.264 ns. The shift hold
+misses in flat timing (see Not checked) come from this spread.
 
 
 Reset
@@ -154,13 +158,12 @@ any job. From the rise of ``pkt_ready`` you can load coefficients, profiles and 
 START packets. A channel whose clock is not running stays in reset with ``pkt_status[N]`` high. The effects of each
 reset are given in the ERIE-FCE interface document (Resets, clock stops and gates).
 
-Every asynchronous reset pin of both levels of the previous layouts was timed flat in run reset-timing1: 20,366 pins
-have recovery and removal checks, and 14 pins of the lockup latches are tied off. The synchronizers' own stages take
-``rst_n`` under the 5 ns bound only, since its release is asynchronous. On top-final1, run flat-final3 gives a worst
-recovery slack of 0.586 ns (slow corner) and a worst removal slack of 0.198 ns (fast corner) over the reset pins of
-both levels, and the table below will be measured again on top-final2.
+Every asynchronous reset pin of both levels was timed flat in func mode at both corners in run reset-timing3. Of the
+20,516 reset pins, 20,502 have a recovery check, and the other 14 belong to the lockup latches, whose reset is tied
+off. The 20 synchronizer stages that take ``rst_n`` have no removal check, because the constraints cut the hold path
+from ``rst_n`` and bound it by the 5 ns maximum delay only. Every timed pin meets both checks.
 
-.. list-table:: Recovery and removal, worst slack in ns (reset-timing1, previous layouts)
+.. list-table:: Recovery and removal, worst slack in ns (reset-timing3)
    :header-rows: 1
    :widths: 16 18 8 14 14 14 14
 
@@ -173,59 +176,61 @@ both levels, and the table below will be measured again on top-final2.
      - Removal, fast
    * - rst_core_n
      - top
-     - 3,368
-     - 0.360
-     - 4.627
-     - 1.951
-     - 0.633
+     - 3,504
+     - 0.078
+     - 4.389
+     - 1.176
+     - 0.375
    * - rst_core_n
      - partitions
      - 1,268
-     - 0.777
-     - 4.862
-     - 2.800
-     - 0.841
+     - 0.616
+     - 4.621
+     - 3.206
+     - 1.094
    * - rst_bus_n
      - top
      - 258
-     - 6.074
-     - 8.455
-     - 0.782
-     - 0.110
+     - 5.151
+     - 8.003
+     - 1.491
+     - 0.513
    * - rst_ch_tog_n
      - partitions
      - 4
-     - 23.509
-     - 23.959
-     - 0.591
-     - 0.204
+     - 23.540
+     - 23.966
+     - 0.563
+     - 0.198
    * - rst_ch_n
      - partitions
      - 1,280
-     - 18.552
-     - 22.115
-     - 1.494
-     - 0.510
+     - 19.710
+     - 22.526
+     - 1.229
+     - 0.434
    * - rst_dp_n
      - partitions
      - 14,168
-     - 2.717
-     - 5.270
-     - 1.494
-     - 0.560
+     - 2.700
+     - 5.294
+     - 1.165
+     - 0.428
    * - rst_n (synchronizer stages)
      - both
      - 20
-     - 2.790
-     - 4.129
+     - 2.098
+     - 3.926
      - not timed
      - not timed
 
-The core reset is synchronized once in the top and reaches every partition. At the slow corner of the previous
-layouts (reset-timing1) its release leaves the synchronizer 4.543 ns after the ``clk_core`` edge at the block's pin
-and reaches the farthest partition flop 5.115 ns later, with 0.812 ns of recovery slack there. Because the release
-and its capture ride the same balanced tree, a longer insertion moves both together, so the release fits one core
-period as long as the tree stays balanced.
+The core reset is synchronized once in the top and reaches every partition. At the slow corner its release leaves the
+synchronizer 5.871 ns after the ``clk_core`` edge at the block's pin and reaches the farthest partition flop
+(``u_ch0/u_config.write_data[0]``) 4.735 ns later, with 0.717 ns of recovery slack there. The least slack of the
+core reset is inside the top, 0.078 ns at ``u_engine.state_write_i[18]``, at the end of a 5.57 ns path whose last
+three repeaters are single-strength buffers of about 0.86 ns each. Because the release and its capture ride the same
+balanced tree, a longer insertion moves both together, and what the release must fit into one core period is its own
+path and the skew between the synchronizer and the flops that it releases.
 
 
 Clock stop and gate
@@ -246,12 +251,12 @@ from its kept state. The packets are given in the ERIE-FCE interface document (P
 Placement in the chip
 =====================
 
-The block is twice as wide as tall, 5,019.84 x 2,509.92 um (12.60 mm2) as routed in top-final1. Each partition is
+The block is twice as wide as tall, 5,019.84 x 2,509.92 um (12.60 mm2) as routed in top-final4. Each partition is
 1,477.44 x 1,058.40 um (1.56 mm2, ch-freeze1). The partitions sit in two rows, 20.16 um apart within a row and 22.68
 um from the north and south edges, with a spine of 347.76 um between the rows (the specification's 350 um, less the
 rounding of the edge margins to whole rows).
 
-.. list-table:: Partition placement (top-final1)
+.. list-table:: Partition placement (top-final4)
    :header-rows: 1
 
    * - Instance
@@ -283,15 +288,16 @@ rounding of the edge margins to whole rows).
 The bays west and east of the partition rows are 1,022.40 um wide. The west bays are open, and a placement region
 (x below 1,006.40 um, the block's full height) keeps the noise lanes there, where they spread over the west end of
 the spine and the bays above and below it. Both capture stages sit at the west end of the spine beside ``cap_in_*``
-and ``clk_bus`` (x below 304 um), and the bus synchronizer is also at the west end. The engine sits under its three
-SRAMs along the spine's north side east of the centre (x = 2,949.12 to 4,779.20 um). The capture corridor, 40 um
-tall, runs along the spine's south side from the capture stages to the east edge. The east bays are blocked and hold
-no logic.
+and ``clk_bus`` (x below 304 um), and the bus synchronizer is also at the west end. The engine's three SRAMs sit
+along the spine's north side east of the centre (x = 2,949.12 to 4,779.20 um). The engine's registers spread along
+the spine from x = 509 to 4,759 um, and most of them, the MAC lanes among them, lie west of the SRAMs. The capture
+corridor, 40 um tall, runs along the spine's south side from the capture stages to the east edge. The east bays are
+blocked and hold no logic.
 
-The pins below were read from the block's routed database (the database of top-final1, read with OpenROAD).
-Positions are the pin centres in um from the block's lower-left corner.
+The pins below were read from the block's routed database (the database of top-final4, read with OpenROAD). Every
+pin is where top-final1 placed it. Positions are the pin centres in um from the block's lower-left corner.
 
-.. list-table:: Signal pins of erie_fce by side and layer (top-final1)
+.. list-table:: Signal pins of erie_fce by side and layer (top-final4)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -355,7 +361,7 @@ The constraints assume the input and output delays below outside the block. Each
 mean clock arrival at the block's registers, and the minimum is 0 ns. Your paths to and from the ports must fit them.
 The slacks are the block's own side, timed flat with both levels' extracted parasitics.
 
-.. list-table:: Port budgets and worst slack in ns (reset-timing1, slacks of the previous layouts)
+.. list-table:: Port budgets and worst slack in ns (reset-timing3)
    :header-rows: 1
    :widths: 26 12 12 12 12 12 14
 
@@ -369,49 +375,56 @@ The slacks are the block's own side, timed flat with both levels' extracted para
    * - ``pkt_data``, ``pkt_valid`` in
      - clk_core
      - 3.2
-     - 0.724
-     - 2.598
-     - 0.367
-     - 0.169
+     - 0.733
+     - 2.553
+     - 0.283
+     - 0.043
    * - ``pkt_ready``, ``pkt_status`` out
      - clk_core
      - 3.2
-     - 0.650
-     - 2.636
-     - 1.204
-     - 0.397
+     - 1.888
+     - 3.055
+     - 0.652
+     - 0.215
    * - ``chN_in_data``, ``chN_in_valid`` in
      - clk_chN
      - 13.5 (54 %)
-     - 5.376
-     - 8.645
-     - 1.276
-     - 0.481
+     - 5.314
+     - 8.639
+     - 1.314
+     - 0.497
    * - ``chN_out_data``, ``chN_out_valid`` out
      - clk_chN
      - 13.5 (54 %)
-     - 9.814
-     - 10.384
-     - 0.458
-     - 0.160
+     - 9.776
+     - 10.378
+     - 0.510
+     - 0.192
    * - ``cap_in_data``, ``cap_in_valid`` in
      - clk_bus
      - 4.5
-     - 3.026
-     - 4.290
-     - 0.184
-     - 0.093
+     - 3.782
+     - 4.645
+     - 0.738
+     - 0.271
    * - ``cap_out_data``, ``cap_out_valid`` out
      - clk_bus
      - 5.0
-     - 3.278
-     - 4.241
-     - 0.375
-     - 0.119
+     - 0.653
+     - 3.083
+     - 2.252
+     - 0.867
 
 A channel row gives the worst of the four channels. ``rst_n`` has no budget, ``test_mode`` and ``scan_en`` are
 static, and ``scan_in`` and ``scan_out`` are timed in shift mode only, against a tester that drives and strobes within
 10 ns of the ``clk_scan`` edge.
+
+Two margins are thin. Hold at ``pkt_data`` has 0.043 ns at the fast corner, so the minimum delay of your packet
+source, counted as the budgets are, must not fall below 0 ns. The capture bus output takes 4.03 ns from the clock
+pin of the second capture stage to ``cap_out_data[36]`` at the slow corner, across the full width of the block, and
+leaves 0.653 ns of its 5.0 ns budget. The partition's own boundary budgets, timed on the partition alone under its
+constraints in the same run, are met with at least 0.060 ns of hold (spine inputs, fast corner) and 0.674 ns of
+setup (spine inputs, slow corner).
 
 
 Power
@@ -424,7 +437,7 @@ wide at the same pitch, run the full height west and east of the partition rows 
 partitions of a row (one VSS strap at x = 2,511.14 um), across the spine, and in the 22.68 um margins at the north
 and south edges. The block routes signals up to TopMetal1 only.
 
-.. list-table:: Supply pins of erie_fce (top-final1)
+.. list-table:: Supply pins of erie_fce (top-final4, unchanged from top-final1)
    :header-rows: 1
    :widths: 10 14 16 60
 
@@ -470,19 +483,20 @@ this budget.
      - Share of the limit
      - Run
    * - erie_fce, own grid
-     - 2.97 mV (0.25 %)
+     - 2.47 mV (0.21 %), VDD
      - 1.5 %
-     - top-signoff3, previous layout
+     - top-signoff6
    * - fce_channel
      - 1.50 mV (0.12 %)
      - 1.5 %
      - ch-signoff4
 
-Both drops are estimates, because they rest on the typical corner's power (1.20 V, 25 C) from the workload run. On
-that workload at the typical corner each partition draws 67.1 mW (ch-signoff4), and the block drew 320.0 mW on the
-previous layout (top-signoff3). The IR-drop check of top-signoff4 on top-final1 could not run, because one cell that
-the ECO had flipped shorts VDD to VSS there, so the block's drop and power at the new floorplan will be measured on
-top-final2.
+Both drops are estimates, because they rest on the typical corner's power (1.20 V, 25 C) from the workload run. The
+block's VSS drop is 2.09 mV (0.17 %) in the same run. The top's grid analysis loads the grid with the top's own
+cells and SRAMs, 57.7 mW, and gives each partition instance no power, so the current that the four partitions draw
+through the top's TopMetal2 straps is not in the block's figure. On the workload at the typical corner each partition
+draws 67.1 mW (ch-signoff4), about 268 mW for the four, and the whole block drew 327.7 mW on top-final2
+(top-signoff5).
 
 
 Scan
@@ -493,7 +507,7 @@ Each level has four chains, and the top concatenates every partition's chains wi
 root, the root gates stay open and every asynchronous reset is held off. Hold the functional clocks still while you
 shift.
 
-.. list-table:: Scan chains (top-final1, partition of ch-freeze1)
+.. list-table:: Scan chains (scan-final3, top-final4 on the partition of ch-freeze1)
    :header-rows: 1
 
    * - Chain
@@ -504,45 +518,80 @@ shift.
      - Lockup latches
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 5,146
+     - 5,151
      - 1,052
-     - 938
+     - 943
      - 3 in the top, 2 in each partition
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
-     - 5,100
+     - 5,105
      - 1,041
-     - 936
+     - 941
      - 1 in the top
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
-     - 5,100
+     - 5,105
      - 1,041
-     - 936
+     - 941
      - 1 in the top
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
-     - 5,137
+     - 5,141
      - 1,050
-     - 937
+     - 941
      - 1 in the top
 
 Each chain passes through ``u_ch0`` to ``u_ch3`` in that order. No chain is inverted, and a synchronizer's first
-stage drives only its second stage, on both its data and its scan input. A full load takes 5,146 ``clk_scan`` cycles
-(206 us at 25 MHz). The chains were traced on the routed databases of both levels (``scripts/scan_shift.tcl``), and
-a pattern was shifted through all four chains of the netlists written from them (``scripts/scan_shift.sh``, PASS).
+stage drives only its second stage, on both its data and its scan input. A full load takes 5,151 ``clk_scan`` cycles
+(206 us at 25 MHz). In run scan-final3 the chains were traced on the routed databases of both levels
+(``scripts/scan_shift.tcl``), and a pattern was shifted through all four chains of the netlists written from them
+(``scripts/scan_shift.sh``, PASS). That simulation (Verilator) checks the order and length of every chain without
+cell delays, so shift timing rests on the flat timing of flat-final5, whose shift hold misses are listed under Not
+checked.
 
 
 Area by unit
 ============
 
-The flow synthesizes each level flat, so its netlist names no unit. The table below comes from a synthesis of the
-same RTL with the flow's steps and the slow corner's Liberty that keeps the hierarchy (unit-area1). Its totals differ
-from the flow's netlists, which the README and the specification count: the top has 23,950 cells without buffers
-against 24,233 in its flat netlist, and the partition 33,714 against 29,962, since a flat synthesis optimizes across
-the units' boundaries. Area is standard-cell area, and the SRAMs are listed apart.
+The flow synthesizes each level flat, so its netlist names no unit. The table below comes from run unit-area1, a
+synthesis with the flow's steps and the slow corner's Liberty that keeps the hierarchy. It was made on the RTL of
+top-signoff3 with ABC mapping at the full 7.142 ns period, and no script in the repository repeats it. The
+partition's RTL and synthesis steps have not changed since, and its ABC target is still the period. The top's rows
+do not describe top-final4, because the noise lanes and the biquad engine have changed since (commits 1030c43,
+20e1342 and e1bc2da, the last of them the rounding's range test in the MAC lanes), and top-final4 maps the top at a 5
+ns ABC target. Read the top's rows as the split between its units, not as their size in the released block. Area is
+standard-cell area, and the SRAMs are listed apart.
 
-.. list-table:: Cells and area by unit, hierarchical synthesis (unit-area1)
+.. list-table:: Flat netlists after synthesis, as the flow counts them
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Cells
+     - Buffers
+     - Without buffers
+     - Flops
+     - Area with the SRAMs (um2)
+   * - erie_fce
+     - top-final4
+     - 27,474
+     - 2,268
+     - 25,206
+     - 3,766
+     - 623,656
+   * - fce_channel
+     - ch-freeze1
+     - 39,105
+     - 8,699
+     - 30,406
+     - 4,184
+     - 750,654
+
+The cell counts include the SRAMs (three in the top, four in the partition), and the top's count includes its four
+partition instances, whose area it leaves out. The hierarchical totals below differ from the flat ones because a flat
+synthesis optimizes across the units' boundaries.
+
+.. list-table:: Cells and area by unit, hierarchical synthesis (unit-area1, RTL of top-signoff3)
    :header-rows: 1
    :widths: 14 28 12 12 10 12 12
 
@@ -667,7 +716,7 @@ the units' boundaries. Area is standard-cell area, and the SRAMs are listed apar
      - 197,954 um2
 
 The noise lanes in the top, and the Farrow filter with its tap multipliers in the partition, hold about half of
-their level's standard-cell area.
+their level's standard-cell area in unit-area1.
 
 
 Hand-off views
@@ -716,31 +765,43 @@ derates and gives each output one delay for early and late paths, so the model c
 timing of both levels at 15 of the block's ports (``flow/handoff_flat.tcl``), the model read up to 0.453 ns
 optimistic, at the hold check of ``ch0_out_data[31]`` at the slow corner. This was measured on the views written from
 the databases of top-signoff3 and ch-signoff3, and it is an open item of the views. Until it is closed, time your
-paths to and from the block's ports with the block's netlists and SPEF of both levels, not with the model.
+paths to and from the block's ports with the block's netlists and SPEF of both levels, not with the model. The views
+of top-final4 are written by ``make signoff`` and were not read for these notes.
 
 
 Not checked
 ===========
 
-These were not checked, and you should not rely on the block for them:
+These are open or were not checked, and you should not rely on the block for them:
 
+* ``clk_scan`` skew. It is 0.941 ns at the slow corner and 0.353 ns at the fast corner against 0.5 ns (clock-final4),
+  an open item. The top's own registers are clocked after the partitions' flops in shift mode.
+* Shift hold in flat timing. Run flat-final5 misses hold in shift mode by 0.077 ns at the slow corner, from
+  ``u_ch0/sts_consume[3]_reg`` into the top's ``u_gain_dist.consume_q[3]``, a path that the late top clock of
+  ``clk_scan`` makes, and by 0.059 ns at the fast corner, from ``pkt_data[16]`` into
+  ``u_packet_rx.header_addr[0]``, which shift mode times against ``clk_scan`` with the 0 ns minimum input delay. The
+  path into ``u_gain_dist.consume_q[3]`` misses by 0.034 ns at the fast corner too. All are open. Functional timing
+  meets in the same run, setup with 0.029 ns at the slow corner and hold with 0.030 ns at the fast corner.
+* OCV in the block's Liberty model. The model leaves out the 5 percent derates and read up to 0.453 ns optimistic
+  against flat timing on the views of top-signoff3 (see Hand-off views).
 * Crosstalk. Timing reads the extracted coupling capacitance as capacitance to ground, so it includes no glitch
   noise and no delay change from switching neighbours.
 * Electromigration. The grid analysis writes each supply resistor's current, but no current-density limit is judged,
   and signal wires are not checked at all.
-* Power and IR drop at the slow or fast corner. Both rest on the typical corner only and are estimates.
+* Power and IR drop at the slow or fast corner. Both rest on the typical corner only and are estimates, and the
+  block's sign-off counts each partition's power only as far as its Liberty view states it.
+* The block's IR drop with the partitions' current. The top's grid analysis gives the partition instances no power
+  (top-signoff6), so its 0.21 percent leaves out the current that the partitions draw through the top's straps, and
+  the drop of the top and a partition together was not analyzed.
 * The typical corner in timing. Setup, hold, recovery, removal and the port budgets were timed at the slow and fast
   corners only.
-* Reset and port timing in shift mode. Run reset-timing1 covers func mode on the previous layouts. In shift mode the
-  flat timing of top-final1 (flat-final3) misses hold inside the block by 0.280 ns at the slow corner and 0.166 ns
-  at the fast corner (from a partition into ``u_gain_dist.consume_q[8]``), an open item. The hold miss at
-  ``cap_in_*`` of the previous layouts (flat-final2) is gone there.
+* Reset timing in shift mode. Run reset-timing3 covers func mode, and in shift mode every reset is held off. The
+  ports' tester budget in shift mode is timed by flat-final5 only.
 * The top's own side of the partition's boundary budgets. The partition was timed against its budgets alone, and the
   paths across its pins were timed whole in the flat runs.
-* The views at the new floorplan. ``make views`` has run on the databases of top-signoff3 and ch-signoff3 only, and
-  the pin and strap figures above were read from the routed database of top-final1, not from its LEF.
+* The views of top-final4. The pin and strap figures above were read from its routed database, not from its LEF.
+* The stop-restart run on top-final4. It was made on the RTL and on the final netlists of ch-freeze1 and top-final2,
+  not yet on the netlists of top-final4.
 * The open items of the README and ``signoff/pending``.
 
-The views of top-final1 were not written, because that build is not kept, and ``make views`` writes the block's from
-top-final2. The stop-restart run was made on the netlists of the previous layouts and not yet on the new ones.
 Until the block passes sign-off at both levels, the README says that it is not signed off.

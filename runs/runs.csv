@@ -72,3 +72,5 @@ top-final5,2026-12-21,erie_fce,eco,-0.157,-0.588,0.037,0,,,top-final4 with a rou
 clock-final4,2026-12-21,both,final,,,,,,,on top-final4: clk_core 4.891-5.454 (0.563) clk_ch 0.202 clk_bus 1.122-1.465 (0.343) clk_scan 0.941 slow 0.353 fast: FAIL (clk_scan)
 flat-final5,2026-12-21,both,final,0.029,,-0.077,,,,on top-final4: func setup +0.029 hold +0.030 fast; shift hold -0.077 slow (u_gain_dist.consume_q[3]) -0.059 fast (pkt_data tester budget): FAIL
 scan-final3,2026-12-21,erie_fce,final,,,,,,,scripts/scan_shift.sh on top-final4: PASS 4 chains
+reset-timing3,2026-12-21,both,final,,,,,,,on top-final4: every reset pin and port budget met at both corners; worst recovery +0.078 ns; core reset release +0.717 ns at the farthest partition flop: PASS
+top-signoff6,2026-12-21,erie_fce,signoff,0.029,0.000,0.037,0,,,trial sign-off of top-final4 with the earlier pending list: slack and antenna met (their pending rows left nothing to fail); LVS ERROR as the partition's sign-off report was not in that build folder
