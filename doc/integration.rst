@@ -9,9 +9,10 @@ routed and checked at the block level.
 
 The block that is released is top-final4: the top built by the flow of commit 1e58764 with the ECO of commit 7253fb1,
 on the partition of ch-freeze1. The partition is signed off at its freeze outline (runs ch-signoff4 and ch-signoff5).
-The block is not signed off, and its open items are listed in the README and in ``signoff/pending``. The release
-build (``make signoff`` from a clean checkout) makes the same layout again, and the README states whether its figures
-agree with those below. Every figure here was measured on top-final4 and ch-freeze1 unless its run says otherwise:
+Release 1.0 built this layout again from a clean checkout, with the same database and netlist, and passed sign-off
+under the release bars at both levels (runs/release-1.0.rst). The project's own open items (``clk_scan`` skew, shift
+hold in flat timing, the partition's utilization) are listed in the README and in ``signoff/pending``. Every figure
+here was measured on top-final4 and ch-freeze1 unless its run says otherwise:
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -32,10 +33,8 @@ agree with those below. Every figure here was measured on top-final4 and ch-free
        timed flat in func mode (``scripts/reset_timing.tcl``)
    * - scan-final3
      - the scan chains traced on both routed databases and shifted in simulation (``scripts/scan_shift.sh``)
-   * - top-signoff6
-     - the block's sign-off checks on top-final4: IR drop
-   * - top-signoff5
-     - the block's sign-off on top-final2: workload power
+   * - release-1.0
+     - the block's sign-off on the same layout: IR drop and workload power
    * - unit-area1
      - cells and area of each unit, from a synthesis of earlier RTL that keeps the hierarchy
 
@@ -485,7 +484,7 @@ this budget.
    * - erie_fce, own grid
      - 2.47 mV (0.21 %), VDD
      - 1.5 %
-     - top-signoff6
+     - release-1.0
    * - fce_channel
      - 1.50 mV (0.12 %)
      - 1.5 %
@@ -495,8 +494,7 @@ Both drops are estimates, because they rest on the typical corner's power (1.20 
 block's VSS drop is 2.09 mV (0.17 %) in the same run. The top's grid analysis loads the grid with the top's own
 cells and SRAMs, 57.7 mW, and gives each partition instance no power, so the current that the four partitions draw
 through the top's TopMetal2 straps is not in the block's figure. On the workload at the typical corner each partition
-draws 67.1 mW (ch-signoff4), about 268 mW for the four, and the whole block drew 327.7 mW on top-final2
-(top-signoff5).
+draws 67.1 mW (ch-signoff4), 268.6 mW for the four, and the whole block draws 325.9 mW (release-1.0).
 
 
 Scan
@@ -791,7 +789,7 @@ These are open or were not checked, and you should not rely on the block for the
 * Power and IR drop at the slow or fast corner. Both rest on the typical corner only and are estimates, and the
   block's sign-off counts each partition's power only as far as its Liberty view states it.
 * The block's IR drop with the partitions' current. The top's grid analysis gives the partition instances no power
-  (top-signoff6), so its 0.21 percent leaves out the current that the partitions draw through the top's straps, and
+  (release-1.0), so its 0.21 percent leaves out the current that the partitions draw through the top's straps, and
   the drop of the top and a partition together was not analyzed.
 * The typical corner in timing. Setup, hold, recovery, removal and the port budgets were timed at the slow and fast
   corners only.
@@ -799,9 +797,7 @@ These are open or were not checked, and you should not rely on the block for the
   ports' tester budget in shift mode is timed by flat-final5 only.
 * The top's own side of the partition's boundary budgets. The partition was timed against its budgets alone, and the
   paths across its pins were timed whole in the flat runs.
-* The views of top-final4. The pin and strap figures above were read from its routed database, not from its LEF.
-* The stop-restart run on top-final4. It was made on the RTL and on the final netlists of ch-freeze1 and top-final2,
-  not yet on the netlists of top-final4.
+* The pin and strap figures above were read from the routed database, not from the LEF that ``make views`` wrote
+  in release 1.0 (its own check passed on both levels).
 * The open items of the README and ``signoff/pending``.
 
-Until the block passes sign-off at both levels, the README says that it is not signed off.

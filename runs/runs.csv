@@ -74,3 +74,4 @@ flat-final5,2026-12-21,both,final,0.029,,-0.077,,,,on top-final4: func setup +0.
 scan-final3,2026-12-21,erie_fce,final,,,,,,,scripts/scan_shift.sh on top-final4: PASS 4 chains
 reset-timing3,2026-12-21,both,final,,,,,,,on top-final4: every reset pin and port budget met at both corners; worst recovery +0.078 ns; core reset release +0.717 ns at the farthest partition flop: PASS
 top-signoff6,2026-12-21,erie_fce,signoff,0.029,0.000,0.037,0,,,trial sign-off of top-final4 with the earlier pending list: slack and antenna met (their pending rows left nothing to fail); LVS ERROR as the partition's sign-off report was not in that build folder
+release-1.0,2026-12-21,both,signoff,0.029,0.000,0.037,0,0,583856,make signoff from a clean clone of 7253fb1 (partition 1728 s top 5035 s); signoff --release at 573f8c5: fce_channel SIGNOFF PASS 30 checks and erie_fce SIGNOFF PASS 31 checks; project checks 6 pass and 3 fail (flat_timing clock_report utilization: pending)

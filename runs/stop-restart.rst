@@ -96,10 +96,28 @@ Every run passed. From start 1::
 The mixed sequence at offset 0 that the netlists of top-signoff3 gave (run bench-seed1) is gone. The sign-off's
 ``gatesim`` check of top-signoff5 passed its 24 items with this testbench (three random starts and all ones).
 
+Final netlists of release 1.0
+=============================
+
+``make signoff`` of release 1.0 ran the final netlists of both levels (top-final4's layout, the partition of
+ch-freeze1) from nine starts, eight threads, with the reset and full-rate runs added::
+
+   STARTS="1 2 3 4 5 6 7 8 ones" OUT=build/netlist_bench tb/run_netlists.sh build/erie_fce/10_final.v \
+     build/fce_channel/10_final.v "+test=stop_restart +seed=1" "+test=seed_race" "+test=reset" "+test=full_rate"
+
+All 36 runs ended ``BENCH PASS`` in 597 s. Every stop-restart run made 92 stops, 92 restarts and 32 gates with 0
+mismatched outputs; the stop was shown within 24 core cycles and the first output came within 23 to 28 ``clk_ch``
+cycles, depending on the start. From start 1::
+
+   stop-restart summary: 92 stops, 92 restarts, 32 gates, stop shown within 24 core cycles (limit 32), first output
+   within 23 clk_ch cycles (limit 64), 12638 outputs matched, 0 mismatched
+
+Every seed race run gave ``22 trials, 0 of 12 offsets off the stated outcome``.
+
 Not run
 =======
 
-* The stop-restart run at other seeds on the netlists of top-final2; seed 1 only.
+* The stop-restart run at other seeds on the final netlists; seed 1 only.
 * The synthesized netlists were not run.
 * Each restart comes at one of 10 MHz, 40 MHz or a random period between them; a restart at the period held before
   the stop is covered by ``+test=short_stop``, not by this run.
