@@ -47,6 +47,9 @@ step erie_fce-synth make "erie_fce-synth" NUM_THREADS="$threads" BUILD="$build"
 step erie_fce-early signoff run signoff/erie_fce.toml -j "$threads" \
   --early "$build/erie_fce/1_synth.v" --out "$build/ci/erie_fce.early"
 
+# The SPEF merge of the flat timing and clock reports, on small cases with a bad input
+step merge-spef bash scripts/merge_spef_test.sh
+
 # Control outputs known after reset, four-state RTL simulation
 step four-state bash scripts/four_state.sh
 
