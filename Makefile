@@ -55,7 +55,7 @@ INPUTS_detail_place = flow/detail_place.tcl flow/layout_image.py $(SDC_$(1))
 INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl flow/$(1)/clock.tcl flow/layout_image.py $(SDC_$(1))
 INPUTS_global_route = flow/global_route.tcl $(SDC_$(1))
 INPUTS_detail_route = flow/detail_route.tcl $(SDC_$(1))
-INPUTS_eco = flow/eco.tcl flow/extract.tcl $(SDC_$(1))
+INPUTS_eco = flow/eco.tcl flow/clock_tree.tcl flow/extract.tcl $(SDC_$(1))
 INPUTS_final = flow/final.tcl flow/stream.py flow/layout_image.py $(SDC_$(1))
 
 # The top places and routes the partition by its abstract, times it by its Liberty views and streams its GDS

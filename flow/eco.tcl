@@ -1,6 +1,7 @@
 # Timing and electrical ECO on the routed database, judged on extracted parasitics
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_tree.tcl
 
 read_db $level_dir/9_detail_route.odb
 read_libraries
@@ -415,6 +416,159 @@ proc repair_electrical {} {
   puts "eco: $resized drivers upsized and $split loads split for slew, capacitance and fanout"
 }
 
+# Shift clock match across the levels, on extracted wires
+# The tree stage matches the partitions' clk_scan pins to the top's registers on the placement estimate of the clock
+# wires, and extraction then reorders them: on the layout of release 1.0 u_ch0, latest on the estimate, came out
+# 0.5 ns before the top's registers in shift, and clk_scan spread 0.834 ns across both levels against 0.5 ns
+# (clock-merge1). Here each partition whose registers come out early in shift on the routed wires gets a chain of
+# clock buffers at its clk_scan pin, so that the delay tracks the trees across corners. Its registers' middle is the
+# arrival at the pin plus the middle of the insertion that its view gives.
+set shift_match_cell sg13g2_buf_2
+set shift_pin_driver sg13g2_buf_8
+set shift_match_tolerance 0.05
+
+proc view_insertion {clock_pin corner} {
+  # Middle of the partition's clock insertion behind one of its clock pins in ns, from the corner's view
+  global macro_lib partition
+  set handle [open $macro_lib($partition,$corner)]
+  set text [read $handle]
+  close $handle
+  if {![regexp -indices "pin\\s*\\(\\s*\"?$clock_pin\"?\\s*\\)" $text found]} {
+    error "eco: the view of $partition has no pin $clock_pin"
+  }
+  set pin_text [string range $text [lindex $found 1] end]
+  if {[regexp -indices {pin\s*\(} $pin_text next]} {
+    set pin_text [string range $pin_text 0 [lindex $next 0]]
+  }
+  set bounds {}
+  foreach type {min max} {
+    if {![regexp "${type}_clock_tree_path.*?values\\s*\\(\\s*\"(\[^\"\]*)\"" $pin_text -> values]} {
+      error "eco: the view of $partition gives no clock insertion at $clock_pin"
+    }
+    lappend bounds [tcl::mathfunc::max {*}[split [string map {" " ""} $values] ","]]
+  }
+  return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
+}
+
+proc top_shift_sinks {} {
+  # Names of the top's own registers and latches, which clk_scan clocks in shift; clock gates are part of the tree
+  global block
+  set names {}
+  dict for {name pin} [clock_pins] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match RM_* [$master getName]] || [string match *lgcp* [$master getName]]} {
+      continue
+    }
+    lappend names $name
+  }
+  return $names
+}
+
+proc shift_partition_middle {iterm corner} {
+  set arrival [pin_latency $iterm clk_scan $corner]
+  if {$arrival eq ""} {
+    error "eco: no clk_scan arrival at [$iterm getName]"
+  }
+  return [expr {$arrival + [view_insertion clk_scan $corner]}]
+}
+
+proc shift_clock_state {} {
+  # The top's registers' range and each partition's middle in shift, at both corners, on the parasitics read last
+  global block_masters
+  sta::worst_slack_cmd max
+  set sinks [top_shift_sinks]
+  set state [dict create]
+  foreach corner {slow fast} {
+    lassign [group_latency clk_scan $corner $sinks] count earliest latest
+    if {$count == 0} {
+      error "eco: no clk_scan arrival at the top's registers"
+    }
+    dict set state $corner top [list $count $earliest $latest]
+    foreach inst [macro_instances $block_masters] {
+      dict set state $corner [$inst getName] [shift_partition_middle [$inst findITerm clk_scan] $corner]
+    }
+  }
+  return $state
+}
+
+proc report_shift_clock {label state} {
+  global block_masters
+  foreach corner {slow fast} {
+    lassign [dict get $state $corner top] count earliest latest
+    set line [format "eco: clk_scan %s, %s: top %d registers %.3f..%.3f ns, partition middles" $label $corner $count \
+      $earliest $latest]
+    set low $earliest
+    set high $latest
+    foreach inst [macro_instances $block_masters] {
+      set middle [dict get $state $corner [$inst getName]]
+      append line [format " %s %.3f" [$inst getName] $middle]
+      set low [expr {min($low, $middle)}]
+      set high [expr {max($high, $middle)}]
+    }
+    puts [format "%s; spread of the middles and the top's range %.3f ns" $line [expr {$high - $low}]]
+  }
+}
+
+proc add_clock_buffer {cell name load_pin} {
+  # Put a clock buffer ahead of a load pin, kept as a clock cell in later rounds; its nets are estimated until the
+  # round's extraction
+  global clock_cells_before
+  lassign [pin_centre $load_pin] x y
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [sta_pin $load_pin] -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  set inst [sta::sta_to_db_inst $buffer]
+  dict set clock_cells_before [$inst getName] $cell
+  foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
+    [$iterm getNet] setSigType CLOCK
+  }
+  foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
+    est::estimate_parasitic_net $net
+  }
+  return $inst
+}
+
+proc match_shift_partitions {} {
+  # Drive each partition's clk_scan pin from a strong buffer beside it, whose sharp edge the view's insertion
+  # assumes: in clock-final4 the tree's delay chains ended in 2x buffers, which gave a 0.36 ns edge at the pin of
+  # three partitions through their 0.15 pF of clock input. Then delay each early partition to the middle of the top's
+  # registers by clock buffers ahead of that driver, one at a time and measured after each.
+  global block_masters shift_match_cell shift_pin_driver shift_match_tolerance
+  set state [shift_clock_state]
+  report_shift_clock "before the match" $state
+  lassign [dict get $state slow top] count earliest latest
+  set target [expr {($earliest + $latest) / 2.0}]
+  foreach inst [macro_instances $block_masters] {
+    set iterm [$inst findITerm clk_scan]
+    set name [$inst getName]
+    set before [dict get $state slow $name]
+    set driver [add_clock_buffer $shift_pin_driver eco_shift_driver_$name $iterm]
+    sta::worst_slack_cmd max
+    set middle [shift_partition_middle $iterm slow]
+    set count 0
+    set unit 0.1
+    # Stop where one more buffer would overshoot by more than it closes
+    while {$target - $middle > max($shift_match_tolerance, 0.5 * $unit)} {
+      add_clock_buffer $shift_match_cell eco_shift_match_${name}_$count [$driver findITerm A]
+      incr count
+      sta::worst_slack_cmd max
+      set now [shift_partition_middle $iterm slow]
+      if {$now - $middle < 0.005} {
+        error "eco: a $shift_match_cell ahead of [$iterm getName] adds no delay"
+      }
+      set unit [expr {$now - $middle}]
+      set middle $now
+    }
+    puts [format "eco: %s in shift %.3f ns, %.3f ns from the top's middle: a %s at its clk_scan pin and %d %s ahead\
+      of it give %.3f ns on estimated wires" $name $before [expr {$target - $before}] $shift_pin_driver $count \
+      $shift_match_cell $middle]
+  }
+  report_shift_clock "after the match, estimated" [shift_clock_state]
+}
+
 proc connection_signatures {} {
   # One string a net: each pin's instance, master, location and orientation
   set signatures [dict create]
@@ -572,6 +726,9 @@ proc run_round {round tasks input previous} {
       }
     }
   }
+  if {"clock" in $tasks} {
+    match_shift_partitions
+  }
   if {"electrical" in $tasks} {
     repair_electrical
   }
@@ -580,8 +737,10 @@ proc run_round {round tasks input previous} {
   }
 
   legalize $placed $resized
-  restore_clock_cells $clock_cells_before
+  # Connect the supplies before the clock cells are kept again, since global_connect skips a kept cell (ODB-0383) and
+  # left the new clock buffers of the shift match without supply
   global_connect
+  restore_clock_cells $clock_cells_before
   set routed [route_changes $signatures $round]
 
   # Count the changes against the stage's input
@@ -604,6 +763,9 @@ proc run_round {round tasks input previous} {
   report_stage_design eco_round$round
   report_stage_timing eco_round$round extracted
   set result [measure]
+  if {"clock" in $tasks} {
+    report_shift_clock "after round $round, extracted" [shift_clock_state]
+  }
   dict set result added $added
   dict set result resized $upsized
   dict set result moved $moved
@@ -649,9 +811,15 @@ set current 0
 set round 0
 set ::split_count 0
 progress "[dict get $results(0) within] drivers come within the slew or capacitance margin"
-if {[needs_repair $results(0)] || [dict get $results(0) within] > 0} {
+# A level with partitions matches their shift clock in the first round, ahead of hold repair
+set first_tasks {electrical hold}
+set has_partitions [expr {[info exists block_masters] && [llength [macro_instances $block_masters]] > 0}]
+if {$has_partitions} {
+  set first_tasks [concat clock $first_tasks]
+}
+if {$has_partitions || [needs_repair $results(0)] || [dict get $results(0) within] > 0} {
   incr round
-  set results($round) [run_round $round {electrical hold} $input $results($current)]
+  set results($round) [run_round $round $first_tasks $input $results($current)]
   set kept $round
   set current $round
 }
