@@ -150,13 +150,14 @@ apart from the rows above, and each has the test or run named here.
        checked at both corners.
      - ``scripts/clock_report.tcl`` in shift at slow and fast; ``scripts/scan_shift.sh`` at both levels; shift hold
        at the fast corner in ``scripts/flat_timing.tcl``
-     - still open (``signoff/pending``, clock_report): every match is a chain of clock buffers and ``clk_core``
-       spreads 0.563 ns across both levels (clock-final4, limit 0.7), but ``clk_scan`` spreads 0.941 ns at the slow
-       corner and 0.353 ns at the fast (clock-final4 on top-final4), against 0.883 and 0.718 ns in the two builds
-       before. The tree matches the partitions' ``clk_scan`` pins to one another (221137e) on the placement estimate
-       of the clock wires, which put ``u_ch0`` latest where extraction puts it earliest, and the top's registers
-       arrive 0.3 to 0.5 ns after the partitions' flops. Shift hold misses in flat timing at the partition boundary
-       (-0.077 ns slow, flat-final5). A match on the extracted layout, in the ECO, is the remaining step
+     - fixed: ``clk_scan`` spreads 0.389 ns at the slow corner and 0.267 ns at the fast across both levels, and
+       ``clk_core`` 0.459 ns (clock-final6 on top-final6, cd48a7d); shift hold in flat timing +0.102 ns slow and
+       +0.030 ns fast (flat-final6). Every match is a chain of clock buffers. The tree stage matches the partitions'
+       ``clk_scan`` pins on the placement estimate, and the top's ECO matches them once more on the extracted layout,
+       each pin driven by an ``sg13g2_buf_8`` beside it. Three builds before had missed (0.883, 0.718 and 0.941 ns by
+       the earlier flat merge, 0.834 ns for the last once its parasitics were stitched across the partitions' edges,
+       clock-merge1); the earlier shift hold misses in flat timing came from that merge, which lost the wire on both
+       sides of each partition pin
    * - 11
      - A SEED write to a started channel can meet that channel's draw. The draw returns the old sequence's value and
        leaps the new seed, so the lane gives one old value and then the new sequence from its second value, which is

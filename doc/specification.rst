@@ -891,6 +891,13 @@ scan input of its own core mux, whichever is early, so that its core registers a
 delays the scan input of the ``clk_bus`` mux to the same arrival. The skew across both levels is then the partition's
 own shift spread plus the spread of the top's arrivals at its registers and at the four partitions' pins.
 
+The tree stage can only match on the placement estimate of the clock wires, and the routed wires to the four
+partitions' ``clk_scan`` pins come out in another order. So the top's ECO matches the partitions once more on the
+extracted layout, in its first round: each partition's ``clk_scan`` pin is driven by an ``sg13g2_buf_8`` beside it,
+whose sharp edge the partition's view assumes (the pin takes about 0.15 pF of clock input), and each partition whose
+registers' middle (arrival at the pin plus the middle of the view's insertion) lies before the middle of the top's
+registers is delayed by ``sg13g2_buf_2`` ahead of that driver, one at a time and measured after each.
+
 Skew, insertion, utilization and timing across the two levels are measured by the project's own scripts, because the
 ``signoff`` figures count one level at a time.
 

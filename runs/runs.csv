@@ -75,3 +75,9 @@ scan-final3,2026-12-21,erie_fce,final,,,,,,,scripts/scan_shift.sh on top-final4:
 reset-timing3,2026-12-21,both,final,,,,,,,on top-final4: every reset pin and port budget met at both corners; worst recovery +0.078 ns; core reset release +0.717 ns at the farthest partition flop: PASS
 top-signoff6,2026-12-21,erie_fce,signoff,0.029,0.000,0.037,0,,,trial sign-off of top-final4 with the earlier pending list: slack and antenna met (their pending rows left nothing to fail); LVS ERROR as the partition's sign-off report was not in that build folder
 release-1.0,2026-12-21,both,signoff,0.029,0.000,0.037,0,0,583856,make signoff from a clean clone of 7253fb1 (partition 1728 s top 5035 s); signoff --release at 573f8c5: fce_channel SIGNOFF PASS 30 checks and erie_fce SIGNOFF PASS 31 checks; project checks 6 pass and 3 fail (flat_timing clock_report utilization: pending)
+clock-merge1,2026-12-21,both,final,,,,,,,on the release 1.0 layout with the flat SPEF stitched across the partitions' edges (1f777b6): clk_core 0.461 clk_ch 0.202 clk_bus 0.343 clk_scan 0.834 slow 0.343 fast: FAIL (clk_scan)
+flat-merge1,2026-12-21,both,final,0.029,,0.019,,,,on the release 1.0 layout with the stitched SPEF: func setup +0.029 hold +0.030 fast; shift hold +0.102 slow +0.019 fast: PASS
+top-final6,2026-12-21,erie_fce,final,0.004,0.000,0.037,0,0,,ECO of cd48a7d on the routed release 1.0 top: partitions' clk_scan pins driven by buf_8 and matched on extracted wires (15 clock buffers); setup rounds -0.209 -> +0.004 ns
+clock-final6,2026-12-21,both,final,,,,,,,on top-final6: clk_core 0.459 clk_ch 0.202 clk_bus 0.344 clk_scan 0.389 slow 0.267 fast: PASS
+flat-final6,2026-12-21,both,final,0.004,,0.030,,,,on top-final6: func setup +0.004 hold +0.030 fast; shift hold +0.102 slow +0.030 fast: PASS
+reset-timing4,2026-12-21,both,final,,,,,,,on top-final6: every reset pin and port budget met at both corners; worst recovery +0.065 ns; core reset release +0.773 ns at the farthest partition flop: PASS
