@@ -78,3 +78,15 @@ corner (``u_engine.state_write_i[18]``), worst removal +0.198 ns at the fast cor
 farthest partition flop (``u_ch0/u_config.write_data[0]``) with +0.773 ns of recovery slack. Port budgets, worst
 slack at either corner: ``pkt_data``/``pkt_valid`` setup +0.639 ns and hold +0.088 ns fast, partition core inputs
 hold +0.060 ns fast, ``cap_out`` setup +0.653 ns.
+
+Sign-off and record
+-------------------
+
+``signoff run signoff/erie_fce.toml --record -j 4`` on top-final6, with the partition's report of release 1.0 (the
+partition is byte for byte the same) in the build folder, on a machine shared with other runs (3,636 s)::
+
+   SIGNOFF PASS erie_fce: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures (written to ``runs/signoff.csv``): setup +0.004148 ns slow, hold +0.037431 ns fast, shift hold +0.1021 ns
+slow and +0.037431 ns fast, cell area 584,026 um2, workload power 325.93 mW (268.60 of it in the four partitions), IR
+drop 0.205 percent (2.465 mV) with ideal supplies on the TopMetal2 pin shapes, DRC 0, LVS clean, no antenna net.
