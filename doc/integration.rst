@@ -7,12 +7,13 @@ ERIE-FCE is delivered as one hard block, ``erie_fce``, which contains four copie
 channel ports and capture bus, and feed its supply pins. Everything inside the block, the partitions included, is
 routed and checked at the block level.
 
-The block that is released is top-final4: the top built by the flow of commit 1e58764 with the ECO of commit 7253fb1,
-on the partition of ch-freeze1. The partition is signed off at its freeze outline (runs ch-signoff4 and ch-signoff5).
-Release 1.0 built this layout again from a clean checkout, with the same database and netlist, and passed sign-off
-under the release bars at both levels (runs/release-1.0.rst). The project's own open items (``clk_scan`` skew, shift
-hold in flat timing, the partition's utilization) are listed in the README and in ``signoff/pending``. Every figure
-here was measured on top-final4 and ch-freeze1 unless its run says otherwise:
+The block that is released is top-final6: the top of release 1.0 (top-final4, built by the flow of commit 1e58764)
+with the ECO of commit cd48a7d, which also matches the partitions' shift clock on the extracted layout, on the
+partition of ch-freeze1. The partition is signed off at its freeze outline (runs ch-signoff4 and ch-signoff5).
+Release 1.1 built this layout from a clean checkout of cd48a7d (runs/release-1.1.rst). The project's one open item,
+the partition's utilization, is listed in the README and in ``signoff/pending``. Every figure here was measured on
+top-final6 and ch-freeze1 unless its run says otherwise; the flat runs merge the two levels' parasitics stitched
+across the partitions' edges (runs/clock-merge1.rst):
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -23,12 +24,13 @@ here was measured on top-final4 and ch-freeze1 unless its run says otherwise:
    * - ch-freeze1, ch-signoff4, ch-signoff5
      - the partition's layout and sign-off: its database (pins, straps, scan chains), IR drop and power
    * - top-final4
-     - the block's routed database, read with OpenROAD: pins, supply straps and the partitions' placement
-   * - clock-final4
+     - the block's routed database, read with OpenROAD: pins, supply straps and the partitions' placement (the ECO
+       of top-final6 moves no pin and no strap)
+   * - clock-final6
      - clock insertion and skew of both levels timed flat, from the block's pins (``scripts/clock_report.tcl``)
-   * - flat-final5
+   * - flat-final6
      - both levels timed flat, both modes, both corners (``scripts/flat_timing.tcl``)
-   * - reset-timing3
+   * - reset-timing4
      - recovery and removal at every reset pin, the core reset's release and the port budgets' slacks, both levels
        timed flat in func mode (``scripts/reset_timing.tcl``)
    * - scan-final3
@@ -75,7 +77,7 @@ The table gives the insertion of each clock from the block's pin to the clock pi
 percent late derate, at both corners. Balance your own tree to these figures. The port budgets below count from the
 mean register arrival, which lies between the two figures of a row.
 
-.. list-table:: Clock insertion from the block's pins in ns, earliest to latest register (clock-final4)
+.. list-table:: Clock insertion from the block's pins in ns, earliest to latest register (clock-final6)
    :header-rows: 1
    :widths: 16 10 22 22 30
 
@@ -86,34 +88,34 @@ mean register arrival, which lies between the two figures of a row.
      - Limit of the specification
    * - clk_core
      - func
-     - 4.891 to 5.454 (SRAMs 5.068 to 5.351)
-     - 2.066 to 2.281 (SRAMs 2.142 to 2.237)
+     - 4.991 to 5.450 (SRAMs 5.168 to 5.349)
+     - 2.130 to 2.327 (SRAMs 2.205 to 2.258)
      - 6.0 ns, skew 0.7 ns
    * - clk_ch0 to clk_ch3
      - func
-     - 0.896 to 1.108
-     - 0.383 to 0.485
+     - 1.048 to 1.258
+     - 0.436 to 0.539
      - 4.6 ns, skew 0.5 ns
    * - clk_bus
      - func
-     - 1.122 to 1.465
+     - 1.121 to 1.465
      - 0.470 to 0.606
      - 2.7 ns, skew 0.5 ns
    * - clk_scan
      - shift
-     - 5.323 to 6.264 (SRAMs 5.500 to 6.162)
-     - 2.255 to 2.608 (SRAMs 2.344 to 2.564)
-     - skew 0.5 ns (missed, an open item)
+     - 5.876 to 6.265 (SRAMs 6.151 to 6.192)
+     - 2.445 to 2.712 (SRAMs 2.544 to 2.643)
+     - skew 0.5 ns
 
-The SRAMs are the block's three and the partitions' sixteen. The skew of ``clk_core`` is 0.563 ns at the slow corner
-and 0.215 ns at the fast corner, with the top's own registers latest (5.118 to 5.454 ns) and the partitions at 4.891
-to 5.245 ns. Each channel clock spreads 0.202 ns at the slow corner and at most 0.100 ns at the fast corner, and
-``clk_bus`` 0.343 ns and 0.136 ns.
+The SRAMs are the block's three and the partitions' sixteen. The skew of ``clk_core`` is 0.459 ns at the slow corner
+and 0.197 ns at the fast corner, with the top's own registers latest (5.116 to 5.450 ns) and the partitions at 4.991
+to 5.368 ns. Each channel clock spreads 0.202 ns at the slow corner and at most 0.100 ns at the fast corner, and
+``clk_bus`` 0.344 ns and 0.136 ns.
 
-In shift mode ``clk_scan`` spreads 0.941 ns at the slow corner and 0.353 ns at the fast corner, against 0.5 ns. The
-partitions' flops arrive at 5.323 to 5.911 ns, with their first flops 0.353 ns apart (``u_ch0`` earliest at 5.323
-ns, ``u_ch3`` latest at 5.676 ns), and the top's own registers arrive after them at 5.869 to 6.264 ns. The shift hold
-misses in flat timing (see Not checked) come from this spread.
+In shift mode ``clk_scan`` spreads 0.389 ns at the slow corner and 0.267 ns at the fast corner, within 0.5 ns. The
+top's own registers arrive at 5.876 to 6.265 ns and the partitions' flops at 5.983 to 6.248 ns, each partition
+within 0.03 ns of the others, because the block's last ECO matches the partitions' ``clk_scan`` pins to the middle of
+the top's registers on the extracted layout.
 
 
 Reset
@@ -157,12 +159,12 @@ any job. From the rise of ``pkt_ready`` you can load coefficients, profiles and 
 START packets. A channel whose clock is not running stays in reset with ``pkt_status[N]`` high. The effects of each
 reset are given in the ERIE-FCE interface document (Resets, clock stops and gates).
 
-Every asynchronous reset pin of both levels was timed flat in func mode at both corners in run reset-timing3. Of the
+Every asynchronous reset pin of both levels was timed flat in func mode at both corners in run reset-timing4. Of the
 20,516 reset pins, 20,502 have a recovery check, and the other 14 belong to the lockup latches, whose reset is tied
 off. The 20 synchronizer stages that take ``rst_n`` have no removal check, because the constraints cut the hold path
 from ``rst_n`` and bound it by the 5 ns maximum delay only. Every timed pin meets both checks.
 
-.. list-table:: Recovery and removal, worst slack in ns (reset-timing3)
+.. list-table:: Recovery and removal, worst slack in ns (reset-timing4)
    :header-rows: 1
    :widths: 16 18 8 14 14 14 14
 
@@ -176,24 +178,24 @@ from ``rst_n`` and bound it by the 5 ns maximum delay only. Every timed pin meet
    * - rst_core_n
      - top
      - 3,504
-     - 0.078
-     - 4.389
+     - 0.065
+     - 4.385
      - 1.176
      - 0.375
    * - rst_core_n
      - partitions
      - 1,268
-     - 0.616
-     - 4.621
-     - 3.206
-     - 1.094
+     - 0.672
+     - 4.666
+     - 3.111
+     - 1.046
    * - rst_bus_n
      - top
      - 258
-     - 5.151
-     - 8.003
-     - 1.491
-     - 0.513
+     - 5.137
+     - 7.998
+     - 1.503
+     - 0.518
    * - rst_ch_tog_n
      - partitions
      - 4
@@ -218,18 +220,18 @@ from ``rst_n`` and bound it by the 5 ns maximum delay only. Every timed pin meet
    * - rst_n (synchronizer stages)
      - both
      - 20
-     - 2.098
-     - 3.926
+     - 1.920
+     - 3.824
      - not timed
      - not timed
 
 The core reset is synchronized once in the top and reaches every partition. At the slow corner its release leaves the
-synchronizer 5.871 ns after the ``clk_core`` edge at the block's pin and reaches the farthest partition flop
-(``u_ch0/u_config.write_data[0]``) 4.735 ns later, with 0.717 ns of recovery slack there. The least slack of the
-core reset is inside the top, 0.078 ns at ``u_engine.state_write_i[18]``, at the end of a 5.57 ns path whose last
-three repeaters are single-strength buffers of about 0.86 ns each. Because the release and its capture ride the same
-balanced tree, a longer insertion moves both together, and what the release must fit into one core period is its own
-path and the skew between the synchronizer and the flops that it releases.
+synchronizer 5.869 ns after the ``clk_core`` edge at the block's pin and reaches the farthest partition flop
+(``u_ch0/u_config.write_data[0]``) 4.780 ns later, with 0.773 ns of recovery slack there. The least slack of the
+core reset is inside the top, 0.065 ns at ``u_engine.state_write_i[18]``, at the end of a path whose last three
+repeaters are single-strength buffers (their delays were read in reset-timing3). Because the release and its capture
+ride the same balanced tree, a longer insertion moves both together, and what the release must fit into one core
+period is its own path and the skew between the synchronizer and the flops that it releases.
 
 
 Clock stop and gate
@@ -360,7 +362,7 @@ The constraints assume the input and output delays below outside the block. Each
 mean clock arrival at the block's registers, and the minimum is 0 ns. Your paths to and from the ports must fit them.
 The slacks are the block's own side, timed flat with both levels' extracted parasitics.
 
-.. list-table:: Port budgets and worst slack in ns (reset-timing3)
+.. list-table:: Port budgets and worst slack in ns (reset-timing4)
    :header-rows: 1
    :widths: 26 12 12 12 12 12 14
 
@@ -374,31 +376,31 @@ The slacks are the block's own side, timed flat with both levels' extracted para
    * - ``pkt_data``, ``pkt_valid`` in
      - clk_core
      - 3.2
-     - 0.733
-     - 2.553
-     - 0.283
-     - 0.043
+     - 0.639
+     - 2.502
+     - 0.367
+     - 0.088
    * - ``pkt_ready``, ``pkt_status`` out
      - clk_core
      - 3.2
-     - 1.888
-     - 3.055
-     - 0.652
-     - 0.215
+     - 1.979
+     - 3.105
+     - 0.568
+     - 0.169
    * - ``chN_in_data``, ``chN_in_valid`` in
      - clk_chN
      - 13.5 (54 %)
-     - 5.314
-     - 8.639
-     - 1.314
-     - 0.497
+     - 5.269
+     - 8.622
+     - 1.327
+     - 0.505
    * - ``chN_out_data``, ``chN_out_valid`` out
      - clk_chN
      - 13.5 (54 %)
-     - 9.776
-     - 10.378
-     - 0.510
-     - 0.192
+     - 9.601
+     - 10.325
+     - 0.612
+     - 0.223
    * - ``cap_in_data``, ``cap_in_valid`` in
      - clk_bus
      - 4.5
@@ -411,14 +413,14 @@ The slacks are the block's own side, timed flat with both levels' extracted para
      - 5.0
      - 0.653
      - 3.083
-     - 2.252
+     - 2.253
      - 0.867
 
 A channel row gives the worst of the four channels. ``rst_n`` has no budget, ``test_mode`` and ``scan_en`` are
 static, and ``scan_in`` and ``scan_out`` are timed in shift mode only, against a tester that drives and strobes within
 10 ns of the ``clk_scan`` edge.
 
-Two margins are thin. Hold at ``pkt_data`` has 0.043 ns at the fast corner, so the minimum delay of your packet
+Two margins are thin. Hold at ``pkt_data`` has 0.088 ns at the fast corner, so the minimum delay of your packet
 source, counted as the budgets are, must not fall below 0 ns. The capture bus output takes 4.03 ns from the clock
 pin of the second capture stage to ``cap_out_data[36]`` at the slow corner, across the full width of the block, and
 leaves 0.653 ns of its 5.0 ns budget. The partition's own boundary budgets, timed on the partition alone under its
@@ -544,8 +546,8 @@ stage drives only its second stage, on both its data and its scan input. A full 
 (206 us at 25 MHz). In run scan-final3 the chains were traced on the routed databases of both levels
 (``scripts/scan_shift.tcl``), and a pattern was shifted through all four chains of the netlists written from them
 (``scripts/scan_shift.sh``, PASS). That simulation (Verilator) checks the order and length of every chain without
-cell delays, so shift timing rests on the flat timing of flat-final5, whose shift hold misses are listed under Not
-checked.
+cell delays, so shift timing rests on the flat timing of flat-final6, which meets hold in shift mode with 0.102 ns
+at the slow corner and 0.030 ns at the fast corner.
 
 
 Area by unit
@@ -772,14 +774,6 @@ Not checked
 
 These are open or were not checked, and you should not rely on the block for them:
 
-* ``clk_scan`` skew. It is 0.941 ns at the slow corner and 0.353 ns at the fast corner against 0.5 ns (clock-final4),
-  an open item. The top's own registers are clocked after the partitions' flops in shift mode.
-* Shift hold in flat timing. Run flat-final5 misses hold in shift mode by 0.077 ns at the slow corner, from
-  ``u_ch0/sts_consume[3]_reg`` into the top's ``u_gain_dist.consume_q[3]``, a path that the late top clock of
-  ``clk_scan`` makes, and by 0.059 ns at the fast corner, from ``pkt_data[16]`` into
-  ``u_packet_rx.header_addr[0]``, which shift mode times against ``clk_scan`` with the 0 ns minimum input delay. The
-  path into ``u_gain_dist.consume_q[3]`` misses by 0.034 ns at the fast corner too. All are open. Functional timing
-  meets in the same run, setup with 0.029 ns at the slow corner and hold with 0.030 ns at the fast corner.
 * OCV in the block's Liberty model. The model leaves out the 5 percent derates and read up to 0.453 ns optimistic
   against flat timing on the views of top-signoff3 (see Hand-off views).
 * Crosstalk. Timing reads the extracted coupling capacitance as capacitance to ground, so it includes no glitch
@@ -793,8 +787,8 @@ These are open or were not checked, and you should not rely on the block for the
   the drop of the top and a partition together was not analyzed.
 * The typical corner in timing. Setup, hold, recovery, removal and the port budgets were timed at the slow and fast
   corners only.
-* Reset timing in shift mode. Run reset-timing3 covers func mode, and in shift mode every reset is held off. The
-  ports' tester budget in shift mode is timed by flat-final5 only.
+* Reset timing in shift mode. Run reset-timing4 covers func mode, and in shift mode every reset is held off. The
+  ports' tester budget in shift mode is timed by flat-final6 only.
 * The top's own side of the partition's boundary budgets. The partition was timed against its budgets alone, and the
   paths across its pins were timed whole in the flat runs.
 * The pin and strap figures above were read from the routed database, not from the LEF that ``make views`` wrote
