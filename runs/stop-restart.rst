@@ -114,6 +114,15 @@ cycles, depending on the start. From start 1::
 
 Every seed race run gave ``22 trials, 0 of 12 offsets off the stated outcome``.
 
+Final netlists of release 1.1
+=============================
+
+``make signoff`` of release 1.1 ran the same 36 runs on the final netlists of top-final6 and the partition of
+ch-freeze1 (the same command, eight threads). All 36 ended ``BENCH PASS`` in 702 s on a shared machine. Every
+stop-restart run made 92 stops, 92 restarts and 32 gates with 0 mismatched outputs; the stop was shown within 24 core
+cycles and the first output came within 23 to 28 ``clk_ch`` cycles, depending on the start. Every seed race run gave
+``22 trials, 0 of 12 offsets off the stated outcome``.
+
 Not run
 =======
 

@@ -11,25 +11,24 @@ hardened once and placed four times (`u_ch0` to `u_ch3`), and the top `erie_fce`
 
 ![Routed top erie_fce](runs/erie_fce.png)
 
-The routed top `erie_fce` (run top-final4, the layout of release 1.0): the four partitions in two rows, the 350 um
+The routed top `erie_fce` (run top-final6, the layout of release 1.1): the four partitions in two rows, the 350 um
 spine between them with the three 256x48 SRAMs east of the centre and the engine along the spine west of them, the
 noise lanes in the open bays at the west end, and both capture stages at the west end of the capture corridor. The
 routed partition is in `runs/fce_channel.png` (run ch-freeze1).
 
 ## Status
 
-The `signoff` command passes at both levels: release 1.0 gave **SIGNOFF PASS** under the release bars (`signoff run
-signoff/NAME.toml --release`, 30 checks for `fce_channel` and 31 for `erie_fce`, DRC and LVS of the whole block
-included), on a build made by `make signoff` from a clean clone into an empty build folder (runs/release-1.0.rst). The
-design is not closed against all of its targets, though: three of the project's own checks still fail, each in
-`signoff/pending` with its figure and cause, namely the `clk_scan` skew across both levels, the shift-mode hold in
-flat timing that follows from it, and the partition's utilization. Each target below names its run and the commit of
-the flow that made it.
+The `signoff` command passes at both levels: release 1.1 gave **SIGNOFF PASS** under the release bars (`fce_channel`
+30 checks, `erie_fce` 31 checks, DRC and LVS of the whole block included) on a build that `make signoff` made from a
+clean clone of commit cd48a7d into an empty build folder, and the project's own checks pass there except one
+(runs/release-1.1.rst). The design is not signed off against all of its targets: the partition's utilization is
+52.08 percent against the specification's 52 percent, in `signoff/pending` with its cause and the fix found for it
+(below). Each target names its run and the commit of the flow that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput per channel | at least 8.75 MS/s | 11.667 MS/s (`FIGURE channel_msps`) | ch-signoff5, release-1.0 |
-| testbench runs | all pass | 12 of 12 (21 items), the rounding edges included | bench-round1, release-1.0 |
+| throughput per channel | at least 8.75 MS/s | 11.667 MS/s (`FIGURE channel_msps`) | ch-signoff5, release-1.1 |
+| testbench runs | all pass | 12 of 12 (21 items), the rounding edges included | bench-round1, release-1.1 |
 | line and branch coverage | 90 percent each | partition 99.2 and 99.5 percent, top 98.9 and 98.6 percent | ch-signoff5, bench-round1 |
 | mutants caught | 85 percent, 70 percent control | partition 29 of 30 and 20 of 20, top 29 of 30 (96.7 percent) and 19 of 20 | ch-signoff5, bench-round1 |
 | setup and hold, partition, 5 percent OCV | no negative slack | +0.080 ns slow, +0.030 ns fast | ch-signoff5, 959f96f |
@@ -37,41 +36,56 @@ the flow that made it.
 | partition die area | at most 1,563,723 um2 | 1,563,722 um2 (1,477.44 x 1,058.40 um, 1.396:1) | ch-signoff5, 959f96f |
 | partition utilization | 52 percent on the final placed design | 52.08 percent | ch-signoff4, 81928a5 |
 | top die area and aspect | at most 14,125,144 um2, 2:1 | 12,599,397 um2 (5,019.84 x 2,509.92 um), 2:1, 20 um channels | top-final4, 1e58764 |
-| setup, top, slow corner | no negative slack | +0.029 ns | release-1.0, 7253fb1 |
-| hold, top, fast corner | no negative slack | +0.037 ns | release-1.0, 7253fb1 |
-| DRC, LVS and antennas, top with the partitions' GDS | no marker | DRC 0, LVS clean, no antenna net (the partitions' inputs are not checked, for want of antenna values in their LEF) | release-1.0, 7253fb1 |
-| static IR drop | 1.5 percent per level | partition 0.12 percent, top 0.21 percent | release-1.0 |
-| workload power | no limit given | partition 67.1 mW, top 325.9 mW with the partitions | release-1.0 |
-| flat timing, both levels, both modes | no negative slack | every functional path meets (setup +0.029 ns, hold +0.030 ns); shift hold -0.077 ns slow and -0.059 ns fast | flat-final5, 7253fb1 |
-| recovery and removal, both levels, both corners | no negative slack | all 20,516 pins met; worst recovery +0.078 ns slow (u_engine.state_write_i[18]), removal +0.198 ns fast; the core reset reaches the farthest partition flop with +0.717 ns | reset-timing3, 7253fb1 |
-| port budgets (packet, channel, capture) | met at both corners | all met; worst pkt_data setup +0.733 ns and hold +0.043 ns fast, partition spine inputs hold +0.060 ns fast, cap_out setup +0.653 ns | reset-timing3, 7253fb1 |
-| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 4.891 to 5.454 ns, skew 0.563 ns (slow); 0.215 ns (fast) | clock-final4, 7253fb1 |
-| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 0.90 to 1.11 ns, skew 0.20 ns | clock-final4, 7253fb1 |
-| clk_bus insertion and skew | 2.7 ns and 0.5 ns | 1.122 to 1.465 ns, skew 0.343 ns | clock-final4, 7253fb1 |
-| clk_scan skew, both levels | 0.5 ns | 0.941 ns slow, 0.353 ns fast | clock-final4, 7253fb1 |
-| scan shift | every chain shifts | 4 chains shift at both routed levels, synchronizer stages adjacent | release-1.0, scan-final3 |
-| control outputs after reset | never unknown | none unknown (Icarus, four-state) | release-1.0 |
-| stop and restart of every channel | no mismatch, stop within 32 core cycles, output within 64 clk_ch cycles | 92 stops and restarts a run, 0 mismatches, stop shown within 24 core cycles, first output within 28 clk_ch cycles; RTL seeds 1 to 8, and the final netlists of both levels of release 1.0 from nine starts (36 runs, all BENCH PASS) | stop-restart, release-1.0 |
+| setup, top, slow corner | no negative slack | +0.004 ns | top-final6, release-1.1, cd48a7d |
+| hold, top, fast corner | no negative slack | +0.037 ns | top-final6, release-1.1, cd48a7d |
+| DRC, LVS and antennas, top with the partitions' GDS | no marker | DRC 0, LVS clean, no antenna net (the partitions' inputs are not checked, for want of antenna values in their LEF) | top-final6, release-1.1, cd48a7d |
+| static IR drop | 1.5 percent per level | partition 0.12 percent, top 0.21 percent | top-final6, release-1.1 |
+| workload power | no limit given | partition 67.1 mW, top 325.9 mW with the partitions | top-final6, release-1.1 |
+| flat timing, both levels, both modes | no negative slack | met: func setup +0.004 ns slow, hold +0.030 ns fast; shift hold +0.102 ns slow and +0.030 ns fast | flat-final6, cd48a7d |
+| recovery and removal, both levels, both corners | no negative slack | all 20,516 pins met; worst recovery +0.065 ns slow (u_engine.state_write_i[18]), removal +0.198 ns fast; the core reset reaches the farthest partition flop with +0.773 ns | reset-timing4, cd48a7d |
+| port budgets (packet, channel, capture) | met at both corners | all met; worst pkt_data setup +0.639 ns and hold +0.088 ns fast, partition spine inputs hold +0.060 ns fast, cap_out setup +0.653 ns | reset-timing4, cd48a7d |
+| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 4.991 to 5.450 ns, skew 0.459 ns (slow); 0.197 ns (fast) | clock-final6, cd48a7d |
+| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 1.048 to 1.258 ns, skew 0.202 ns | clock-final6, cd48a7d |
+| clk_bus insertion and skew | 2.7 ns and 0.5 ns | 1.121 to 1.465 ns, skew 0.344 ns | clock-final6, cd48a7d |
+| clk_scan skew, both levels | 0.5 ns | 0.389 ns slow (5.876 to 6.265 ns), 0.267 ns fast | clock-final6, cd48a7d |
+| scan shift | every chain shifts | 4 chains shift at both routed levels, synchronizer stages adjacent | release-1.1 |
+| control outputs after reset | never unknown | none unknown (Icarus, four-state) | release-1.1 |
+| stop and restart of every channel | no mismatch, stop within 32 core cycles, output within 64 clk_ch cycles | 92 stops and restarts a run, 0 mismatches, stop shown within 24 core cycles, first output within 28 clk_ch cycles; RTL seeds 1 to 8, and the final netlists of both levels of releases 1.0 and 1.1 from nine starts (36 runs each, all BENCH PASS) | stop-restart, release-1.0, release-1.1 |
 | cells | about 84,000 planned | 146,830 cells at both levels without the mapper's buffers (4 x 30,406 + 25,206), 183,894 with them (synthesis) | release-1.0 |
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
-* `clk_scan` skew across both levels is 0.941 ns at the slow corner against 0.5 ns (0.353 ns at the fast corner,
-  clock-final4). The clock tree matches the partitions' `clk_scan` pins to one another and to the top's registers on
-  the placement estimate of the clock wires, which put `u_ch0` latest where extraction puts it earliest. Three builds
-  missed it (0.883, 0.718 and 0.941 ns); a match on the extracted layout, in the ECO, is the remaining step.
-* Flat timing of both levels (flat-final5) meets every functional check, but shift hold misses by 0.077 ns at the
-  slow corner and 0.034 ns at the fast at `u_gain_dist.consume_q[3]`, where a partition launches before the top's
-  registers capture, and by 0.059 ns at the fast corner from `pkt_data[16]` against the tester's hold budget, which
-  the constraints refer to the mean `clk_scan` arrival. Sign-off, which times the partitions by their Liberty views,
-  meets hold in shift mode; the flat figures follow from the `clk_scan` skew above.
 * The partition's utilization is 52.08 percent against the specification's 52 percent at the outline that its
-  die-area goal fixes.
+  die-area goal fixes (ch-signoff4). Its cause is the clock tree: the tree builder gives every buffer the root's size,
+  so 947 of the partition's cells are `sg13g2_buf_16` (43,000 um2, 7 percent of the cell area), 593 of them leaves
+  that drive eight sinks each. A partition built with `sg13g2_buf_8` leaves (`-sink_clustering_buffer`) came out at
+  51.27 percent on its final placed design and passed its sign-off with setup +0.151 ns, hold +0.031 ns and 60.4 mW
+  against 67.1 mW (run util-leaf1, in a worktree; not in the repository's flow). The top built on it reached +0.023 ns
+  in its ECO's second round, but the ECO dropped that round for a rise in its count of misses against the library's
+  limits and kept -0.272 ns, so that top is not closed. The next build takes the leaf buffers once the ECO keeps such
+  a round.
+
+Closed in this release: the `clk_scan` skew across both levels (0.389 ns, clock-final6) and shift hold in flat
+timing (flat-final6). The earlier misses of both were measured with a flat SPEF merge that lost the wire on both
+sides of each partition pin (runs/clock-merge1.rst); with the nets stitched, the layout of release 1.0 passed flat
+timing and missed `clk_scan` by 0.334 ns, which the ECO's match on the extracted layout then closed
+(runs/top-final6.rst).
 
 The top's Liberty model from `make views` reads up to 0.45 ns optimistic at its ports against flat timing, because
 the timing-model writer leaves out the OCV derates (measured on top-signoff3's views), so integration should time the
 block's ports flat. Limits that differ from the requirements are listed in the specification: the locked cell
 counts are twice the plan's estimate.
+
+## Release 1.1
+
+Release 1.1 is top-final6 on the partition of ch-freeze1: the layout of release 1.0 with the ECO of commit cd48a7d,
+which matches the partitions' shift clock on the extracted layout (runs/release-1.1.rst). `make signoff` ran from a
+clean clone of cd48a7d into an empty build folder in 205 minutes at 8 threads on a shared machine: both `signoff`
+steps passed (`fce_channel` 30 checks, `erie_fce` 31, each comparing its record), the views passed, and the project's
+checks passed except utilization. Both levels then passed `signoff run --release` on that build, in the same clone (`fce_channel` 30 checks,
+`erie_fce` 31 checks).
+Its database, netlist, DEF and SPEF equal top-final6's, whose `--record` run wrote the top's row of
+`runs/signoff.csv` (commit a141923); the partition's files equal ch-freeze1's.
 
 ## Release 1.0
 
@@ -92,8 +106,8 @@ IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform in
 | command | what it does |
 |---|---|
 | `make ci` | the test command: locked limits, design, bench, coverage and mutants at both levels, the partition through detailed placement, `signoff --early` at both levels, the SPEF merge test, the four-state run and the floorplan check |
-| `make all` | both levels from RTL through the final stage (`10_final`: database, GDS, DEF, netlist, SPEF), with an ECO stage on each routed database and the partition's views from its routed layout; about 30 minutes for the partition and 85 for the top at 8 threads (run release-1.0) |
-| `make signoff` | both levels from RTL to GDS, the `signoff` command at both levels (the partition's while the top is built), the hand-off views and the project's own checks (scan shift, four-state, the final netlists from nine random starts, the MAC equivalence, flat timing, clock report, reset timing, utilization); `SIGNOFF_ARGS=--release make signoff` applies the release bars; about three hours at 8 threads (run release-1.0) |
+| `make all` | both levels from RTL through the final stage (`10_final`: database, GDS, DEF, netlist, SPEF), with an ECO stage on each routed database and the partition's views from its routed layout; about 30 minutes for the partition and 85 for the top at 8 threads on an idle machine (run release-1.0) |
+| `make signoff` | both levels from RTL to GDS, the `signoff` command at both levels (the partition's while the top is built), the hand-off views and the project's own checks (scan shift, four-state, the final netlists from nine random starts, the MAC equivalence, flat timing, clock report, reset timing, utilization); `SIGNOFF_ARGS=--release make signoff` applies the release bars; two and a half hours at 8 threads on an idle machine (release-1.0), three and a half on a shared one (release-1.1) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/handoff/`: GDS, LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, SDC per mode and a manifest with sizes and hashes |
 | `make fce_channel-<stage>` | one level up to one stage (`synth`, `scan`, `floorplan`, `pdn`, `global_place`, `detail_place`, `cts`, `global_route`, `detail_route`, `eco`, `final`) |
 | `signoff run signoff/<level>.toml --out build/signoff/<name>` | the sign-off checks of one level |
