@@ -107,6 +107,17 @@ match of the ECO put the four partitions within 0.03 ns of one another at the mi
 across the top's registers and the partitions' middles on the extracted layout). The ECO's second round took setup to
 +0.023 ns with 4 slew misses against the flow's own limit where there had been 17, but the round was dropped, and
 with it the rounds after it, because the ECO keeps a round only where the misses against the library's limits do not
-rise; the log does not say which limit rose. So the top on this partition ended at -0.272 ns and was not taken to
-sign-off. Next: count the library-limit misses of each round in the log, repair the one that round 2 added, and keep
-the round; then build both levels from a clean checkout with the leaf buffers.
+rise. So the top on this partition ended at -0.272 ns and was not taken to sign-off.
+
+The ECO was run once more on the same routed database, with a line added in the worktree that lists each miss
+against the library's limits (the same result, 1,113 s for two rounds)::
+
+   eco: library slew miss u_engine.u_state_q.u_macro/A_DIN[45] 0.7168 over 0.5952      (9 such before the ECO)
+   eco: library misses 0 (slew 0)                                                        (after round 1)
+   eco: library slew miss u_engine.u_state_q.u_macro/A_DIN[37] 0.6623 over 0.5952
+   eco: library misses 1 (slew 1)                                                        (after round 2)
+
+The one miss is the SRAM's own 0.595 ns transition limit at a data pin of ``u_state_q``, on a net that round 2's
+incremental route made longer; round 2's electrical repair sizes on the estimate before that route. Next: when a setup
+round gains and leaves only electrical misses, repair them in a further electrical round on its extraction and judge
+the pair, instead of dropping the setup round; then build both levels from a clean checkout with the leaf buffers.

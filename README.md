@@ -61,9 +61,10 @@ Open, in `signoff/pending` with its figure and cause:
   that drive eight sinks each. A partition built with `sg13g2_buf_8` leaves (`-sink_clustering_buffer`) came out at
   51.27 percent on its final placed design and passed its sign-off with setup +0.151 ns, hold +0.031 ns and 60.4 mW
   against 67.1 mW (run util-leaf1, in a worktree; not in the repository's flow). The top built on it reached +0.023 ns
-  in its ECO's second round, but the ECO dropped that round for a rise in its count of misses against the library's
-  limits and kept -0.272 ns, so that top is not closed. The next build takes the leaf buffers once the ECO keeps such
-  a round.
+  in its ECO's second round, but the ECO dropped that round for one new miss against a library limit (the SRAM's
+  0.595 ns transition limit at `u_engine.u_state_q.u_macro/A_DIN[37]`, 0.662 ns) and kept -0.272 ns, so that top is
+  not closed. The next build takes the leaf buffers once the ECO repairs such a miss in a further round instead of
+  dropping the setup round.
 
 Closed in this release: the `clk_scan` skew across both levels (0.389 ns, clock-final6) and shift hold in flat
 timing (flat-final6). The earlier misses of both were measured with a flat SPEF merge that lost the wire on both
