@@ -83,10 +83,9 @@ Release 1.1 is top-final6 on the partition of ch-freeze1: the layout of release 
 which matches the partitions' shift clock on the extracted layout (runs/release-1.1.rst). `make signoff` ran from a
 clean clone of cd48a7d into an empty build folder in 205 minutes at 8 threads on a shared machine: both `signoff`
 steps passed (`fce_channel` 30 checks, `erie_fce` 31, each comparing its record), the views passed, and the project's
-checks passed except utilization. Both levels then passed `signoff run --release` on that build, in the same clone (`fce_channel` 30 checks,
-`erie_fce` 31 checks).
-Its database, netlist, DEF and SPEF equal top-final6's, whose `--record` run wrote the top's row of
-`runs/signoff.csv` (commit a141923); the partition's files equal ch-freeze1's.
+checks passed except utilization. Both levels then passed `signoff run --release` on that build, in the same
+clone (`fce_channel` 30 checks, `erie_fce` 31 checks). Its database, netlist, DEF and SPEF equal top-final6's, whose
+`--record` run wrote the top's row of `runs/signoff.csv` (commit a141923); the partition's files equal ch-freeze1's.
 
 ## Release 1.0
 
