@@ -6,7 +6,9 @@ set delay_trim_cell sg13g2_buf_2
 proc tree_arguments {} {
   # Liberty's fanout limit of 8 binds the clock nets too, so the leaf clusters hold 8 sinks at most
   global clock_root_buffer clock_buffers cts_cluster_size cts_cluster_diameter cts_buffer_distance
-  return [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  # The leaf buffers drive eight sinks within one cluster, so they need not be the root's size
+  set leaf [expr {[info exists ::cts_leaf_buffer] ? [list -sink_clustering_buffer $::cts_leaf_buffer] : {}}]
+  return [list -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$leaf -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets -apply_ndr none \
     -dont_use_dummy_load]

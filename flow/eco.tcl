@@ -181,9 +181,10 @@ proc measure {} {
 
 proc state_line {result} {
   return [format "setup %s ns (TNS %s ns), hold %s ns fast and %s ns slow, %d slew, %d capacitance and %d fanout\
-    misses (%d more with the diodes)" [ns [dict get $result setup_wns]] [ns [dict get $result setup_tns]] \
-    [ns [dict get $result hold_fast]] [ns [dict get $result hold_slow]] [dict get $result slew] \
-    [dict get $result capacitance] [dict get $result fanout] [dict get $result diode_fanout]]
+    misses (%d more with the diodes; %d slew misses against the library's limits)" [ns [dict get $result setup_wns]] \
+    [ns [dict get $result setup_tns]] [ns [dict get $result hold_fast]] [ns [dict get $result hold_slow]] \
+    [dict get $result slew] [dict get $result capacitance] [dict get $result fanout] [dict get $result diode_fanout] \
+    [dict get $result library_slew]]
 }
 
 proc hold_wns {result} {
@@ -212,6 +213,7 @@ proc library_slew_misses {entries} {
     }
     if {$value > $limit} {
       incr count
+      puts "eco: library slew miss $name [format %.4f $value] ns over [format %.4f $limit] ns"
     }
   }
   return $count
@@ -776,13 +778,17 @@ proc run_round {round tasks input previous} {
   return $result
 }
 
+proc timing_no_worse {result kept} {
+  # Setup and hold no worse than the result kept so far
+  return [expr {min([dict get $result setup_wns], 0.0) >= min([dict get $kept setup_wns], 0.0) && \
+    [dict get $result setup_tns] >= [dict get $kept setup_tns] && \
+    min([hold_wns $result], 0.0) >= min([hold_wns $kept], 0.0)}]
+}
+
 proc no_worse {result kept} {
   # Setup, hold and the library's electrical limits no worse than the result kept so far. In top-final4 a round that
   # took setup from -0.022 to +0.030 ns was dropped for one more transition over the flow's own 1.0 ns.
-  return [expr {min([dict get $result setup_wns], 0.0) >= min([dict get $kept setup_wns], 0.0) && \
-    [dict get $result setup_tns] >= [dict get $kept setup_tns] && \
-    min([hold_wns $result], 0.0) >= min([hold_wns $kept], 0.0) && \
-    [library_misses $result] <= [library_misses $kept]}]
+  return [expr {[timing_no_worse $result $kept] && [library_misses $result] <= [library_misses $kept]}]
 }
 
 proc needs_repair {result} {
@@ -842,6 +848,32 @@ while {[dict get $results($kept) setup_wns] < 0 && $setup_rounds < 3 && $current
     set kept $round
     if {[dict get $outcome setup_wns] - $before < 10e-12} {
       break
+    }
+  } elseif {[timing_no_worse $outcome $results($kept)] && [dict get $outcome setup_wns] - $before >= 10e-12} {
+    # Setup gained and only the library's electrical limits came out worse: repair those on this round's extraction
+    # and judge the two rounds together. In util-leaf1 a round that took setup from -0.272 to +0.023 ns was dropped
+    # for one SRAM data pin at 0.662 ns against its 0.595 ns transition limit, on a net that the round had rerouted.
+    set results($round) $outcome
+    progress "round $round gained setup but left [library_misses $outcome] misses of the library's limits against\
+      [library_misses $results($kept)], so a further round repairs them"
+    incr round
+    set current $round
+    if {[catch {run_round $round {electrical hold} $input $outcome} repaired]} {
+      progress "round $round dropped: $repaired, so the result before round [expr {$round - 1}] is kept"
+    } elseif {[no_worse $repaired $results($kept)]} {
+      set results($round) $repaired
+      progress "rounds [expr {$round - 1}] and $round kept: setup [ns [dict get $results($kept) setup_wns]] ->\
+        [ns [dict get $repaired setup_wns]] ns, TNS [ns [dict get $results($kept) setup_tns]] ->\
+        [ns [dict get $repaired setup_tns]] ns"
+      set kept $round
+      if {[dict get $repaired setup_wns] - $before < 10e-12} {
+        break
+      }
+    } else {
+      set results($round) $repaired
+      progress "rounds [expr {$round - 1}] and $round dropped: the repair left [state_line $repaired] and\
+        [library_misses $repaired] misses of the library's limits against [state_line $results($kept)], so the result\
+        before them is kept"
     }
   } else {
     set results($round) $outcome

@@ -14,16 +14,16 @@ erie_fce,synth_cells,27467
 erie_fce,timed_endpoints,20676
 erie_fce,wire_length_um,3.74854e+06
 fce_channel,bench_channel_msps,11.667
-fce_channel,cell_area_um2,606423
+fce_channel,cell_area_um2,593864
 fce_channel,core_area_um2,1.54448e+06
 fce_channel,die_area_um2,1.56372e+06
 fce_channel,excepted_endpoints,8570
 fce_channel,exceptions,30
-fce_channel,hold_slack_ns,0.030344
+fce_channel,hold_slack_ns,0.031223
 fce_channel,max_delays_ns,44.142
 fce_channel,period_ns,7.142
-fce_channel,power_mw,67.0552
-fce_channel,setup_slack_ns,0.080171
+fce_channel,power_mw,60.4113
+fce_channel,setup_slack_ns,0.150689
 fce_channel,synth_cells,39101
 fce_channel,timed_endpoints,21677
-fce_channel,wire_length_um,1.49836e+06
+fce_channel,wire_length_um,1.49602e+06

@@ -52,6 +52,7 @@ set max_routing_layer Metal5
 
 # Clock tree; Liberty's fanout limit of 8 binds the clock nets too
 set cts_cluster_size 8
+set cts_leaf_buffer sg13g2_buf_8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
