@@ -66,11 +66,10 @@ Faults that verification found in the design itself are listed in the ERIE-FCE v
      - The core is sized as (1.2 x synthesized scan area + macro area) / 0.52, and utilization is measured on the
        final placed design.
      - ``scripts/check_floorplan.tcl`` in CI, ``scripts/utilization.tcl`` on the routed design
-     - open: 49.9 percent on the final placed design of run ch-eco1 (``scripts/utilization.tcl``, PASS against 52
-       percent), but 52.08 percent at the freeze outline that the die-area goal fixes (ch-signoff4, releases 1.0 and
-       1.1, ``signoff/pending``). The clock tree takes the root's ``sg13g2_buf_16`` for every buffer; with
-       ``sg13g2_buf_8`` leaves the partition came out at 51.27 percent and passed its sign-off (util-leaf1), and the
-       top on it is not closed yet
+     - fixed: 51.27 percent on the final placed design at the freeze outline (release 1.2, ``scripts/utilization.tcl``
+       PASS against 52 percent). It had been 49.9 percent at ch-eco1's larger outline and 52.08 percent at the freeze
+       outline (ch-signoff4, releases 1.0 and 1.1), because the clock tree took the root's ``sg13g2_buf_16`` for every
+       buffer; the partition's leaves are now ``sg13g2_buf_8`` (util-leaf1, top-leaf2)
    * - 7
      - In shift mode ``clk_scan`` reaches the top's core flops through the balanced ``clk_core`` tree (about 6 ns) and
        the capture flops through the ``clk_bus`` trunk (2.7 ns or less). The skew of 3.3 ns or more breaks the 0.5 ns

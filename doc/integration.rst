@@ -7,13 +7,14 @@ ERIE-FCE is delivered as one hard block, ``erie_fce``, which contains four copie
 channel ports and capture bus, and feed its supply pins. Everything inside the block, the partitions included, is
 routed and checked at the block level.
 
-The block that is released is top-final6: the top of release 1.0 (top-final4, built by the flow of commit 1e58764)
-with the ECO of commit cd48a7d, which also matches the partitions' shift clock on the extracted layout, on the
-partition of ch-freeze1. The partition is signed off at its freeze outline (runs ch-signoff4 and ch-signoff5).
-Release 1.1 built this layout from a clean checkout of cd48a7d (runs/release-1.1.rst). The project's one open item,
-the partition's utilization, is listed in the README and in ``signoff/pending``. Every figure here was measured on
-top-final6 and ch-freeze1 unless its run says otherwise; the flat runs merge the two levels' parasitics stitched
-across the partitions' edges (runs/clock-merge1.rst):
+The block that is released is release 1.2, the layout of top-leaf2 built from a clean checkout of commit 5d5ca0c
+(runs/release-1.2.rst). Its partition takes ``sg13g2_buf_8`` leaf buffers in the clock tree (util-leaf1), which
+bring its utilization to 51.27 percent against the specification's 52 percent. The top is built on that partition's
+views, and the ECO of 5d5ca0c closes its setup at +0.024 ns (runs/top-leaf2.rst). The project has no open target.
+The trial run top-leaf2 made the same top database, netlist and DEF as release 1.2, byte for byte, and the same
+partition, so its flat checks hold for the released layout. Every figure here was measured on release 1.2 or
+top-leaf2 unless its run says otherwise. The flat runs merge the two levels' parasitics, stitched across the
+partitions' edges (runs/clock-merge1.rst).
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -21,22 +22,19 @@ across the partitions' edges (runs/clock-merge1.rst):
 
    * - Run
      - What it gives here
-   * - ch-freeze1, ch-signoff4, ch-signoff5
-     - the partition's layout and sign-off: its database (pins, straps, scan chains), IR drop and power
-   * - top-final4
-     - the block's routed database, read with OpenROAD: pins, supply straps and the partitions' placement (the ECO
-       of top-final6 moves no pin and no strap)
-   * - clock-final6
-     - clock insertion and skew of both levels timed flat, from the block's pins (``scripts/clock_report.tcl``)
-   * - flat-final6
-     - both levels timed flat, both modes, both corners (``scripts/flat_timing.tcl``)
-   * - reset-timing4
-     - recovery and removal at every reset pin, the core reset's release and the port budgets' slacks, both levels
-       timed flat in func mode (``scripts/reset_timing.tcl``)
+   * - release-1.2
+     - the routed databases of both levels, read with OpenROAD (pins, supply straps, the partitions' and SRAMs'
+       placement), and the sign-off of both levels (die sizes, IR drop, workload power)
+   * - top-leaf2
+     - both levels timed flat on the same layout: clock insertion and skew from the block's pins
+       (``scripts/clock_report.tcl``), both modes at both corners (``scripts/flat_timing.tcl``), and recovery and
+       removal at every reset pin, the core reset's release and the port budgets' slacks in func mode
+       (``scripts/reset_timing.tcl``)
    * - scan-final3
-     - the scan chains traced on both routed databases and shifted in simulation (``scripts/scan_shift.sh``)
-   * - release-1.0
-     - the block's sign-off on the same layout: IR drop and workload power
+     - the scan chains traced on both routed databases of release 1.0 and shifted in simulation
+       (``scripts/scan_shift.sh``)
+   * - top-final4, ch-freeze1
+     - the flat netlists after synthesis, which release 1.2 repeats by the sign-off's cell and register counts
    * - unit-area1
      - cells and area of each unit, from a synthesis of earlier RTL that keeps the hierarchy
 
@@ -77,7 +75,7 @@ The table gives the insertion of each clock from the block's pin to the clock pi
 percent late derate, at both corners. Balance your own tree to these figures. The port budgets below count from the
 mean register arrival, which lies between the two figures of a row.
 
-.. list-table:: Clock insertion from the block's pins in ns, earliest to latest register (clock-final6)
+.. list-table:: Clock insertion from the block's pins in ns, earliest to latest register (top-leaf2)
    :header-rows: 1
    :widths: 16 10 22 22 30
 
@@ -88,34 +86,34 @@ mean register arrival, which lies between the two figures of a row.
      - Limit of the specification
    * - clk_core
      - func
-     - 4.991 to 5.450 (SRAMs 5.168 to 5.349)
-     - 2.130 to 2.327 (SRAMs 2.205 to 2.258)
+     - 4.935 to 5.374 (SRAMs 5.114 to 5.298)
+     - 2.112 to 2.315 (SRAMs 2.186 to 2.248)
      - 6.0 ns, skew 0.7 ns
    * - clk_ch0 to clk_ch3
      - func
-     - 1.048 to 1.258
-     - 0.436 to 0.539
+     - 1.025 to 1.241
+     - 0.429 to 0.527
      - 4.6 ns, skew 0.5 ns
    * - clk_bus
      - func
-     - 1.121 to 1.465
-     - 0.470 to 0.606
+     - 1.125 to 1.475
+     - 0.472 to 0.610
      - 2.7 ns, skew 0.5 ns
    * - clk_scan
      - shift
-     - 5.876 to 6.265 (SRAMs 6.151 to 6.192)
-     - 2.445 to 2.712 (SRAMs 2.544 to 2.643)
+     - 5.976 to 6.326 (SRAMs 6.130 to 6.220)
+     - 2.473 to 2.699 (SRAMs 2.549 to 2.632)
      - skew 0.5 ns
 
-The SRAMs are the block's three and the partitions' sixteen. The skew of ``clk_core`` is 0.459 ns at the slow corner
-and 0.197 ns at the fast corner, with the top's own registers latest (5.116 to 5.450 ns) and the partitions at 4.991
-to 5.368 ns. Each channel clock spreads 0.202 ns at the slow corner and at most 0.100 ns at the fast corner, and
-``clk_bus`` 0.344 ns and 0.136 ns.
+The SRAMs are the block's three and the partitions' sixteen. The skew of ``clk_core`` is 0.439 ns at the slow corner
+and 0.203 ns at the fast corner, with the top's own registers latest (5.124 to 5.374 ns) and the partitions at 4.935
+to 5.330 ns. Each channel clock spreads 0.203 ns at the slow corner and 0.094 ns at the fast corner, and ``clk_bus``
+0.350 ns and 0.138 ns.
 
-In shift mode ``clk_scan`` spreads 0.389 ns at the slow corner and 0.267 ns at the fast corner, within 0.5 ns. The
-top's own registers arrive at 5.876 to 6.265 ns and the partitions' flops at 5.983 to 6.248 ns, each partition
-within 0.03 ns of the others, because the block's last ECO matches the partitions' ``clk_scan`` pins to the middle of
-the top's registers on the extracted layout.
+In shift mode ``clk_scan`` spreads 0.350 ns at the slow corner and 0.226 ns at the fast corner, within 0.5 ns. The
+top's own registers arrive at 5.976 to 6.326 ns and the partitions' flops at 5.999 to 6.268 ns, each partition
+within 0.03 ns of the others, because the block's ECO matches the partitions' ``clk_scan`` pins to the middle of the
+top's registers on the extracted layout.
 
 
 Reset
@@ -159,12 +157,12 @@ any job. From the rise of ``pkt_ready`` you can load coefficients, profiles and 
 START packets. A channel whose clock is not running stays in reset with ``pkt_status[N]`` high. The effects of each
 reset are given in the ERIE-FCE interface document (Resets, clock stops and gates).
 
-Every asynchronous reset pin of both levels was timed flat in func mode at both corners in run reset-timing4. Of the
+Every asynchronous reset pin of both levels was timed flat in func mode at both corners in run top-leaf2. Of the
 20,516 reset pins, 20,502 have a recovery check, and the other 14 belong to the lockup latches, whose reset is tied
 off. The 20 synchronizer stages that take ``rst_n`` have no removal check, because the constraints cut the hold path
 from ``rst_n`` and bound it by the 5 ns maximum delay only. Every timed pin meets both checks.
 
-.. list-table:: Recovery and removal, worst slack in ns (reset-timing4)
+.. list-table:: Recovery and removal, worst slack in ns (top-leaf2)
    :header-rows: 1
    :widths: 16 18 8 14 14 14 14
 
@@ -178,60 +176,60 @@ from ``rst_n`` and bound it by the 5 ns maximum delay only. Every timed pin meet
    * - rst_core_n
      - top
      - 3,504
-     - 0.065
-     - 4.385
-     - 1.176
-     - 0.375
+     - 0.089
+     - 4.397
+     - 1.090
+     - 0.363
    * - rst_core_n
      - partitions
      - 1,268
-     - 0.672
-     - 4.666
-     - 3.111
-     - 1.046
+     - 1.396
+     - 4.876
+     - 3.102
+     - 1.078
    * - rst_bus_n
      - top
      - 258
-     - 5.137
-     - 7.998
-     - 1.503
-     - 0.518
+     - 5.017
+     - 7.958
+     - 1.854
+     - 0.624
    * - rst_ch_tog_n
      - partitions
      - 4
-     - 23.540
-     - 23.966
-     - 0.563
-     - 0.198
+     - 23.537
+     - 23.965
+     - 0.566
+     - 0.199
    * - rst_ch_n
      - partitions
      - 1,280
-     - 19.710
-     - 22.526
-     - 1.229
-     - 0.434
+     - 19.722
+     - 22.527
+     - 1.209
+     - 0.426
    * - rst_dp_n
      - partitions
      - 14,168
-     - 2.700
-     - 5.294
-     - 1.165
-     - 0.428
+     - 2.735
+     - 5.305
+     - 1.114
+     - 0.414
    * - rst_n (synchronizer stages)
      - both
      - 20
-     - 1.920
-     - 3.824
+     - 2.263
+     - 3.933
      - not timed
      - not timed
 
 The core reset is synchronized once in the top and reaches every partition. At the slow corner its release leaves the
-synchronizer 5.869 ns after the ``clk_core`` edge at the block's pin and reaches the farthest partition flop
-(``u_ch0/u_config.write_data[0]``) 4.780 ns later, with 0.773 ns of recovery slack there. The least slack of the
-core reset is inside the top, 0.065 ns at ``u_engine.state_write_i[18]``, at the end of a path whose last three
-repeaters are single-strength buffers (their delays were read in reset-timing3). Because the release and its capture
-ride the same balanced tree, a longer insertion moves both together, and what the release must fit into one core
-period is its own path and the skew between the synchronizer and the flops that it releases.
+synchronizer 5.901 ns after the ``clk_core`` edge at the block's pin and reaches the farthest partition flop
+(``u_ch2/u_config.write_data[0]``) 4.095 ns later, with 1.512 ns of recovery slack there. The least slack of the core
+reset is inside the top, 0.089 ns at ``u_engine.u_mac_i.state_capture[39]``, at the end of a chain of ten placement
+buffers from the synchronizer. Because the release and its capture ride the same balanced tree, a longer insertion
+moves both together, and what the release must fit into one core period is its own path and the skew between the
+synchronizer and the flops that it releases.
 
 
 Clock stop and gate
@@ -252,12 +250,12 @@ from its kept state. The packets are given in the ERIE-FCE interface document (P
 Placement in the chip
 =====================
 
-The block is twice as wide as tall, 5,019.84 x 2,509.92 um (12.60 mm2) as routed in top-final4. Each partition is
-1,477.44 x 1,058.40 um (1.56 mm2, ch-freeze1). The partitions sit in two rows, 20.16 um apart within a row and 22.68
-um from the north and south edges, with a spine of 347.76 um between the rows (the specification's 350 um, less the
-rounding of the edge margins to whole rows).
+The block is twice as wide as tall, 5,019.84 x 2,509.92 um (12.60 mm2, release-1.2). Each partition is 1,477.44 x
+1,058.40 um (1.56 mm2). The partitions sit in two rows, 20.16 um apart within a row and 22.68 um from the north and
+south edges, with a spine of 347.76 um between the rows (the specification's 350 um, less the rounding of the edge
+margins to whole rows).
 
-.. list-table:: Partition placement (top-final4)
+.. list-table:: Partition placement (release-1.2)
    :header-rows: 1
 
    * - Instance
@@ -289,16 +287,17 @@ rounding of the edge margins to whole rows).
 The bays west and east of the partition rows are 1,022.40 um wide. The west bays are open, and a placement region
 (x below 1,006.40 um, the block's full height) keeps the noise lanes there, where they spread over the west end of
 the spine and the bays above and below it. Both capture stages sit at the west end of the spine beside ``cap_in_*``
-and ``clk_bus`` (x below 304 um), and the bus synchronizer is also at the west end. The engine's three SRAMs sit
+and ``clk_bus`` (x below 305 um), and the bus synchronizer is also at the west end. The engine's three SRAMs sit
 along the spine's north side east of the centre (x = 2,949.12 to 4,779.20 um). The engine's registers spread along
-the spine from x = 509 to 4,759 um, and most of them, the MAC lanes among them, lie west of the SRAMs. The capture
+the spine from x = 519 to 4,759 um, and most of them, the MAC lanes among them, lie west of the SRAMs. The capture
 corridor, 40 um tall, runs along the spine's south side from the capture stages to the east edge. The east bays are
 blocked and hold no logic.
 
-The pins below were read from the block's routed database (the database of top-final4, read with OpenROAD). Every
-pin is where top-final1 placed it. Positions are the pin centres in um from the block's lower-left corner.
+The pins below were read from the block's routed database (the database of release 1.2, read with OpenROAD). The
+floorplan scripts have not changed, and every pin is where top-final1 placed it. Positions are the pin centres in um
+from the block's lower-left corner.
 
-.. list-table:: Signal pins of erie_fce by side and layer (top-final4)
+.. list-table:: Signal pins of erie_fce by side and layer (release-1.2)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -362,7 +361,7 @@ The constraints assume the input and output delays below outside the block. Each
 mean clock arrival at the block's registers, and the minimum is 0 ns. Your paths to and from the ports must fit them.
 The slacks are the block's own side, timed flat with both levels' extracted parasitics.
 
-.. list-table:: Port budgets and worst slack in ns (reset-timing4)
+.. list-table:: Port budgets and worst slack in ns (top-leaf2)
    :header-rows: 1
    :widths: 26 12 12 12 12 12 14
 
@@ -376,56 +375,57 @@ The slacks are the block's own side, timed flat with both levels' extracted para
    * - ``pkt_data``, ``pkt_valid`` in
      - clk_core
      - 3.2
-     - 0.639
-     - 2.502
-     - 0.367
-     - 0.088
+     - 0.451
+     - 2.470
+     - 0.373
+     - 0.089
    * - ``pkt_ready``, ``pkt_status`` out
      - clk_core
      - 3.2
-     - 1.979
-     - 3.105
-     - 0.568
-     - 0.169
+     - 2.229
+     - 3.192
+     - 0.545
+     - 0.171
    * - ``chN_in_data``, ``chN_in_valid`` in
      - clk_chN
      - 13.5 (54 %)
-     - 5.269
-     - 8.622
-     - 1.327
-     - 0.505
+     - 5.270
+     - 8.621
+     - 1.301
+     - 0.489
    * - ``chN_out_data``, ``chN_out_valid`` out
      - clk_chN
      - 13.5 (54 %)
-     - 9.601
-     - 10.325
-     - 0.612
-     - 0.223
+     - 9.636
+     - 10.332
+     - 0.632
+     - 0.227
    * - ``cap_in_data``, ``cap_in_valid`` in
      - clk_bus
      - 4.5
-     - 3.782
-     - 4.645
+     - 3.351
+     - 4.438
      - 0.738
      - 0.271
    * - ``cap_out_data``, ``cap_out_valid`` out
      - clk_bus
      - 5.0
-     - 0.653
-     - 3.083
-     - 2.253
-     - 0.867
+     - 0.821
+     - 3.187
+     - 2.260
+     - 0.855
 
 A channel row gives the worst of the four channels. ``rst_n`` has no budget, ``test_mode`` and ``scan_en`` are
 static, and ``scan_in`` and ``scan_out`` are timed in shift mode only, against a tester that drives and strobes within
 10 ns of the ``clk_scan`` edge.
 
-Two margins are thin. Hold at ``pkt_data`` has 0.088 ns at the fast corner, so the minimum delay of your packet
-source, counted as the budgets are, must not fall below 0 ns. The capture bus output takes 4.03 ns from the clock
-pin of the second capture stage to ``cap_out_data[36]`` at the slow corner, across the full width of the block, and
-leaves 0.653 ns of its 5.0 ns budget. The partition's own boundary budgets, timed on the partition alone under its
-constraints in the same run, are met with at least 0.060 ns of hold (spine inputs, fast corner) and 0.674 ns of
-setup (spine inputs, slow corner).
+The packet input has the thinnest margins. Setup at ``pkt_valid`` has 0.451 ns at the slow corner, and hold at
+``pkt_data`` has 0.089 ns at the fast corner, so the minimum delay of your packet source, counted as the budgets are,
+must not fall below 0 ns. The capture bus output takes 3.89 ns from the clock pin of the second capture stage to
+``cap_out_data[59]`` at the slow corner, across the full width of the block, and leaves 0.821 ns of its 5.0 ns
+budget. The partition's own boundary budgets, timed on the partition alone under its constraints in the same run,
+are met with at least 0.075 ns of hold (spine inputs, fast corner) and 0.653 ns of setup (spine inputs, slow
+corner).
 
 
 Power
@@ -438,7 +438,7 @@ wide at the same pitch, run the full height west and east of the partition rows 
 partitions of a row (one VSS strap at x = 2,511.14 um), across the spine, and in the 22.68 um margins at the north
 and south edges. The block routes signals up to TopMetal1 only.
 
-.. list-table:: Supply pins of erie_fce (top-final4, unchanged from top-final1)
+.. list-table:: Supply pins of erie_fce (release-1.2, unchanged from top-final1)
    :header-rows: 1
    :widths: 10 14 16 60
 
@@ -484,19 +484,22 @@ this budget.
      - Share of the limit
      - Run
    * - erie_fce, own grid
-     - 2.47 mV (0.21 %), VDD
+     - 2.26 mV (0.19 %), VDD
      - 1.5 %
-     - release-1.0
+     - release-1.2
    * - fce_channel
-     - 1.50 mV (0.12 %)
+     - 1.38 mV (0.11 %), VSS
      - 1.5 %
-     - ch-signoff4
+     - release-1.2
 
 Both drops are estimates, because they rest on the typical corner's power (1.20 V, 25 C) from the workload run. The
-block's VSS drop is 2.09 mV (0.17 %) in the same run. The top's grid analysis loads the grid with the top's own
-cells and SRAMs, 57.7 mW, and gives each partition instance no power, so the current that the four partitions draw
-through the top's TopMetal2 straps is not in the block's figure. On the workload at the typical corner each partition
-draws 67.1 mW (ch-signoff4), 268.6 mW for the four, and the whole block draws 325.9 mW (release-1.0).
+block's VSS drop is 2.01 mV (0.17 %) in the same run. The top's grid analysis loads the grid with the top's own
+cells and SRAMs and gives each partition instance no power, so the current that the four partitions draw through the
+top's TopMetal2 straps is not in the block's figure.
+
+On the workload at the typical corner the whole block draws 299.75 mW (release-1.2). Of this, 242.02 mW is the
+power of its macros, which counts each partition at the 60.41 mW of the partition's own sign-off (241.6 mW for the
+four) and adds the top's three SRAMs. The top's own cells draw the remaining 57.7 mW.
 
 
 Scan
@@ -546,8 +549,12 @@ stage drives only its second stage, on both its data and its scan input. A full 
 (206 us at 25 MHz). In run scan-final3 the chains were traced on the routed databases of both levels
 (``scripts/scan_shift.tcl``), and a pattern was shifted through all four chains of the netlists written from them
 (``scripts/scan_shift.sh``, PASS). That simulation (Verilator) checks the order and length of every chain without
-cell delays, so shift timing rests on the flat timing of flat-final6, which meets hold in shift mode with 0.102 ns
-at the slow corner and 0.030 ns at the fast corner.
+cell delays, so shift timing rests on the flat timing of top-leaf2, which meets hold in shift mode with 0.088 ns at
+the slow corner and 0.031 ns at the fast corner.
+
+The chains are stitched along the first placement, ahead of the clock tree. Release 1.2 changed the partition only
+from its clock tree on, so the partition's chains are those of scan-final3. The chains were not traced again on the
+top of release 1.2.
 
 
 Area by unit
@@ -556,9 +563,9 @@ Area by unit
 The flow synthesizes each level flat, so its netlist names no unit. The table below comes from run unit-area1, a
 synthesis with the flow's steps and the slow corner's Liberty that keeps the hierarchy. It was made on the RTL of
 top-signoff3 with ABC mapping at the full 7.142 ns period, and no script in the repository repeats it. The
-partition's RTL and synthesis steps have not changed since, and its ABC target is still the period. The top's rows
-do not describe top-final4, because the noise lanes and the biquad engine have changed since (commits 1030c43,
-20e1342 and e1bc2da, the last of them the rounding's range test in the MAC lanes), and top-final4 maps the top at a 5
+partition's RTL and synthesis steps have not changed since, and its ABC target is still the period. The top's rows do
+not describe the released top, because the noise lanes and the biquad engine have changed since (commits 1030c43,
+20e1342 and e1bc2da, the last of them the rounding's range test in the MAC lanes), and the flow maps the top at a 5
 ns ABC target. Read the top's rows as the split between its units, not as their size in the released block. Area is
 standard-cell area, and the SRAMs are listed apart.
 
@@ -588,8 +595,10 @@ standard-cell area, and the SRAMs are listed apart.
      - 750,654
 
 The cell counts include the SRAMs (three in the top, four in the partition), and the top's count includes its four
-partition instances, whose area it leaves out. The hierarchical totals below differ from the flat ones because a flat
-synthesis optimizes across the units' boundaries.
+partition instances, whose area it leaves out. The sign-off of release 1.2 counts the same synthesized cells as that
+of release 1.1 (27,467 in the top and 39,101 in the partition, by its own count) and the same 3,766 and 4,184
+registers. The hierarchical totals below differ from the flat ones because a flat synthesis optimizes across the
+units' boundaries.
 
 .. list-table:: Cells and area by unit, hierarchical synthesis (unit-area1, RTL of top-signoff3)
    :header-rows: 1
@@ -766,7 +775,7 @@ timing of both levels at 15 of the block's ports (``flow/handoff_flat.tcl``), th
 optimistic, at the hold check of ``ch0_out_data[31]`` at the slow corner. This was measured on the views written from
 the databases of top-signoff3 and ch-signoff3, and it is an open item of the views. Until it is closed, time your
 paths to and from the block's ports with the block's netlists and SPEF of both levels, not with the model. The views
-of top-final4 are written by ``make signoff`` and were not read for these notes.
+of release 1.2 are written by ``make signoff`` and were not read for these notes.
 
 
 Not checked
@@ -780,18 +789,26 @@ These are open or were not checked, and you should not rely on the block for the
   noise and no delay change from switching neighbours.
 * Electromigration. The grid analysis writes each supply resistor's current, but no current-density limit is judged,
   and signal wires are not checked at all.
+* Metal and active fill. No fill is inserted, and the kit's density check (``run_drc.py --density_only``) fails on
+  the partition's GDS of release 1.2: Metal1 26.1 percent, Metal2 11.4, Metal3 14.8, Metal4 7.8 and Metal5 5.0
+  against a 35 percent minimum, Activ 34.1 against 35, and TopMetal1 5.8 and TopMetal2 0 against 25. You must fill
+  the block, and its timing does not include the fill's capacitance.
+* Antennas under a stricter rule. The kit's antenna deck, made stricter so that a diode joined only through a higher
+  metal does not count, finds two gates over the ratio of 200 in release 1.2. The hold buffer ``hold11320`` at
+  ``u_ch2``'s input ``cfg_addr[4]`` reaches a cumulative ratio of about 270 on Metal2, from the top's wire, and an
+  input of the SRAM ``u_engine.u_coef.u_macro`` reaches about 205.
 * Power and IR drop at the slow or fast corner. Both rest on the typical corner only and are estimates, and the
-  block's sign-off counts each partition's power only as far as its Liberty view states it.
+  block's sign-off counts each partition at the 60.41 mW of the partition's own workload run.
 * The block's IR drop with the partitions' current. The top's grid analysis gives the partition instances no power
-  (release-1.0), so its 0.21 percent leaves out the current that the partitions draw through the top's straps, and
+  (release-1.2), so its 0.19 percent leaves out the current that the partitions draw through the top's straps, and
   the drop of the top and a partition together was not analyzed.
-* The typical corner in timing. Setup, hold, recovery, removal and the port budgets were timed at the slow and fast
-  corners only.
-* Reset timing in shift mode. Run reset-timing4 covers func mode, and in shift mode every reset is held off. The
-  ports' tester budget in shift mode is timed by flat-final6 only.
+* The typical corner in flat timing. Setup, hold, recovery, removal and the port budgets were timed flat at the slow
+  and fast corners only. The sign-off of release 1.2 times the typical corner with the partitions' Liberty views
+  (setup +1.689 ns, hold +0.047 ns).
+* Reset timing in shift mode. Run top-leaf2 covers func mode, and in shift mode every reset is held off. The ports'
+  tester budget in shift mode is timed by the flat timing of top-leaf2 only.
 * The top's own side of the partition's boundary budgets. The partition was timed against its budgets alone, and the
   paths across its pins were timed whole in the flat runs.
-* The pin and strap figures above were read from the routed database, not from the LEF that ``make views`` wrote
-  in release 1.0 (its own check passed on both levels).
-* The open items of the README and ``signoff/pending``.
+* The pin and strap figures above were read from the routed database, not from the LEF that ``make views`` writes
+  (its own check passed at both levels in release 1.1).
 

@@ -692,8 +692,11 @@ Outline at RTL freeze
 At RTL freeze the outline is derived again from the final placed design of run ch-eco1 (cells after the clock tree,
 repair and the ECO, fill left out), at 52 percent utilization and an aspect of 1.4:1. The partition is now built at
 this outline, which the flow's settings fix, and the locked limits hold its die area as a goal. At it, the final
-placed design of run ch-signoff4 has 606,423 um2 of cells (35,304), 0.35 percent more than the derivation assumed,
-and a utilization of 52.08 percent.
+placed design of run ch-signoff4 had 606,423 um2 of cells (35,304), 0.35 percent more than the derivation assumed,
+and a utilization of 52.08 percent. 947 of those cells were the tree's ``sg13g2_buf_16``, the root buffer, which the
+tree builder took for every level; 593 of them were leaves driving eight sinks within 60 um. With ``sg13g2_buf_8``
+leaves (Clock trees and timing budgets) the final placed design has 593,594 um2 of cells (35,308) and a utilization
+of 51.27 percent (util-leaf1, release 1.2).
 
 .. list-table:: Partition outline derived at RTL freeze (ch-eco1)
    :header-rows: 1
@@ -877,6 +880,11 @@ derates. Uncertainty is 3 percent of each period for setup and 50 ps for hold.
      - 0.5 ns across both levels
      - matching delays of clock buffers on the scan input of the early roots' muxes (``clk_bus``, ``clk_ch``), so
        every flop sees ``clk_scan`` within 0.5 ns without changing functional insertion
+
+The trees' roots and upper levels are ``sg13g2_buf_16``. The partition's leaf buffers, which drive at most eight sinks
+(Liberty's fanout limit) within a 60 um cluster, are ``sg13g2_buf_8``, half the area of the root's cell: at the
+partition's 593 leaves this saves 2 percent of its cell area and 10 percent of its workload power, and changes its
+clock spread by less than 0.02 ns (util-leaf1). The top's leaves stay ``sg13g2_buf_16``.
 
 Every matching delay is a chain of ``sg13g2_buf_2`` clock buffers, never delay cells, because a chain of the trees' own
 kind of cell scales with them from the slow to the fast corner. Each chain is built one step at a time, legalized and

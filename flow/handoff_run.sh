@@ -51,9 +51,13 @@ expected=$(for suffix in .gds .lef .v _pg.v _slow.lib _typ.lib _fast.lib _slow.s
 for file in $files; do
   [ -s "$handoff/$file" ] || fail "$file is empty"
 done
+# Hash the database here, because LEVEL_DIR can be relative to the checkout and the manifest is written from inside
+# the folder
+database_hash=$(sha256sum < "$LEVEL_DIR/10_final.odb" | cut -d " " -f 1) || fail "cannot read $LEVEL_DIR/10_final.odb"
+[ ${#database_hash} -eq 64 ] || fail "no SHA-256 for $LEVEL_DIR/10_final.odb"
 (
   cd "$handoff"
-  echo "# $level hand-off views from 10_final.odb, SHA-256 $(sha256sum < "$LEVEL_DIR/10_final.odb" | cut -d " " -f 1)"
+  echo "# $level hand-off views from 10_final.odb, SHA-256 $database_hash"
   printf '%-28s %12s  %s\n' file bytes sha256
   for file in $files; do
     printf '%-28s %12d  %s\n' "$file" "$(stat -c %s "$file")" "$(sha256sum < "$file" | cut -d ' ' -f 1)"
