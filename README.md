@@ -18,13 +18,12 @@ routed partition of release 1.2 is in `runs/fce_channel.png`.
 
 ## Status
 
-Release 1.2 meets every target that the specification sets. `make signoff` rebuilt both levels from a clean clone of
-commit 5d5ca0c into an empty build folder; `signoff run --release` then gave **SIGNOFF PASS** at both levels on that
-build (`fce_channel` 30 checks, `erie_fce` 31 checks, DRC and LVS of the whole block included), and the project's
-own checks passed there, utilization included (runs/release-1.2.rst). `signoff/pending` is empty. Inside `make
-signoff` the top's `signoff` step failed its record alone, as the record then held release 1.1's power; the record
-was renewed by a `--record` run on the same build before the release runs. Each target names its run and the commit
-of the flow that made it.
+Release 1.2 meets every target that the specification sets on the layout of run top-leaf2, whose partition and top
+signed off in a first `make signoff` from a clean clone of commit 5d5ca0c (the top's record aside) and whose project
+checks passed in the trial (runs/top-leaf2.rst). That `make signoff` was cut off by a machine restart before its
+project checks and the release runs had ended; it is being repeated from a clean clone, and until
+runs/release-1.2.rst records its end, release 1.2 is not signed off. `signoff/pending` is empty. Each target names
+its run and the commit of the flow that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
