@@ -1,18 +1,18 @@
 name,figure,value
 erie_fce,bench_channel_msps,11.667
-erie_fce,cell_area_um2,584026
+erie_fce,cell_area_um2,583834
 erie_fce,core_area_um2,1.25422e+07
 erie_fce,die_area_um2,1.25994e+07
 erie_fce,excepted_endpoints,7636
 erie_fce,exceptions,14
-erie_fce,hold_slack_ns,0.037431
+erie_fce,hold_slack_ns,0.03195
 erie_fce,max_delays_ns,40
 erie_fce,period_ns,7.142
-erie_fce,power_mw,325.925
-erie_fce,setup_slack_ns,0.004148
+erie_fce,power_mw,299.749
+erie_fce,setup_slack_ns,0.023777
 erie_fce,synth_cells,27467
 erie_fce,timed_endpoints,20676
-erie_fce,wire_length_um,3.74854e+06
+erie_fce,wire_length_um,3.72912e+06
 fce_channel,bench_channel_msps,11.667
 fce_channel,cell_area_um2,593864
 fce_channel,core_area_um2,1.54448e+06
