@@ -199,4 +199,31 @@ if {[llength $unordered] > 0} {
   handoff_fail "[llength $unordered] of [llength $arcs] delays do not fall from slow to typ to fast"
 }
 puts "$handoff_step: all [llength $arcs] delays of the models fall from slow to typ to fast"
+
+# Require each clock's least tree path to be no longer than its longest, at every corner (release 1.2's first model
+# gave clk_scan a max of 1.71 ns under a min of 3.47 ns at the typical corner)
+set tree_paths 0
+set crossed {}
+foreach corner $view_corners {
+  dict for {arc min} [dict get $delays($corner) arcs] {
+    lassign $arc pin related type edge
+    if {$type ne "min_clock_tree_path"} {
+      continue
+    }
+    set max_arc [list $pin $related max_clock_tree_path $edge]
+    if {![dict exists $delays($corner) arcs $max_arc]} {
+      handoff_fail "${top}_$corner.lib gives $pin a min_clock_tree_path $edge and no max"
+    }
+    set max [dict get $delays($corner) arcs $max_arc]
+    incr tree_paths
+    if {$min > $max} {
+      lappend crossed "$corner $pin $edge: min $min, max $max"
+    }
+  }
+}
+if {[llength $crossed] > 0} {
+  puts [join [lrange $crossed 0 9] "\n"]
+  handoff_fail "[llength $crossed] of $tree_paths clock tree paths have their min above their max"
+}
+puts "$handoff_step: the min of all $tree_paths clock tree paths is at most their max"
 puts "$handoff_step: PASS ($level)"
