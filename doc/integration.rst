@@ -734,7 +734,8 @@ Hand-off views
 ``make views`` writes the views of both levels from each level's final routed database into
 ``build/<level>/handoff/``, with a manifest that gives each file's size and SHA-256. No view is committed. Before the
 manifest is written, every view is read back: the LEF's pins are compared with the database shape by shape, the
-netlist with the flow's, the Liberty models' delays must fall from the slow to the typical to the fast corner, and
+netlist with the flow's, the Liberty models' delays must fall from the slow to the typical to the fast corner, each
+clock's least tree path must be no longer than its longest, and
 OpenSTA on the hand-off files alone must give the slacks of the session that wrote them. The record of the
 stop-restart run (``+test=stop_restart``) in ``runs/`` goes with the views. The partition's LEF and its Liberty views
 at the three corners are also written from its routed and extracted database for the top's own flow.
@@ -776,6 +777,15 @@ optimistic, at the hold check of ``ch0_out_data[31]`` at the slow corner. This w
 the databases of top-signoff3 and ch-signoff3, and it is an open item of the views. Until it is closed, time your
 paths to and from the block's ports with the block's netlists and SPEF of both levels, not with the model. The views
 of release 1.2 are written by ``make signoff`` and were not read for these notes.
+
+Each clock port's ``min_clock_tree_path`` and ``max_clock_tree_path`` in the block's model is the clock's least and
+greatest latency to its sinks as OpenSTA's ``report_clock_latency -include_internal_latency`` gives it, with the
+partitions' own trees counted and without the derates, rise and fall (``flow/handoff_liberty.tcl``).
+``write_timing_model`` alone picks the same sinks but writes a partition sink's pin arrival without the partition's
+tree: on the release 1.2 build its top model gave ``clk_ch0`` 0.0006 ns for 0.80 to 1.08 ns at the slow corner,
+``clk_core`` a falling maximum of 2.05 ns for 5.22 ns, and ``clk_scan`` at the typical corner a maximum of 1.71 ns
+under its minimum of 3.47 ns, which failed the views check. Where the writer picked a flop, the two agree to five
+digits, as they do for all 12 values of the partition's model.
 
 
 Not checked
