@@ -79,11 +79,11 @@ Faults that verification found in the design itself are listed in the ERIE-FCE v
        input, and a lockup latch joins chain segments where a chain changes root or level.
      - ``scripts/clock_report.tcl`` in shift mode, ``scripts/scan_shift.sh``, shift-mode hold at the fast corner in
        ``scripts/flat_timing.tcl``
-     - open: on the routed levels (run clock-final1) ``clk_scan`` spreads 2.60 ns at the slow corner. The core
-       registers and the partitions are within 0.6 ns; the spread comes from the ``clk_bus`` root, whose reset
-       synchronizer and its lockup latch sit at the bus mux ahead of the west stage's matching delay (2.6 ns early),
-       and whose two capture stages are 0.68 ns apart. ``scripts/scan_shift.sh`` passes on both routed levels
-       (run scan-final1)
+     - fixed, by the fix of row 10 of the second review below: in release 1.2 ``clk_scan`` spreads 0.350 ns at the
+       slow corner (5.976 to 6.326 ns) and 0.226 ns at the fast across both levels, shift hold is met in flat timing
+       (+0.088 ns slow, +0.031 ns fast) and ``scripts/scan_shift.sh`` passes at both levels (release-1.2). On the
+       routed levels of run clock-final1 it had spread 2.60 ns, from the ``clk_bus`` root, whose reset synchronizer
+       and its lockup latch sat at the bus mux ahead of the west stage's matching delay
    * - 8
      - The engine's worst round was understated. One Doppler job per channel in the same round takes 560 cycles at six
        paths and about 620 with the pipeline tail and a reinitialization, and the tightest case is four paths after

@@ -804,9 +804,10 @@ These are open or were not checked, and you should not rely on the block for the
   against a 35 percent minimum, Activ 34.1 against 35, and TopMetal1 5.8 and TopMetal2 0 against 25. You must fill
   the block, and its timing does not include the fill's capacitance.
 * Antennas under a stricter rule. The kit's antenna deck, made stricter so that a diode joined only through a higher
-  metal does not count, finds two gates over the ratio of 200 in release 1.2. The hold buffer ``hold11320`` at
-  ``u_ch2``'s input ``cfg_addr[4]`` reaches a cumulative ratio of about 270 on Metal2, from the top's wire, and an
-  input of the SRAM ``u_engine.u_coef.u_macro`` reaches about 205.
+  metal does not count, finds two nets over the ratio of 200 in release 1.2. The input gates of ``u_ch2``'s
+  ``cfg_addr[4]`` inside the partition reach a cumulative ratio of 269.5 on Metal2, from the top's wire; the net's diode
+  (``partition_diode_343``) is not in the Metal2 wiring joined to the gates; an input of the SRAM ``u_engine.u_coef.u_macro``
+  reaches 204.0. The partition's own GDS has no marker under that deck.
 * Power and IR drop at the slow or fast corner. Both rest on the typical corner only and are estimates, and the
   block's sign-off counts each partition at the 60.41 mW of the partition's own workload run.
 * The block's IR drop with the partitions' current. The top's grid analysis gives the partition instances no power

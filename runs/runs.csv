@@ -83,3 +83,5 @@ flat-final6,2026-12-21,both,final,0.004,,0.030,,,,on top-final6: func setup +0.0
 reset-timing4,2026-12-21,both,final,,,,,,,on top-final6: every reset pin and port budget met at both corners; worst recovery +0.065 ns; core reset release +0.773 ns at the farthest partition flop: PASS
 util-leaf1,2026-12-21,both,eco,-0.272,-4.045,0.032,0,0,593864,trial in a worktree of cd48a7d: partition with sg13g2_buf_8 clock leaves 51.27 percent utilization and SIGNOFF PASS 29 checks (setup +0.151 hold +0.031 60.4 mW); top on it: ECO round 2 +0.023 ns dropped for library-limit misses; kept -0.272 ns; not taken further
 release-1.1,2026-12-21,both,signoff,0.004,0.000,0.037,0,0,584026,make signoff from a clean clone of cd48a7d (205 min on a shared machine): 13 of 14 steps pass (utilization fails); signoff --release: fce_channel SIGNOFF PASS 30 checks and erie_fce SIGNOFF PASS 31 checks
+top-leaf2,2026-12-21,erie_fce,final,0.024,0.000,0.032,0,0,583834,top on util-leaf1's partition with the ECO of 5d5ca0c: rounds 2 and 3 judged together (-0.290 -> +0.024 ns); project checks PASS (flat timing; clock report; reset timing; utilization 51.27 percent)
+release-1.2,2026-12-21,both,signoff,0.024,0.000,0.032,0,0,583834,make signoff --record from a clean clone of 1b192da (183 min on a shared machine): 13 of 14 steps pass (views fail on the top model's clock tree paths; fixed in 0658a8a and passed on the same build); signoff --release: fce_channel SIGNOFF PASS 30 checks and erie_fce SIGNOFF PASS 31 checks

@@ -18,12 +18,14 @@ routed partition of release 1.2 is in `runs/fce_channel.png`.
 
 ## Status
 
-Release 1.2 meets every target that the specification sets on the layout of run top-leaf2, whose partition and top
-signed off in a first `make signoff` from a clean clone of commit 5d5ca0c (the top's record aside) and whose project
-checks passed in the trial (runs/top-leaf2.rst). That `make signoff` was cut off by a machine restart before its
-project checks and the release runs had ended; it is being repeated from a clean clone, and until
-runs/release-1.2.rst records its end, release 1.2 is not signed off. `signoff/pending` is empty. Each target names
-its run and the commit of the flow that made it.
+Release 1.2 meets every target that the specification sets. `make signoff` rebuilt both levels from a clean clone of
+commit 1b192da (flow as 5d5ca0c) into an empty build folder in 183 minutes at 8 threads; both of its `signoff` steps
+passed, writing the record (`--record`), and the project's own checks passed, utilization included. `signoff run
+--release` then gave **SIGNOFF PASS** at both levels on that build (`fce_channel` 30 checks, `erie_fce` 31 checks,
+DRC and LVS of the whole block included, the record compared). Its `make views` step failed the check of the top's
+Liberty model, whose clock tree paths `write_timing_model` had written wrong; commit 0658a8a fixed the model and its
+check, and `make views` then passed on the same build (runs/release-1.2.rst). `signoff/pending` is empty. Each target
+names its run and the commit of the flow that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -69,27 +71,37 @@ Not done, and known weaknesses:
   35 percent minimum, Activ 34.1 against 35, TopMetal1 5.8 and TopMetal2 0 against 25. Fill is left to the chip's
   assembly, and the block's timing does not include its capacitance.
 * The kit's antenna deck, made stricter so that a diode joined only through a higher metal does not count (as
-  `signoff help closing` gives it), finds two gates over the 200 limit in the top's GDS of release 1.2 (23 minutes):
-  the hold buffer `hold11320` on `u_ch2`'s input `cfg_addr[4]`, whose top-level Metal2 wire gives a cumulative ratio
-  of about 270, and an input of the SRAM `u_engine.u_coef.u_macro` at about 205. The first is over the 220 that may
-  stand; it needs a diode at the partition's inputs inside the partition, which the flow does not place. The
-  `signoff` antenna check passes, but it does not check the partitions' inputs, whose LEF has no antenna values.
+  `signoff help closing` gives it), finds two nets over the 200 limit in the top's GDS of release 1.2 (23 minutes on
+  the release build): the two input gates of `u_ch2`'s `cfg_addr[4]` inside the partition, at a cumulative ratio of
+  269.5 on Metal2 from the top's wire, and an input of the SRAM `u_engine.u_coef.u_macro` at 204.0. The first is
+  over the 220 that may stand. Its net has a diode (`partition_diode_343`, 18 um from the pin), but the deck finds
+  none in the Metal2 wiring joined to the gates, so the diode is reached only through a higher metal. A diode on each
+  input inside the partition is the fix left to do, untried; trial antenna-guard1 guarded only the nets that repair
+  had left without a diode (runs/antenna-guard1.rst). The `signoff` antenna check passes, but it does not
+  check the partitions' inputs, whose LEF has no antenna values. The partition's own GDS has no marker.
 * The top's Liberty model from `make views` reads up to 0.45 ns optimistic at its ports against flat timing, because
   the timing-model writer leaves out the OCV derates (measured on top-signoff3's views), so integration should time
   the block's ports flat.
 * The top's IR figure gives the partition instances no power; the partitions' own drop is measured in their own
   sign-off.
+* The last `make signoff` from a clean checkout ran at commit 1b192da. The commits after it changed the hand-off
+  model's clock tree paths and its check (0658a8a), the record and documents; of `make signoff`, only `make views`
+  ran again after them, on the same build.
 * Limits that differ from the requirements are listed in the specification: the locked cell counts are twice the
   plan's estimate.
 
 ## Release 1.2
 
 Release 1.2 is the layout of top-leaf2: the partition with `sg13g2_buf_8` clock leaves (util-leaf1) and the top on
-its views with the ECO of commit 5d5ca0c (runs/release-1.2.rst). A first `make signoff` from a clean clone of
-5d5ca0c was cut off by a machine restart during its project checks, after both levels had been built and signed
-off (the partition's `signoff` step passed with its record compared; the top's passed 30 checks and failed only
-its record, 299.75 mW against release 1.1's 325.93 mW). Its build folder was lost with the machine. The release
-run is being repeated from a clean clone; runs/release-1.2.rst records how far it has come.
+its views with the ECO of commit 5d5ca0c (runs/release-1.2.rst). `SIGNOFF_ARGS=--record make signoff` ran from a
+clean clone of 1b192da into an empty build folder at 8 threads, on a machine shared with a trial, CI and the antenna
+deck for part of the time: the partition's build took 1,747 s and its `signoff` step passed (1,589 s, 29 checks, the
+record written and unchanged); the top's build took 4,559 s and its `signoff` step passed (2,715 s, 30 checks, the
+record written, commit f20faba); the nine project checks passed (1,646 s); `make views` failed on the top's model
+(183 minutes in all). Both levels then passed `signoff run --release` on that build (`fce_channel` 30 checks in 1,363
+s at 3 threads, `erie_fce` 31 checks in 1,073 s at 6 threads), and `make views` passed there at commit 4bda2f2 after
+the model's fix (304 s). The partition's files equal those of util-leaf1, and the top's figures those of top-leaf2.
+The first `make signoff` of this layout, from 5d5ca0c, was cut off by a machine restart and its build lost.
 
 ## Release 1.1
 
