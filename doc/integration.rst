@@ -774,9 +774,12 @@ The block's Liberty model is written by OpenSTA's ``write_timing_model``, which 
 derates and gives each output one delay for early and late paths, so the model carries no OCV margin. Against flat
 timing of both levels at 15 of the block's ports (``flow/handoff_flat.tcl``), the model read up to 0.453 ns
 optimistic, at the hold check of ``ch0_out_data[31]`` at the slow corner. This was measured on the views written from
-the databases of top-signoff3 and ch-signoff3, and it is an open item of the views. Until it is closed, time your
-paths to and from the block's ports with the block's netlists and SPEF of both levels, not with the model. The views
-of release 1.2 are written by ``make signoff`` and were not read for these notes.
+the databases of top-signoff3 and ch-signoff3. On the views of release 1.2 (``make views`` at commit 4bda2f2 on the
+release build, runs/release-1.2.rst) the same comparison read the model up to 0.350 ns optimistic, at the hold check
+of ``pkt_ready`` at the slow corner, and at most 0.007 ns pessimistic (``ch0_out_data[31]`` setup, slow); the
+packet ports are the furthest off (0.26 to 0.35 ns at slow, 0.11 to 0.14 ns at fast), the capture ports 0.04 to
+0.25 ns. It is an open item of the views. Until it is closed, time your paths to and from the block's ports with the
+block's netlists and SPEF of both levels, not with the model.
 
 Each clock port's ``min_clock_tree_path`` and ``max_clock_tree_path`` in the block's model is the clock's least and
 greatest latency to its sinks as OpenSTA's ``report_clock_latency -include_internal_latency`` gives it, with the
@@ -793,8 +796,8 @@ Not checked
 
 These are open or were not checked, and you should not rely on the block for them:
 
-* OCV in the block's Liberty model. The model leaves out the 5 percent derates and read up to 0.453 ns optimistic
-  against flat timing on the views of top-signoff3 (see Hand-off views).
+* OCV in the block's Liberty model. The model leaves out the 5 percent derates and read up to 0.350 ns optimistic
+  against flat timing on the views of release 1.2 (0.453 ns on top-signoff3's; see Hand-off views).
 * Crosstalk. Timing reads the extracted coupling capacitance as capacitance to ground, so it includes no glitch
   noise and no delay change from switching neighbours.
 * Electromigration. The grid analysis writes each supply resistor's current, but no current-density limit is judged,

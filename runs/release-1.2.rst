@@ -139,3 +139,6 @@ Other runs on this build
   10 of 10 steps passed in 27.3 minutes.
 * The kit's antenna deck made stricter (``signoff help closing``), 1 thread: the partition's GDS gave no marker
   (9 minutes); for the top's GDS see runs/antenna-guard1.rst.
+* ``flow/handoff_flat.tcl`` (2 threads, 130 s) on the views of ``make views`` at 4bda2f2: FAIL against its 0.010 ns
+  tolerance, as on earlier views; the model reads up to 0.350 ns above flat timing with the derates (``pkt_ready``
+  hold, slow corner) and at most 0.007 ns below. This is the known open item of the model's OCV.

@@ -79,9 +79,9 @@ Not done, and known weaknesses:
   input inside the partition is the fix left to do, untried; trial antenna-guard1 guarded only the nets that repair
   had left without a diode (runs/antenna-guard1.rst). The `signoff` antenna check passes, but it does not
   check the partitions' inputs, whose LEF has no antenna values. The partition's own GDS has no marker.
-* The top's Liberty model from `make views` reads up to 0.45 ns optimistic at its ports against flat timing, because
-  the timing-model writer leaves out the OCV derates (measured on top-signoff3's views), so integration should time
-  the block's ports flat.
+* The top's Liberty model from `make views` reads up to 0.350 ns optimistic at its ports against flat timing with
+  the derates (`flow/handoff_flat.tcl` on release 1.2's views, `pkt_ready` hold at the slow corner), because the
+  timing-model writer leaves out the OCV derates, so integration should time the block's ports flat.
 * The top's IR figure gives the partition instances no power; the partitions' own drop is measured in their own
   sign-off.
 * The last `make signoff` from a clean checkout ran at commit 1b192da. The commits after it changed the hand-off
@@ -133,7 +133,7 @@ IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform in
 |---|---|
 | `make ci` | the test command: locked limits, design, bench, coverage and mutants at both levels, the partition through detailed placement, `signoff --early` at both levels, the SPEF merge test, the four-state run and the floorplan check |
 | `make all` | both levels from RTL through the final stage (`10_final`: database, GDS, DEF, netlist, SPEF), with an ECO stage on each routed database and the partition's views from its routed layout; about 30 minutes for the partition and 85 for the top at 8 threads on an idle machine (run release-1.0) |
-| `make signoff` | both levels from RTL to GDS, the `signoff` command at both levels (the partition's while the top is built), the hand-off views and the project's own checks (scan shift, four-state, the final netlists from nine random starts, the MAC equivalence, flat timing, clock report, reset timing, utilization); `SIGNOFF_ARGS=--release make signoff` applies the release bars; two and a half hours at 8 threads on an idle machine (release-1.0), three and a half on a shared one (release-1.1) |
+| `make signoff` | both levels from RTL to GDS, the `signoff` command at both levels (the partition's while the top is built), the hand-off views and the project's own checks (scan shift, four-state, the final netlists from nine random starts, the MAC equivalence, flat timing, clock report, reset timing, utilization); `SIGNOFF_ARGS=--release make signoff` applies the release bars; two and a half hours at 8 threads on an idle machine (release-1.0), three to three and a half on a shared one (release-1.2, release-1.1) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/handoff/`: GDS, LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, SDC per mode and a manifest with sizes and hashes |
 | `make fce_channel-<stage>` | one level up to one stage (`synth`, `scan`, `floorplan`, `pdn`, `global_place`, `detail_place`, `cts`, `global_route`, `detail_route`, `eco`, `final`) |
 | `signoff run signoff/<level>.toml --out build/signoff/<name>` | the sign-off checks of one level |
