@@ -75,9 +75,11 @@ Not done, and known weaknesses:
   the release build): the two input gates of `u_ch2`'s `cfg_addr[4]` inside the partition, at a cumulative ratio of
   269.5 on Metal2 from the top's wire, and an input of the SRAM `u_engine.u_coef.u_macro` at 204.0. The first is
   over the 220 that may stand. Its net has a diode (`partition_diode_343`, 18 um from the pin), but the deck finds
-  none in the Metal2 wiring joined to the gates, so the diode is reached only through a higher metal. A diode on each
-  input inside the partition is the fix left to do, untried; trial antenna-guard1 guarded only the nets that repair
-  had left without a diode (runs/antenna-guard1.rst). The `signoff` antenna check passes, but it does not
+  none in the Metal2 wiring joined to the gates, so the diode is reached only through a higher metal. Trial
+  antenna-guard1, which guarded only the nets that repair had left without a diode, did not change it. Trial
+  antenna-guard2, a diode beside each input port inside the partition, removed it (one net left at 200.6), but the
+  top built on that partition ended 0.019 ns short of setup, so the change is not in the flow
+  (runs/antenna-guard1.rst, runs/antenna-guard2.rst). The `signoff` antenna check passes, but it does not
   check the partitions' inputs, whose LEF has no antenna values. The partition's own GDS has no marker.
 * The top's Liberty model from `make views` reads up to 0.350 ns optimistic at its ports against flat timing with
   the derates (`flow/handoff_flat.tcl` on release 1.2's views, `pkt_ready` hold at the slow corner), because the
