@@ -9,7 +9,7 @@ abstract carries no antenna areas, so neither the top's router nor ``repair_ante
 Change tried
 ------------
 
-In a worktree of commit 2c007d8, ``flow/global_route.tcl`` places an ``sg13g2_antennanp`` at each input port's pin of
+In a worktree of commit 7b479ba (flow as 2c007d8), ``flow/global_route.tcl`` places an ``sg13g2_antennanp`` at each input port's pin of
 the level before global route (connected to the port's net, then legalized), ahead of the existing diodes beside the
 partitions' pins at the top. Placed at every level first, the top's own 308 input ports overflowed the channel between
 the north partitions and the die's edge in global route (33 overflows on Metal2 to Metal5 at ``ch0_*`` and ``ch1_*``,
@@ -20,7 +20,7 @@ Partition
 ---------
 
 ``make fce_channel NUM_THREADS=8`` on the release 1.2 build's partition from global route: 127 diodes beside the input
-ports' pins; ECO kept round 1 of 1, setup +0.078 ns (release 1.2: +0.151 ns), hold -0.002 -> +0.040 ns fast.
+ports' pins; ECO kept round 1 of 1, setup +0.078 ns (release 1.2: +0.151 ns), hold +0.002 -> +0.040 ns fast.
 ``signoff run signoff/fce_channel.toml -j 6`` on it (1,589 s)::
 
    FAIL  record       15 of 16 items passed
