@@ -778,8 +778,12 @@ the databases of top-signoff3 and ch-signoff3. On the views of release 1.2 (``ma
 release build, runs/release-1.2.rst) the same comparison read the model up to 0.350 ns optimistic, at the hold check
 of ``pkt_ready`` at the slow corner, and at most 0.007 ns pessimistic (``ch0_out_data[31]`` setup, slow); the
 packet ports are the furthest off (0.26 to 0.35 ns at slow, 0.11 to 0.14 ns at fast), the capture ports 0.04 to
-0.25 ns. It is an open item of the views. Until it is closed, time your paths to and from the block's ports with the
-block's netlists and SPEF of both levels, not with the model.
+0.25 ns. Derates that an integrator would give the model cell itself do not cover it: with ``set_timing_derate
+-early 0.95 -late 1.05`` on the model's cell delays (a copy of ``flow/handoff_flat.tcl`` run on the same views), the
+model still read up to 0.347 ns optimistic (``pkt_valid`` setup, slow), and with its timing checks derated as well
+up to 0.477 ns (``pkt_data[0]`` hold, slow), because the setup and hold arcs at the inputs fold the late data path and
+the early clock path into one value. It is an open item of the views. Until it is closed, time your paths to and
+from the block's ports with the block's netlists and SPEF of both levels, not with the model.
 
 Each clock port's ``min_clock_tree_path`` and ``max_clock_tree_path`` in the block's model is the clock's least and
 greatest latency to its sinks as OpenSTA's ``report_clock_latency -include_internal_latency`` gives it, with the

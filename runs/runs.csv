@@ -87,3 +87,4 @@ top-leaf2,2026-12-21,erie_fce,final,0.024,0.000,0.032,0,0,583834,top on util-lea
 release-1.2,2026-12-21,both,signoff,0.024,0.000,0.032,0,0,583834,make signoff --record from a clean clone of 1b192da (183 min on a shared machine): 13 of 14 steps pass (views fail on the top model's clock tree paths; fixed in 0658a8a and passed on the same build); signoff --release: fce_channel SIGNOFF PASS 30 checks and erie_fce SIGNOFF PASS 31 checks
 antenna-guard1,2026-12-21,erie_fce,final,0.028,0.000,0.032,0,0,,trial on the release 1.2 build from global route: diodes again after repair on nets left without one (2 at global route and 4 in the ECO); strict antenna deck still 273.8 at u_ch2 cfg_addr[4] (the net had its diode); not taken into the flow
 antenna-guard2,2026-12-21,both,final,-0.019,-0.019,0.052,0,0,,trial: a diode beside each partition input port (127); partition setup +0.078 ns and signoff passes but its record (2 more excepted endpoints); top ECO ends -0.019 ns with 11 transitions over 1.0 ns; strict antenna deck: u_ch2 cfg_addr[4] gates gone, one net at 200.6; not taken into the flow
+signoff-clean1,2026-12-21,both,signoff,0.024,0.000,0.032,0,0,583834,make signoff from a clean clone of 08902a3 (187 min on a shared machine): 14 of 14 steps pass; both signoff steps SIGNOFF PASS with the record compared (fce_channel 30 checks and erie_fce 31); layouts equal to release 1.2's

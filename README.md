@@ -24,8 +24,11 @@ passed, writing the record (`--record`), and the project's own checks passed, ut
 --release` then gave **SIGNOFF PASS** at both levels on that build (`fce_channel` 30 checks, `erie_fce` 31 checks,
 DRC and LVS of the whole block included, the record compared). Its `make views` step failed the check of the top's
 Liberty model, whose clock tree paths `write_timing_model` had written wrong; commit 0658a8a fixed the model and its
-check, and `make views` then passed on the same build (runs/release-1.2.rst). `signoff/pending` is empty. Each target
-names its run and the commit of the flow that made it.
+check, and `make views` then passed on the same build (runs/release-1.2.rst). After that fix, `make signoff` ran once
+more end to end from a clean clone of commit 08902a3 into an empty build folder (187 minutes at 8 threads on a shared
+machine): all 14 steps passed, both `signoff` steps gave SIGNOFF PASS with the record compared (30 and 31 checks), and
+both levels' DEF and netlists equal release 1.2's byte for byte (runs/signoff-clean1.rst). `signoff/pending` is empty.
+Each target names its run and the commit of the flow that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -83,12 +86,10 @@ Not done, and known weaknesses:
   check the partitions' inputs, whose LEF has no antenna values. The partition's own GDS has no marker.
 * The top's Liberty model from `make views` reads up to 0.350 ns optimistic at its ports against flat timing with
   the derates (`flow/handoff_flat.tcl` on release 1.2's views, `pkt_ready` hold at the slow corner), because the
-  timing-model writer leaves out the OCV derates, so integration should time the block's ports flat.
+  timing-model writer leaves out the OCV derates, so integration should time the block's ports flat. Derating the
+  model cell itself does not cover it (still 0.347 ns optimistic with 5 percent on its cell delays; doc/integration.rst).
 * The top's IR figure gives the partition instances no power; the partitions' own drop is measured in their own
   sign-off.
-* The last `make signoff` from a clean checkout ran at commit 1b192da. The commits after it changed the hand-off
-  model's clock tree paths and its check (0658a8a), the record and documents; of `make signoff`, only `make views`
-  ran again after them, on the same build.
 * Limits that differ from the requirements are listed in the specification: the locked cell counts are twice the
   plan's estimate.
 
