@@ -88,3 +88,4 @@ release-1.2,2026-12-21,both,signoff,0.024,0.000,0.032,0,0,583834,make signoff --
 antenna-guard1,2026-12-21,erie_fce,final,0.028,0.000,0.032,0,0,,trial on the release 1.2 build from global route: diodes again after repair on nets left without one (2 at global route and 4 in the ECO); strict antenna deck still 273.8 at u_ch2 cfg_addr[4] (the net had its diode); not taken into the flow
 antenna-guard2,2026-12-21,both,final,-0.019,-0.019,0.052,0,0,,trial: a diode beside each partition input port (127); partition setup +0.078 ns and signoff passes but its record (2 more excepted endpoints); top ECO ends -0.019 ns with 11 transitions over 1.0 ns; strict antenna deck: u_ch2 cfg_addr[4] gates gone, one net at 200.6; not taken into the flow
 signoff-clean1,2026-12-21,both,signoff,0.024,0.000,0.032,0,0,583834,make signoff from a clean clone of 08902a3 (187 min on a shared machine): 14 of 14 steps pass; both signoff steps SIGNOFF PASS with the record compared (fce_channel 30 checks and erie_fce 31); layouts equal to release 1.2's
+top-skew1,2026-12-21,both,final,0.024,0.000,0.036,1,0,,partition input diodes with useful skew at the multiplier's stage-1 registers (31 sg13g2_buf_2; clk_core skew 0.546 ns): clean make signoff of 854d951 stopped in top global route (one Metal5 overflow by u_ch2's ports); trial with the overflow left to the detailed router: ECO -0.339 -> +0.024 ns, hold +0.036 ns, 0 DRC markers; strict antenna one net at 200.6; not taken into the flow

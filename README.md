@@ -82,8 +82,12 @@ Not done, and known weaknesses:
   antenna-guard1, which guarded only the nets that repair had left without a diode, did not change it. Trial
   antenna-guard2, a diode beside each input port inside the partition, removed it (one net left at 200.6), but the
   top built on that partition ended 0.019 ns short of setup, so the change is not in the flow
-  (runs/antenna-guard1.rst, runs/antenna-guard2.rst). The `signoff` antenna check passes, but it does not
-  check the partitions' inputs, whose LEF has no antenna values. The partition's own GDS has no marker.
+  (runs/antenna-guard1.rst, runs/antenna-guard2.rst). Run top-skew1 added useful skew at the multiplier's stage-1
+  registers, whose stage binds the top; with the input diodes it closed the top at +0.024 ns, but only in a trial
+  that let the detailed router take one Metal5 overflow in the edge channel by `u_ch2`'s ports, where its clean run
+  had stopped in global route, so neither change is in the flow yet (runs/top-skew1.rst). The `signoff` antenna
+  check passes, but it does not check the partitions' inputs, whose LEF has no antenna values. The partition's own
+  GDS has no marker.
 * The top's Liberty model from `make views` reads up to 0.350 ns optimistic at its ports against flat timing with
   the derates (`flow/handoff_flat.tcl` on release 1.2's views, `pkt_ready` hold at the slow corner), because the
   timing-model writer leaves out the OCV derates, so integration should time the block's ports flat. Derating the
