@@ -747,10 +747,18 @@ straps.
 Top
 ---
 
-The die is twice as wide as tall. Its height is two partition rows, a 350 um spine between them and a 20 um margin at
-the north and south edges. The two partitions of a row are 20 um apart, inside the limit of 40 um. The bays west and
-east of the partition rows are about 1,020 um wide. The west bays are open to the top's logic, and the east bays are
+The die is twice as wide as tall. Its height is two partition rows, a 350 um spine between them and a 37.8 um channel
+at the north and south edges. The two partitions of a row are 20 um apart, inside the limit of 40 um. The bays west and
+east of the partition rows are about 1,055 um wide. The west bays are open to the top's logic, and the east bays are
 blocked.
+
+The north and south edge channels hold each partition's channel ports. The 67 ports of a partition stand at 0.96 um
+pitch over 64 um, each straight above or below the partition pin that it drives or reads, and each brings a port
+buffer (1.92 to 3.84 um wide) and a diode (1.44 um) into the channel, 225 to 355 um of row. A 20 um margin, rounded
+to a 22.68 um channel, leaves two rows after the 3.78 um core margin and the 8 um halo, 128 um of row under the pins,
+so the legalizer put buffers up to 40 um aside, their nets ran along the channel, and global route overflowed Metal5
+there (runs top-final2 at the north edge, top-skew1 at the south edge). The channel is therefore 37.8 um, the widest
+whole number of rows inside the limit of 40 um, which leaves six rows, 384 um under the pins.
 
 The noise lanes' leap networks connect each lane's state so densely that about 1,300 nets crossed the middle of their
 strip when the placer spread them along a 350 um spine (runs top-grt, top-place3), against about 1,280 horizontal
@@ -766,12 +774,12 @@ trials recorded with it). The spine is therefore the plan's 350 um.
 
    * - Quantity
      - Value
-   * - height (2 x (1,058.40 + 20) + 350 = 2,506.80 um, rounded up to whole rows)
-     - 2,509.92 um
-   * - width (twice the height, rounded to the site grid)
-     - 5,019.84 um
+   * - height (2 x (1,058.40 + 37.8) + 350 = 2,542.40 um, rounded up to whole rows)
+     - 2,543.94 um
+   * - width (twice the height, rounded up to the site grid)
+     - 5,088.00 um
    * - die area
-     - 12.60 mm2, against the goal of 14.13 mm2
+     - 12.94 mm2, against the goal of 14.13 mm2
    * - width of a partition row (2 x 1,477.44 um and a 20 um channel)
      - 2,975 um
    * - three 256x48 SRAMs in a row (596.48 x 118.78 um each, 20 um apart)
@@ -889,6 +897,18 @@ clock spread by less than 0.02 ns (util-leaf1). The top's leaves stay ``sg13g2_b
 Every matching delay is a chain of ``sg13g2_buf_2`` clock buffers, never delay cells, because a chain of the trees' own
 kind of cell scales with them from the slow to the fast corner. Each chain is built one step at a time, legalized and
 measured after each step, until the middle of the early branch's range meets the middle of the late one's.
+
+One group of registers takes useful skew. The engine's multiplier has two stages (Engine pipeline): stage 1, the
+radix-4 recoding and the 3:2 tree into ``partial_sum`` and ``partial_carry``, is 22 to 33 cells deep, while stage 2,
+the carry-propagate add behind those registers, keeps 1.25 ns or more of setup slack. On the routed top these
+stage-1 paths are the top's worst class (antenna-guard2: 16 endpoints within 0.15 ns, the worst -0.354 ns before the
+ECO). After the matching above, the tree stage therefore delays the clock of the 160 stage-1 registers of both lanes
+in ``sg13g2_buf_2`` clock buffers, one buffer ahead of each leaf group a pass, measured after each pass; a buffer
+that puts its group more than 0.1 ns past the latest of the top's other core registers is taken out again. The
+level's range of ``clk_core`` arrivals, and with it the skew in both modes, so grows by 0.1 ns at most (release
+1.2: 0.439 ns against the 0.7 ns limit, and 0.350 ns of ``clk_scan`` against 0.5 ns). Hold into those registers
+comes through the same 22 or more cells and kept 0.39 ns or more; the scan path into them is repaired for hold like
+any other.
 
 In shift mode ``clk_scan`` reaches every flop through the clock muxes and the ``clk_core`` trees. Inside the partition
 the core registers see it through the partition's own core tree, and the channel registers through the ``clk_ch``

@@ -10,6 +10,32 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Guard each input port with a diode beside its pin, because the level's abstract carries no antenna areas, so that
+# a long wire outside reaches the gates inside unchecked. In release 1.2 the top's wire into u_ch2's cfg_addr[4]
+# gave the partition's two input gates a cumulative ratio of 269.5 on Metal2 under the kit's antenna deck made
+# stricter, as the top's diode beside the pin was reached only through a higher metal.
+# Only a partition's: 308 diodes at the top's own input ports overflowed the channel between the north partitions and
+# the die's edge in global route (33 overflows, antenna-guard2).
+set port_diodes 0
+set diode_master [[ord::get_db] findMaster [lindex $antenna_cell 0]]
+foreach bterm [expr {[llength $block_masters] == 0 ? [$block getBTerms] : {}}] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master "port_diode_$port_diodes"]
+  [$diode findITerm [lindex $antenna_cell 1]] connect $net
+  set box [$bterm getBBox]
+  $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $diode setPlacementStatus PLACED
+  incr port_diodes
+}
+if {$port_diodes > 0} {
+  global_connect
+  detailed_placement
+  puts "antennas: $port_diodes diodes beside the input ports' pins"
+}
+
 # Guard each net across a partition's edge with a diode beside the partition's input pin and beside each gate that
 # the partition drives, because its abstract carries no antenna areas and the repair below cannot see those nets
 set diodes 0

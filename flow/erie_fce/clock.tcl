@@ -216,3 +216,132 @@ if {$top_mean < $partition_mean} {
   set shift_mean $top_mean
 }
 balance "shift bus" [list [$bus_mux findITerm A1]] $shift_mean [list branch_middle clk_scan $bus_sinks]
+
+# Useful skew at the multiplier's stage boundary. Stage 1 (radix-4 recoding and the 3:2 tree) is 22 to 33 cells deep
+# and was the top's worst class after routing (antenna-guard2: 16 partial_sum and partial_carry endpoints within
+# 0.15 ns, the worst at -0.354 ns before the ECO and -0.019 ns after it), while stage 2, the carry-propagate add
+# behind the same registers, kept 1.25 ns or more. The stage-1 registers sat 0.15 ns before the top's latest core
+# register in release 1.2 (clock report, func slow). So each leaf group of them is delayed in clock buffers, one
+# buffer a pass, where it then lies within 0.1 ns past the top's latest core register: the level's range of core
+# arrivals, and thus its skew in both modes (0.439 and 0.350 ns in release 1.2, against 0.7 and 0.5), grows by
+# 0.1 ns at most, and the delay tracks the trees across corners.
+set skew_borrow_registers {u_engine.u_mac_*.u_multiplier.partial_*}
+set skew_borrow_past 0.1
+proc register_groups {names} {
+  # The named registers' clock pins, grouped by the net that drives them
+  global block
+  set groups [dict create]
+  foreach name $names {
+    set iterm [[$block findInst $name] findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  return $groups
+}
+
+proc timer_pin {iterm} {
+  # The timer's pin for an instance pin, whose database name keeps the escapes of the netlist's bus indices
+  set pin [sta::find_pin [$iterm getName]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock tree: the timer has no pin [$iterm getName]"
+  }
+  return $pin
+}
+
+proc remove_borrow_buffer {name} {
+  # Take a useful-skew buffer out again, its registers back on the net that fed it; returns that net's name
+  global block
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return [$input getName]
+}
+
+set borrow_sinks [lmap name $core_sinks {
+  if {![string match $skew_borrow_registers $name]} continue
+  set name
+}]
+if {[llength $borrow_sinks] == 0} {
+  error "clock tree: no register matches $skew_borrow_registers for the multiplier's useful skew"
+}
+update_clocks
+lassign [group_latency clk_core slow $core_sinks] - - top_latest
+set borrow_limit [expr {$top_latest + $skew_borrow_past}]
+# Each pass puts one buffer ahead of every group that the least delay of a buffer seen so far (0.1 ns before the first
+# is measured) keeps within the limit, measures each group, and takes the buffer out again where the group then lies
+# past the limit; such a group is left as it was
+set borrow_unit 0.1
+set borrow_closed {}
+set borrow_index 0
+set borrow_kept 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set tried [dict create]
+  dict for {net iterms} [register_groups $borrow_sinks] {
+    if {$net in $borrow_closed} {
+      continue
+    }
+    set names [lmap iterm $iterms {[$iterm getInst] getName}]
+    lassign [group_latency clk_core slow $names] count earliest latest
+    if {$count != [llength $names]} {
+      error "clock tree: [expr {[llength $names] - $count}] stage-1 multiplier registers on $net have no clk_core arrival"
+    }
+    if {$latest + $borrow_unit > $borrow_limit} {
+      continue
+    }
+    lassign [centre_of $iterms] x y
+    # insert_buffer appends a number to the names that it is given, and returns the new cell
+    set base clock_borrow_$borrow_index
+    set inserted [insert_buffer -buffer_cell $delay_trim_cell -load_pins [lmap iterm $iterms {timer_pin $iterm}] \
+      -location [list $x $y] -buffer_name $base -net_name ${base}_net]
+    if {$inserted eq "" || $inserted eq "NULL"} {
+      error "clock tree: no buffer was inserted ahead of [llength $iterms] registers on $net"
+    }
+    dict set tried [[sta::sta_to_db_inst $inserted] getName] [list $latest $names]
+    incr borrow_index
+  }
+  if {[dict size $tried] == 0} {
+    break
+  }
+  detailed_placement
+  update_clocks
+  set gains {}
+  set removed 0
+  dict for {name entry} $tried {
+    lassign $entry before names
+    lassign [group_latency clk_core slow $names] count - latest
+    if {$count == 0} {
+      error "clock tree: no clk_core arrival behind $name"
+    }
+    set gain [expr {$latest - $before}]
+    if {$gain < 0.005} {
+      error "clock tree: $name ahead of stage-1 multiplier registers added [format %.3f $gain] ns"
+    }
+    lappend gains $gain
+    if {$latest > $borrow_limit} {
+      lappend borrow_closed [remove_borrow_buffer $name]
+      incr removed
+    } else {
+      incr borrow_kept
+    }
+  }
+  if {$removed > 0} {
+    detailed_placement
+    update_clocks
+  }
+  set borrow_unit [tcl::mathfunc::min {*}$gains]
+  puts [format "clock tree: useful skew pass %d, %d buffers tried ahead of stage-1 multiplier registers, %.3f to %.3f ns\
+    each, %d taken out again past %.3f ns" $pass [dict size $tried] $borrow_unit [tcl::mathfunc::max {*}$gains] $removed \
+    $borrow_limit]
+}
+lassign [group_latency clk_core slow $borrow_sinks] count earliest latest
+lassign [group_latency clk_core slow $core_sinks] - top_earliest top_now
+puts [format "clock tree: %d stage-1 multiplier registers at %.3f..%.3f ns slow behind %d buffers, the top's core\
+  registers at %.3f..%.3f ns (latest %.3f ns before)" $count $earliest $latest $borrow_kept $top_earliest $top_now $top_latest]
+lappend clock_groups "multiplier stage 1" clk_core $borrow_sinks "shift multiplier stage 1" clk_scan $borrow_sinks

@@ -31,7 +31,13 @@ set aspect 2.0
 # the west bays are open, they spread over the full height there, and a 350 um spine routes (top-bays1).
 set spine_height 350.0
 set partition_gap 20.0
-set edge_margin 20.0
+# Each partition's channel ports stand below or above its channel pins, 67 of them at 0.96 um over 64 um, and each
+# brings a port buffer (1.92 to 3.84 um wide) and a diode (1.44 um) into the edge channel: 225 to 355 um of row.
+# A 20 um margin rounds to a 22.68 um channel, where the 3.78 um core margin and the 8 um halo leave two rows (128 um
+# under the pins), so the buffers were legalized up to 40 um aside and their nets ran along the channel, which
+# overflowed Metal5 there (top-final2 at the north edge, top-skew1 at the south edge). 37.8 um is the widest whole
+# number of rows within the 40 um that the requirements allow a channel, and leaves six rows (384 um under the pins).
+set edge_margin 37.8
 set core_margin 3.5
 set macro_halo 8.0
 set row_min_width 30.0
