@@ -181,7 +181,8 @@ apart from the rows above, and each has the test or run named here.
        is back at 350 um.
      - trials top-capwest1 and top-bays1 at global route (runs/top-bays1.rst), then the top's full build
      - fixed: the worst cut through the noise lanes carries 1.8 nets per um against 2.7, global route has no
-       overflow, and the die is 12.60 mm2 against 14.61 (runs top-bays1, top-final1)
+       overflow, and the die is 12.60 mm2 against 14.61 (runs top-bays1, top-final1); 12.94 mm2 in release 1.3,
+       whose edge channels are 37.8 um for the channel ports' cells (run top-edge1)
    * - 13
      - The documents put ``clk_ch0`` to ``clk_ch3`` on the west edge, but the floorplan places each beside its
        partition's channel pins on the north and south edges.

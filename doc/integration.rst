@@ -7,14 +7,15 @@ ERIE-FCE is delivered as one hard block, ``erie_fce``, which contains four copie
 channel ports and capture bus, and feed its supply pins. Everything inside the block, the partitions included, is
 routed and checked at the block level.
 
-The block that is released is release 1.2, the layout of top-leaf2 built from a clean checkout of commit 5d5ca0c
-(runs/release-1.2.rst). Its partition takes ``sg13g2_buf_8`` leaf buffers in the clock tree (util-leaf1), which
-bring its utilization to 51.27 percent against the specification's 52 percent. The top is built on that partition's
-views, and the ECO of 5d5ca0c closes its setup at +0.024 ns (runs/top-leaf2.rst). The project has no open target.
-The trial run top-leaf2 made the same top database, netlist and DEF as release 1.2, byte for byte, and the same
-partition, so its flat checks hold for the released layout. Every figure here was measured on release 1.2 or
-top-leaf2 unless its run says otherwise. The flat runs merge the two levels' parasitics, stitched across the
-partitions' edges (runs/clock-merge1.rst).
+The block that is released is release 1.3, the layout of commit d7f2ac3 built from a clean checkout
+(runs/release-1.3.rst). Against release 1.2 it adds a diode beside each of the partition's input ports, useful skew
+at the multiplier's stage-1 registers, and 37.8 um edge channels, which make the block 5,088.00 x 2,543.94 um and
+move every pin (runs/top-edge1.rst). The outline, the partitions' and SRAMs' placement and the pins below were read
+from release 1.3's routed database. The other figures here, the flat timing, clock, power and model figures, were
+measured on release 1.2 or top-leaf2 unless their run says otherwise, and were not measured again on release 1.3,
+apart from those that release-1.3's own record gives. Release 1.2's partition takes ``sg13g2_buf_8`` leaf buffers
+in the clock tree (util-leaf1), which release 1.3 keeps. The flat runs merge the two levels' parasitics, stitched
+across the partitions' edges (runs/clock-merge1.rst).
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -22,9 +23,11 @@ partitions' edges (runs/clock-merge1.rst).
 
    * - Run
      - What it gives here
+   * - release-1.3
+     - the routed top database, read with OpenROAD (outline, pins, the partitions' and SRAMs' placement)
    * - release-1.2
-     - the routed databases of both levels, read with OpenROAD (pins, supply straps, the partitions' and SRAMs'
-       placement), and the sign-off of both levels (die sizes, IR drop, workload power)
+     - the routed databases of both levels, read with OpenROAD (supply straps), and the sign-off of both levels (IR
+       drop, workload power)
    * - top-leaf2
      - both levels timed flat on the same layout: clock insertion and skew from the block's pins
        (``scripts/clock_report.tcl``), both modes at both corners (``scripts/flat_timing.tcl``), and recovery and
@@ -250,12 +253,11 @@ from its kept state. The packets are given in the ERIE-FCE interface document (P
 Placement in the chip
 =====================
 
-The block is twice as wide as tall, 5,019.84 x 2,509.92 um (12.60 mm2, release-1.2). Each partition is 1,477.44 x
-1,058.40 um (1.56 mm2). The partitions sit in two rows, 20.16 um apart within a row and 22.68 um from the north and
-south edges, with a spine of 347.76 um between the rows (the specification's 350 um, less the rounding of the edge
-margins to whole rows).
+The block is twice as wide as tall, 5,088.00 x 2,543.94 um (12.94 mm2, release-1.3). Each partition is 1,477.44 x
+1,058.40 um (1.56 mm2). The partitions sit in two rows, 20.16 um apart within a row and 37.80 um from the north and
+south edges, with a spine of 351.54 um between the rows (the specification's 350 um, rounded up to whole rows).
 
-.. list-table:: Partition placement (release-1.2)
+.. list-table:: Partition placement (release-1.3)
    :header-rows: 1
 
    * - Instance
@@ -265,39 +267,39 @@ margins to whole rows).
      - Channel edge
    * - u_ch0
      - north row, west of centre
-     - 1,022.40, 1,428.84
+     - 1,056.48, 1,447.74
      - R0
      - north
    * - u_ch1
      - north row, east of centre
-     - 2,520.00, 1,428.84
+     - 2,554.08, 1,447.74
      - MY
      - north
    * - u_ch2
      - south row, west of centre
-     - 1,022.40, 22.68
+     - 1,056.48, 37.80
      - MX
      - south
    * - u_ch3
      - south row, east of centre
-     - 2,520.00, 22.68
+     - 2,554.08, 37.80
      - R180
      - south
 
-The bays west and east of the partition rows are 1,022.40 um wide. The west bays are open, and a placement region
-(x below 1,006.40 um, the block's full height) keeps the noise lanes there, where they spread over the west end of
+The bays west and east of the partition rows are 1,056.48 um wide. The west bays are open, and a placement region
+(x below 1,040.48 um, the block's full height) keeps the noise lanes there, where they spread over the west end of
 the spine and the bays above and below it. Both capture stages sit at the west end of the spine beside ``cap_in_*``
-and ``clk_bus`` (x below 305 um), and the bus synchronizer is also at the west end. The engine's three SRAMs sit
-along the spine's north side east of the centre (x = 2,949.12 to 4,779.20 um). The engine's registers spread along
-the spine from x = 519 to 4,759 um, and most of them, the MAC lanes among them, lie west of the SRAMs. The capture
+and ``clk_bus`` (x below 305 um in release 1.2), and the bus synchronizer is also at the west end. The engine's three SRAMs sit
+along the spine's north side east of the centre (x = 2,983.20 to 4,813.28 um). The engine's registers spread along
+the spine from x = 519 to 4,759 um in release 1.2, and most of them, the MAC lanes among them, lie west of the SRAMs. The capture
 corridor, 40 um tall, runs along the spine's south side from the capture stages to the east edge. The east bays are
 blocked and hold no logic.
 
-The pins below were read from the block's routed database (the database of release 1.2, read with OpenROAD). The
-floorplan scripts have not changed, and every pin is where top-final1 placed it. Positions are the pin centres in um
-from the block's lower-left corner.
+The pins below were read from the block's routed database (the database of release 1.3, read with OpenROAD).
+Against release 1.2 every west and east pin is 15.1 to 18.5 um higher and every channel pin 34.08 um further east, and
+the north pins sit on the new north edge. Positions are the pin centres in um from the block's lower-left corner.
 
-.. list-table:: Signal pins of erie_fce by side and layer (release-1.2)
+.. list-table:: Signal pins of erie_fce by side and layer (release-1.3)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -308,43 +310,43 @@ from the block's lower-left corner.
    * - west
      - Metal3
      - ``cap_in_data[127:0]``, ``cap_in_valid``, with ``scan_out[3:0]`` among them
-     - y = 1,081.9 to 1,192.8 (``scan_out`` at 1,093.7 to 1,096.2)
+     - y = 1,097.0 to 1,207.9 (``scan_out`` at 1,112.2 to 1,114.7)
    * - west
      - Metal3
      - ``clk_bus``
-     - y = 1,225.6
+     - y = 1,244.0
    * - west
      - Metal3
      - ``pkt_data[31:0]``, ``pkt_valid``, ``pkt_ready``, ``pkt_status[7:0]``
-     - y = 1,226.4 to 1,260.8
+     - y = 1,244.9 to 1,279.3
    * - west
      - Metal3
      - ``test_mode``, ``scan_en``, ``rst_n``, ``clk_scan``, ``clk_core``, ``scan_in[3:0]``
-     - y = 1,422.1 to 1,428.8
+     - y = 1,440.6 to 1,447.3
    * - east
      - Metal3
      - ``cap_out_data[127:0]``, ``cap_out_valid``
-     - y = 1,081.1 to 1,188.6
+     - y = 1,096.2 to 1,203.7
    * - north
      - Metal2
      - ``ch0_*`` and ``clk_ch0``
-     - x = 1,729.9 to 1,793.3 (``clk_ch0`` at 1,745.3)
+     - x = 1,764.0 to 1,827.4 (``clk_ch0`` at 1,779.4)
    * - north
      - Metal2
      - ``ch1_*`` and ``clk_ch1``
-     - x = 3,226.6 to 3,289.9 (``clk_ch1`` at 3,274.6)
+     - x = 3,260.6 to 3,324.0 (``clk_ch1`` at 3,308.6)
    * - south
      - Metal2
      - ``ch2_*`` and ``clk_ch2``
-     - x = 1,729.9 to 1,793.3 (``clk_ch2`` at 1,745.3)
+     - x = 1,764.0 to 1,827.4 (``clk_ch2`` at 1,779.4)
    * - south
      - Metal2
      - ``ch3_*`` and ``clk_ch3``
-     - x = 3,226.6 to 3,289.9 (``clk_ch3`` at 3,274.6)
+     - x = 3,260.6 to 3,324.0 (``clk_ch3`` at 3,308.6)
 
 Each channel port, its clock included, is placed on Metal2 straight above or below the partition pin that it drives,
-at the same x, so that the 22.68 um edge channel needs no horizontal wire. The west and east pins are within the spine,
-which spans y = 1,081.08 to 1,428.84. Inside the block each partition has its channel pins, ``clk_ch`` included, on
+at the same x, so that the 37.80 um edge channel needs no horizontal wire. The west and east pins are within the spine,
+which spans y = 1,096.20 to 1,447.74. Inside the block each partition has its channel pins, ``clk_ch`` included, on
 Metal2 in the middle of its channel edge (x = 707.5 to 770.9 in the partition, ``clk_ch`` at 722.9), and its spine
 pins on Metal2 on the east quarter of the edge that faces the spine (x = 1,108.8 to 1,206.7).
 
@@ -438,7 +440,7 @@ wide at the same pitch, run the full height west and east of the partition rows 
 partitions of a row (one VSS strap at x = 2,511.14 um), across the spine, and in the 22.68 um margins at the north
 and south edges. The block routes signals up to TopMetal1 only.
 
-.. list-table:: Supply pins of erie_fce (release-1.2, unchanged from top-final1)
+.. list-table:: Supply pins of erie_fce (release-1.2, unchanged from top-final1; release 1.3's straps follow its larger outline and were not read again)
    :header-rows: 1
    :widths: 10 14 16 60
 

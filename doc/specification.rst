@@ -753,10 +753,11 @@ east of the partition rows are about 1,055 um wide. The west bays are open to th
 blocked.
 
 The north and south edge channels hold each partition's channel ports. The 67 ports of a partition stand at 0.96 um
-pitch over 64 um, each straight above or below the partition pin that it drives or reads, and each brings a port
-buffer (1.92 to 3.84 um wide) and a diode (1.44 um) into the channel, 225 to 355 um of row. A 20 um margin, rounded
-to a 22.68 um channel, leaves two rows after the 3.78 um core margin and the 8 um halo, 128 um of row under the pins,
-so the legalizer put buffers up to 40 um aside, their nets ran along the channel, and global route overflowed Metal5
+pitch over 64 um, each straight above or below the partition pin that it drives or reads. Their port buffers, the hold
+delay cells on the inputs and the diodes take 318 um of row for each partition (66 ``sg13g2_buf_1``, 33
+``sg13g2_dlygate4sd3_1`` and 34 ``sg13g2_antennanp`` at global route, run top-edge1). A 20 um margin, rounded to a
+22.68 um channel, leaves two rows after the 3.78 um core margin and the 8 um halo, 128 um of row under the pins,
+so the legalizer put these cells up to 75 um aside, their nets ran along the channel, and global route overflowed Metal5
 there (runs top-final2 at the north edge, top-skew1 at the south edge). The channel is therefore 37.8 um, the widest
 whole number of rows inside the limit of 40 um, which leaves six rows, 384 um under the pins.
 
