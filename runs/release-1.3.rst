@@ -41,3 +41,51 @@ folder of its own; the partition's started once its ``--record`` step had writte
    * - ``signoff run signoff/fce_channel.toml --release`` (4 threads)
      - SIGNOFF PASS, 30 checks, the record compared
      - 2,027 s
+   * - ``signoff run signoff/erie_fce.toml --release`` (6 threads, beside the project checks)
+     - SIGNOFF PASS, 31 checks, the record compared (16 of 16 figures)
+     - 1,955 s
+
+Project checks inside ``make signoff`` (``build/signoff/*.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make views``
+     - PASS
+     - 802 s
+   * - ``scripts/scan_shift.sh`` at both levels
+     - PASS
+     - 92 s and 463 s
+   * - ``scripts/four_state.sh``
+     - PASS
+     - 8 s
+   * - ``tb/run_netlists.sh``, final netlists of both levels from starts 1 to 8 and all-ones
+     - PASS
+     - 1,074 s
+   * - ``scripts/mac_equivalence.sh``
+     - PASS
+     - 12 s
+   * - ``scripts/flat_timing.tcl``, both modes, both corners
+     - PASS: func setup +0.033 ns slow (``u_engine.u_mac_q.u_multiplier.partial_sum[17]``), hold +0.040 ns fast
+       (``u_ch1/u_delay_line.u_bank0.u_macro/A_ADDR[2]``); shift hold +0.159 ns slow and +0.040 ns fast
+     - 855 s
+
+Antennas across the partitions' edges
+-------------------------------------
+
+The kit's antenna deck made stricter, as ``signoff help closing`` gives it (a diode joined only through a higher metal
+does not count), ran on the top's ``10_final.gds`` of this build with the partitions' GDS merged (4 threads, 2,650 s
+beside the other runs). It reports one net, two gates at (686.29, 817.13) and (686.29, 818.93) um in the top's own
+standard-cell area, with a cumulative ratio of 200.6 to Metal3 (166.8 on Metal2, 33.2 on Metal3), within the 220 that
+may stand, as in top-skew1's trial. Nothing inside the partitions is reported; release 1.2 had ``u_ch2``'s
+``cfg_addr[4]`` gates at 269.5 and an SRAM input at 204.0.
+
+CI
+--
+
+``.ci/run`` ran on a clean clone of d7f2ac3 with an empty HOME, ``NUM_THREADS=3``: 10 of 10 steps passed (2,608 s of
+steps). A first try with the whole environment cleared (``env -i``) failed the six steps that read ``PDK_ROOT``,
+which the machine sets; ``.ci/run`` stopped on each with the missing variable, as it should.

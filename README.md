@@ -19,15 +19,17 @@ both capture stages at the west end of the capture corridor. The routed partitio
 
 ## Status
 
-Release 1.3 meets every target that the specification sets, and it removes the strict antenna deck's marker that
+Release 1.3 gives SIGNOFF PASS at both levels, and it removes the strict antenna deck's marker that
 release 1.2 left at `u_ch2`'s `cfg_addr[4]`. It is the layout of commit d7f2ac3: the partition with a diode beside
 each input port, and the top with useful skew at the multiplier's stage-1 registers and 37.8 um edge channels, sized
 for the channel ports' buffers, delay cells and diodes (runs/top-edge1.rst). `SIGNOFF_ARGS=--record make signoff`
 rebuilt both levels from a clean clone of d7f2ac3 into an empty build folder at 8 threads on a machine shared with a
 second clean run; both of its `signoff` steps gave SIGNOFF PASS, writing the record (`fce_channel` 29 checks,
-`erie_fce` 30), and `signoff run --release` then gave **SIGNOFF PASS** for `fce_channel` (30 checks, the record
-compared) on that build (runs/release-1.3.rst). The kit's antenna deck, made stricter as `signoff help closing` gives
-it, finds one net in the top's GDS, at a cumulative ratio of 200.6, within the 220 that may stand. `signoff/pending`
+`erie_fce` 30), and `signoff run --release` then gave **SIGNOFF PASS** at both levels on that build (`fce_channel` 30
+checks, `erie_fce` 31 checks, DRC and LVS of the whole block included, the record compared; runs/release-1.3.rst). The project's own checks in the same run passed up to flat timing; the clock
+report, reset timing and utilization steps were still running when this was written, so the rows for clocks, resets,
+port budgets and utilization below still give release 1.2's figures. The kit's antenna deck, made stricter as
+`signoff help closing` gives it, finds one net in the top's GDS, at a cumulative ratio of 200.6, within the 220 that may stand. `signoff/pending`
 is empty. On this machine, which replaced the one that built release 1.2, the same command from a clean clone of
 release 1.2's commit gave SIGNOFF PASS at both levels with release 1.2's record compared, the same figures to the
 digits that `signoff` prints (runs/signoff-clean2.rst). Each target names its run and the commit of the flow that
@@ -49,16 +51,16 @@ made it.
 | DRC, LVS and antennas, top with the partitions' GDS | no marker | DRC 0, LVS clean, no antenna net (the partitions' inputs are not checked by `signoff`, for want of antenna values in their LEF; the stricter deck finds one net at 200.6 in the top's own logic, within 220) | release-1.3, d7f2ac3 |
 | static IR drop | 1.5 percent per level | partition 0.11 percent, top 0.21 percent | release-1.3 |
 | workload power | no limit given | partition 60.4 mW, top 300.2 mW with the partitions | release-1.3 |
-| flat timing, both levels, both modes | no negative slack | met: func setup +0.024 ns slow, hold +0.032 ns fast; shift hold +0.088 ns slow and +0.031 ns fast | release-1.2, 5d5ca0c |
+| flat timing, both levels, both modes | no negative slack | met: func setup +0.033 ns slow, hold +0.040 ns fast; shift hold +0.159 ns slow and +0.040 ns fast | release-1.3, d7f2ac3 |
 | recovery and removal, both levels, both corners | no negative slack | all 20,516 pins met; worst recovery +0.089 ns slow (u_engine.u_mac_i.state_capture[39]), removal +0.199 ns fast; the core reset reaches the farthest partition flop with +1.512 ns | release-1.2, 5d5ca0c |
 | port budgets (packet, channel, capture) | met at both corners | all met; packet inputs (`pkt_data`, `pkt_valid`) setup +0.451 ns slow and hold +0.089 ns fast, partition core inputs hold +0.075 ns fast, `cap_out` setup +0.821 ns | release-1.2, 5d5ca0c |
 | clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 4.935 to 5.374 ns, skew 0.439 ns (slow); 0.203 ns (fast) | release-1.2, 5d5ca0c |
 | clk_ch insertion and skew | 4.6 ns and 0.5 ns | 1.025 to 1.241 ns, skew 0.203 ns | release-1.2, 5d5ca0c |
 | clk_bus insertion and skew | 2.7 ns and 0.5 ns | 1.125 to 1.475 ns, skew 0.350 ns | release-1.2, 5d5ca0c |
 | clk_scan skew, both levels | 0.5 ns | 0.350 ns slow (5.976 to 6.326 ns), 0.226 ns fast | release-1.2, 5d5ca0c |
-| scan shift | every chain shifts | 4 chains shift at both routed levels, synchronizer stages adjacent | release-1.2 |
-| control outputs after reset | never unknown | none unknown (Icarus, four-state) | release-1.2 |
-| stop and restart of every channel | no mismatch, stop within 32 core cycles, output within 64 clk_ch cycles | 92 stops and restarts a run, 0 mismatches, stop shown within 24 core cycles, first output within 28 clk_ch cycles; RTL seeds 1 to 8, and the final netlists of both levels of releases 1.0, 1.1 and 1.2 from nine starts (36 runs each, all BENCH PASS) | stop-restart, release-1.2 |
+| scan shift | every chain shifts | 4 chains shift at both routed levels, synchronizer stages adjacent | release-1.3 |
+| control outputs after reset | never unknown | none unknown (Icarus, four-state) | release-1.3 |
+| stop and restart of every channel | no mismatch, stop within 32 core cycles, output within 64 clk_ch cycles | 92 stops and restarts a run, 0 mismatches, stop shown within 24 core cycles, first output within 28 clk_ch cycles; RTL seeds 1 to 8, and the final netlists of both levels of releases 1.0, 1.1, 1.2 and 1.3 from nine starts (36 runs each, all BENCH PASS) | stop-restart, release-1.3 |
 | cells | about 84,000 planned | 146,830 cells at both levels without the mapper's buffers (4 x 30,406 + 25,206), 183,894 with them (synthesis) | release-1.0 (synthesis unchanged since) |
 
 Closed in this release: the strict antenna deck's marker at `u_ch2`'s `cfg_addr[4]`. The partition's input diodes
@@ -86,14 +88,31 @@ Not done, and known weaknesses:
   registers, whose stage bound the top with those diodes (top-skew1), with edge channels wide enough for the channel
   ports' cells (top-edge1); the deck then finds one net in the top's own logic, two gates at (686.29, 817.13) um at a
   cumulative ratio of 200.6 on Metal2 and Metal3, within 220, and nothing inside the partitions (runs/release-1.3.rst).
-* The top's Liberty model from `make views` reads up to 0.350 ns optimistic at its ports against flat timing with
-  the derates (`flow/handoff_flat.tcl` on release 1.2's views, `pkt_ready` hold at the slow corner), because the
+* The top's Liberty model from `make views` reads up to 0.349 ns optimistic at its ports against flat timing with
+  the derates (`flow/handoff_flat.tcl` on release 1.3's views, 2 threads: FAIL against its 0.010 ns, `pkt_ready`
+  hold at the slow corner; 0.350 ns on release 1.2's), because the
   timing-model writer leaves out the OCV derates, so integration should time the block's ports flat. Derating the
-  model cell itself does not cover it (still 0.347 ns optimistic with 5 percent on its cell delays; doc/integration.rst).
+  model cell itself does not cover it (still 0.347 ns optimistic with 5 percent on its cell delays, on release 1.2's
+  views; doc/integration.rst).
+* `doc/integration.rst` gives release 1.3's outline, partition and SRAM placement and signal pins, read from its
+  routed database; its supply-strap table, power split, flat timing figures and model comparison are release 1.2's
+  and were not measured again on release 1.3.
 * The top's IR figure gives the partition instances no power; the partitions' own drop is measured in their own
   sign-off.
 * Limits that differ from the requirements are listed in the specification: the locked cell counts are twice the
   plan's estimate.
+
+## Release 1.3
+
+Release 1.3 is the layout of commit d7f2ac3: release 1.2's flow with a diode beside each of the partition's input
+ports (antenna-guard2), useful skew at the multiplier's stage-1 registers in the top's tree stage (top-skew1) and
+37.8 um edge channels (top-edge1). `SIGNOFF_ARGS=--record make signoff NUM_THREADS=8` ran from a clean clone of
+d7f2ac3 into an empty build folder from 23:59 on a machine that also ran signoff-clean2 (8 threads) throughout and
+CI and the strict antenna deck for part of the time: the partition's build took 2,189 s and its `signoff` step passed
+(2,548 s, 29 checks, the record written); the top's build took 8,915 s and its `signoff` step passed (5,473 s, 30
+checks, the record written). Both levels then passed `signoff run --release` on that build, each with an output folder of its own
+(`fce_channel` 30 checks in 2,027 s at 4 threads, started while the top was built; `erie_fce` 31 checks in 1,955 s at
+6 threads, beside the project checks). The record, with the project checks and the top's release run, is runs/release-1.3.rst.
 
 ## Release 1.2
 
