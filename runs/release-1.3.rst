@@ -72,6 +72,37 @@ Project checks inside ``make signoff`` (``build/signoff/*.log``):
      - PASS: func setup +0.033 ns slow (``u_engine.u_mac_q.u_multiplier.partial_sum[17]``), hold +0.040 ns fast
        (``u_ch1/u_delay_line.u_bank0.u_macro/A_ADDR[2]``); shift hold +0.159 ns slow and +0.040 ns fast
      - 855 s
+   * - ``scripts/clock_report.tcl``
+     - PASS: clk_core 5.113 to 5.616 ns, skew 0.503 ns slow (release 1.2: 0.439 ns), 0.226 ns fast; clk_ch 0.998 to
+       1.202 ns, skew 0.200 ns; clk_bus 1.104 to 1.266 ns, skew 0.162 ns; clk_scan skew 0.397 ns slow (6.328 to 6.725
+       ns), 0.176 ns fast
+     - 817 s
+   * - ``scripts/reset_timing.tcl``
+     - **FAIL**: ``reset timing: FAIL, 4 slacks below zero, figures missing or pins untimed``. No slack is below zero;
+       the four items are the recovery and removal counts at both corners, each with ``3 untimed``
+       (``scan_lockup_0/RESET_B``, ``scan_lockup_3/RESET_B``, ``scan_lockup_5/RESET_B``) and 11 tied off, where
+       release 1.2 had 14 tied off and none untimed
+     - 404 s
+   * - ``scripts/utilization.tcl`` on the partition
+     - PASS, 51.32 percent against 52
+     - 3 s
+
+``make signoff`` ended with 13 passed and 1 failed (``failed: reset_timing``).
+
+The reset timing miss
+---------------------
+
+In the final netlists, release 1.2's 14 lockup latches (``sg13g2_dllrq_1``) all take RESET_B from
+``scan_lockup_tie_high``, the output of the one ``sg13g2_tiehi`` (``scan_lockup_tie``) that ``flow/scan_chains.tcl``
+places. In release 1.3, ``scan_lockup_0``, ``scan_lockup_3`` and ``scan_lockup_5`` take it from ``net27599``, the
+output of ``place27603`` (``sg13g2_buf_2``), which repair at global placement put on that tie net. The pins stay at a
+constant 1 and have no recovery or removal arc, but the script counts as tied off only a pin that a tie cell drives,
+so it finds them untimed and fails, as it is written to. Every timed reset pin meets both checks at both corners:
+recovery worst +0.133 ns slow (``u_engine.u_mac_q.state_capture[45]``), removal worst +0.198 ns fast
+(``u_ch0/u_stop_detect.toggle``), and the core reset reaches the farthest partition flop with +1.658 ns (slow). Why
+repair buffered the net in this layout and not in release 1.2's was not read. The fix that this points to is in the
+flow: a tie cell beside each lockup latch, so that no tie net crosses the die. It needs a rebuild of both levels'
+scan and later stages and was not made in this run; the script was not changed.
 
 Antennas across the partitions' edges
 -------------------------------------

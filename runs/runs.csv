@@ -91,4 +91,4 @@ signoff-clean1,2026-12-21,both,signoff,0.024,0.000,0.032,0,0,583834,make signoff
 top-skew1,2026-12-21,both,final,0.024,0.000,0.036,1,0,,partition input diodes with useful skew at the multiplier's stage-1 registers (31 sg13g2_buf_2; clk_core skew 0.546 ns): clean make signoff of 854d951 stopped in top global route (one Metal5 overflow by u_ch2's ports); trial with the overflow left to the detailed router: ECO -0.339 -> +0.024 ns, hold +0.036 ns, 0 DRC markers; strict antenna one net at 200.6; not taken into the flow
 signoff-clean2,2026-12-22,both,signoff,0.024,0.000,0.032,0,0,583834,make signoff from a clean clone of 88ca03a (release 1.2's flow) on the new machine: both signoff steps SIGNOFF PASS with release 1.2's record compared (fce_channel 30 checks and erie_fce 31); the top's first global route left congestion and its second passed
 top-edge1,2026-12-22,erie_fce,signoff,0.033,0.000,0.060,0,0,590393,37.8 um edge channels for the channel ports' 318 um of cells a partition (22.68 um left two rows and 128 um): global route without overflow at its first route (cells on the port nets at most 16.3 um from their port against 74.6); ECO -0.108 -> +0.033 ns; die 12.94 mm2
-release-1.3,2026-12-22,both,signoff,0.033,0.000,0.060,0,0,590393,make signoff --record from a clean clone of d7f2ac3: both signoff steps SIGNOFF PASS (fce_channel 29 checks and erie_fce 30); fce_channel signoff --release SIGNOFF PASS 30 checks; strict antenna deck one net at 200.6 and none in the partitions
+release-1.3,2026-12-22,both,signoff,0.033,0.000,0.060,0,0,590393,make signoff --record from a clean clone of d7f2ac3: both signoff steps SIGNOFF PASS (fce_channel 29 checks and erie_fce 30); fce_channel signoff --release SIGNOFF PASS 30 checks; strict antenna deck one net at 200.6 and none in the partitions; project checks 13 of 14: reset_timing FAIL (three lockup latches' RESET_B behind a repair buffer on the tie-high net; no negative slack)

@@ -38,6 +38,27 @@ versions.
    * - ``scripts/four_state.sh``
      - PASS
      - 11 s
+   * - ``tb/run_netlists.sh``, final netlists of both levels from starts 1 to 8 and all-ones
+     - PASS
+     - 1,127 s
+   * - ``scripts/mac_equivalence.sh``
+     - PASS
+     - 7 s
+   * - ``scripts/flat_timing.tcl``, both modes, both corners
+     - PASS: func setup +0.024 ns slow, hold +0.032 ns fast; shift hold +0.088 ns slow, +0.031 ns fast
+     - 800 s
+   * - ``scripts/clock_report.tcl``
+     - PASS: clk_core 4.935 to 5.374 ns, skew 0.439 ns slow; clk_scan skew 0.350 ns slow
+     - 854 s
+   * - ``scripts/reset_timing.tcl``
+     - PASS
+     - 433 s
+   * - ``scripts/utilization.tcl`` on the partition
+     - PASS, 51.27 percent against 52
+     - 4 s
 
-Both ``signoff`` steps print the same figures as release 1.2's record, to the digits that ``signoff`` prints. The
+``make signoff`` ended at 05:28 with 14 passed and 0 failed (19,935 s from 23:56, on the shared machine).
+
+Both ``signoff`` steps print the same figures as release 1.2's record, to the digits that ``signoff`` prints, and the
+flat timing, clock report and utilization figures equal signoff-clean1's. The
 release 1.2 build folders were lost with the old machine, so the layouts were not compared file by file.

@@ -19,17 +19,20 @@ both capture stages at the west end of the capture corridor. The routed partitio
 
 ## Status
 
-Release 1.3 gives SIGNOFF PASS at both levels, and it removes the strict antenna deck's marker that
-release 1.2 left at `u_ch2`'s `cfg_addr[4]`. It is the layout of commit d7f2ac3: the partition with a diode beside
-each input port, and the top with useful skew at the multiplier's stage-1 registers and 37.8 um edge channels, sized
-for the channel ports' buffers, delay cells and diodes (runs/top-edge1.rst). `SIGNOFF_ARGS=--record make signoff`
-rebuilt both levels from a clean clone of d7f2ac3 into an empty build folder at 8 threads on a machine shared with a
-second clean run; both of its `signoff` steps gave SIGNOFF PASS, writing the record (`fce_channel` 29 checks,
-`erie_fce` 30), and `signoff run --release` then gave **SIGNOFF PASS** at both levels on that build (`fce_channel` 30
-checks, `erie_fce` 31 checks, DRC and LVS of the whole block included, the record compared; runs/release-1.3.rst). The project's own checks in the same run passed up to flat timing; the clock
-report, reset timing and utilization steps were still running when this was written, so the rows for clocks, resets,
-port budgets and utilization below still give release 1.2's figures. The kit's antenna deck, made stricter as
-`signoff help closing` gives it, finds one net in the top's GDS, at a cumulative ratio of 200.6, within the 220 that may stand. `signoff/pending`
+Release 1.3 gives SIGNOFF PASS at both levels, and it removes the strict antenna deck's marker that release 1.2 left
+at `u_ch2`'s `cfg_addr[4]`. It is the layout of commit d7f2ac3: the partition with a diode beside each input port, and
+the top with useful skew at the multiplier's stage-1 registers and 37.8 um edge channels, sized for the channel ports'
+buffers, delay cells and diodes (runs/top-edge1.rst). `SIGNOFF_ARGS=--record make signoff` rebuilt both levels from
+a clean clone of d7f2ac3 into an empty build folder at 8 threads on a machine shared with a second clean run; both of
+its `signoff` steps gave SIGNOFF PASS, writing the record (`fce_channel` 29 checks, `erie_fce` 30), and `signoff run
+--release` then gave **SIGNOFF PASS** at both levels on that build (`fce_channel` 30 checks, `erie_fce` 31 checks, DRC
+and LVS of the whole block included, the record compared; runs/release-1.3.rst). Of the project's own checks in that
+run, 13 of 14 steps passed (scan shift, four-state, the final netlists from nine starts, MAC equivalence, flat timing,
+clock report and utilization among them); **`scripts/reset_timing.tcl` failed**: every timed reset pin meets recovery
+and removal, but three lockup latches' RESET_B pins hang on a buffer that placement repair put on their tie-high net
+(`place27603`, `sg13g2_buf_2`; release 1.2's tie net had none), so the script finds them neither timed nor tied off. That miss is open; its fix, a tie cell of
+its own beside each lockup latch so that no repair buffers a tie net, needs a rebuild of the top and has not been made. The kit's antenna deck, made stricter as `signoff help closing` gives
+it, finds one net in the top's GDS, at a cumulative ratio of 200.6, within the 220 that may stand. `signoff/pending`
 is empty. On this machine, which replaced the one that built release 1.2, the same command from a clean clone of
 release 1.2's commit gave SIGNOFF PASS at both levels with release 1.2's record compared, the same figures to the
 digits that `signoff` prints (runs/signoff-clean2.rst). Each target names its run and the commit of the flow that
@@ -44,7 +47,7 @@ made it.
 | setup and hold, partition, 5 percent OCV | no negative slack | +0.078 ns slow, +0.040 ns fast | release-1.3, d7f2ac3 |
 | DRC and LVS, partition | no marker | 0 and clean | release-1.3, d7f2ac3 |
 | partition die area | at most 1,563,723 um2 | 1,563,722 um2 (1,477.44 x 1,058.40 um, 1.396:1) | release-1.3, d7f2ac3 |
-| partition utilization | 52 percent on the final placed design | 51.27 percent | release-1.2, 5d5ca0c |
+| partition utilization | 52 percent on the final placed design | 51.32 percent | release-1.3, d7f2ac3 |
 | top die area and aspect | at most 14,125,144 um2, 2:1 | 12,943,567 um2 (5,088.00 x 2,543.94 um), 2:1, 37.8 um edge channels | release-1.3, d7f2ac3 |
 | setup, top, slow corner | no negative slack | +0.033 ns | release-1.3, d7f2ac3 |
 | hold, top, fast corner | no negative slack | +0.060 ns | release-1.3, d7f2ac3 |
@@ -52,12 +55,12 @@ made it.
 | static IR drop | 1.5 percent per level | partition 0.11 percent, top 0.21 percent | release-1.3 |
 | workload power | no limit given | partition 60.4 mW, top 300.2 mW with the partitions | release-1.3 |
 | flat timing, both levels, both modes | no negative slack | met: func setup +0.033 ns slow, hold +0.040 ns fast; shift hold +0.159 ns slow and +0.040 ns fast | release-1.3, d7f2ac3 |
-| recovery and removal, both levels, both corners | no negative slack | all 20,516 pins met; worst recovery +0.089 ns slow (u_engine.u_mac_i.state_capture[39]), removal +0.199 ns fast; the core reset reaches the farthest partition flop with +1.512 ns | release-1.2, 5d5ca0c |
-| port budgets (packet, channel, capture) | met at both corners | all met; packet inputs (`pkt_data`, `pkt_valid`) setup +0.451 ns slow and hold +0.089 ns fast, partition core inputs hold +0.075 ns fast, `cap_out` setup +0.821 ns | release-1.2, 5d5ca0c |
-| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 4.935 to 5.374 ns, skew 0.439 ns (slow); 0.203 ns (fast) | release-1.2, 5d5ca0c |
-| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 1.025 to 1.241 ns, skew 0.203 ns | release-1.2, 5d5ca0c |
-| clk_bus insertion and skew | 2.7 ns and 0.5 ns | 1.125 to 1.475 ns, skew 0.350 ns | release-1.2, 5d5ca0c |
-| clk_scan skew, both levels | 0.5 ns | 0.350 ns slow (5.976 to 6.326 ns), 0.226 ns fast | release-1.2, 5d5ca0c |
+| recovery and removal, both levels, both corners | no negative slack | **missed as a check**: all 20,502 timed pins met (worst recovery +0.133 ns slow at u_engine.u_mac_q.state_capture[45], removal +0.198 ns fast; the core reset reaches the farthest partition flop with +1.658 ns), but `scripts/reset_timing.tcl` fails because three lockup latches' RESET_B pins (`scan_lockup_0`, `_3`, `_5`) hang on a buffer that placement repair put on the tie-high net, so they are neither timed nor seen as tied off; release 1.2 passed with all 14 lockup latches tied directly (signoff-clean2) | release-1.3, d7f2ac3 |
+| port budgets (packet, channel, capture) | met at both corners | all met; packet inputs (`pkt_data`, `pkt_valid`) setup +0.616 ns slow and hold +0.238 ns fast, partition core inputs hold +0.101 ns fast, `cap_out` setup +0.628 ns | release-1.3, d7f2ac3 |
+| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 5.113 to 5.616 ns, skew 0.503 ns (slow); 0.226 ns (fast) | release-1.3, d7f2ac3 |
+| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 0.998 to 1.202 ns, skew 0.200 ns | release-1.3, d7f2ac3 |
+| clk_bus insertion and skew | 2.7 ns and 0.5 ns | 1.104 to 1.266 ns, skew 0.162 ns | release-1.3, d7f2ac3 |
+| clk_scan skew, both levels | 0.5 ns | 0.397 ns slow (6.328 to 6.725 ns), 0.176 ns fast | release-1.3, d7f2ac3 |
 | scan shift | every chain shifts | 4 chains shift at both routed levels, synchronizer stages adjacent | release-1.3 |
 | control outputs after reset | never unknown | none unknown (Icarus, four-state) | release-1.3 |
 | stop and restart of every channel | no mismatch, stop within 32 core cycles, output within 64 clk_ch cycles | 92 stops and restarts a run, 0 mismatches, stop shown within 24 core cycles, first output within 28 clk_ch cycles; RTL seeds 1 to 8, and the final netlists of both levels of releases 1.0, 1.1, 1.2 and 1.3 from nine starts (36 runs each, all BENCH PASS) | stop-restart, release-1.3 |
@@ -74,6 +77,12 @@ utilization (`sg13g2_buf_8` clock leaves, runs/util-leaf1.rst) and the ECO's joi
 (runs/top-leaf2.rst) stand.
 
 Not done, and known weaknesses:
+
+* `scripts/reset_timing.tcl` fails on release 1.3 (above): `scan_lockup_0`, `scan_lockup_3` and `scan_lockup_5` take
+  RESET_B from `place27603`, a buffer that repair at global placement put on `scan_lockup_tie_high`, the one tie-high
+  net of all 14 lockup latches. The pins are held high and have no recovery or removal arc, but the script counts only
+  pins driven by a tie cell as tied off. The fix is in the flow, a tie cell beside each lockup latch, and takes a
+  rebuild; the check itself was not changed.
 
 * Metal and active fill are not inserted, and the kit's density rules are not part of sign-off (the `signoff`
   command leaves density out on a design of this size). The kit's own density check (`run_drc.py --density_only`)
