@@ -155,7 +155,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Stitch, with a lockup latch wherever a chain changes clock root or level
 set scan_enable [port_net scan_en]
-set tie ""
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set output [$block findBTerm "scan_out\[$chain\]"]
@@ -180,19 +179,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach entry $flops {
     lassign $entry inst root
     if {$previous_root ne "" && $root ne $previous_root} {
-      if {$tie eq ""} {
-        set tie [odb::dbInst_create $block $tie_master scan_lockup_tie]
-        set tie_net [odb::dbNet_create $block scan_lockup_tie_high]
-        [$tie findITerm [lindex $tie_high 1]] connect $tie_net
-        $tie setLocation {*}[$inst getLocation]
-        $tie setPlacementStatus PLACED
-      }
-
       # Clock the latch from the launching flop, or from the capturing one where the launch is inside a partition
       set clock_inst [expr {$previous_inst ne "" ? $previous_inst : $inst}]
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$latches"]
       $latch setLocation {*}[$clock_inst getLocation]
       $latch setPlacementStatus PLACED
+
+      # Give each latch its own tie cell, since repair would buffer a tie net shared across the die
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$latches"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_high_$latches"]
+      [$tie findITerm [lindex $tie_high 1]] connect $tie_net
+      $tie setLocation {*}[$clock_inst getLocation]
+      $tie setPlacementStatus PLACED
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [[$clock_inst findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect $tie_net

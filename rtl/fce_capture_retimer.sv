@@ -12,8 +12,8 @@ module fce_capture_retimer (
   logic         mid_valid;
   logic [127:0] mid_data;
 
-  // Place u_cap_west by the cap_in pins and u_cap_east by the cap_out pins, so the
-  // full clk_bus cycle between them is spent on the wire along the spine.
+  // Both stages are placed at the west end beside the cap_in pins, so the clk_bus tree stays
+  // local. The second stage's outputs cross the die to cap_out within the output budget.
   fce_capture_stage #(
     .WIDTH(128)
   ) u_cap_west (

@@ -5,6 +5,7 @@ module fce_ch_cic
 (
   input  logic                         clk,
   input  logic                         rst_dp_n,
+  input  logic                         sample_start,
   input  logic                         launch,
   input  logic                         sample_consume,
   input  logic                         sample_tick,
@@ -68,6 +69,13 @@ module fce_ch_cic
   logic [ITEMS-1:0][SUM_W-1:0]       t2;
   logic signed [DIFF_W-1:0]          d_t1;
   logic signed [SUM_W-1:0]           d_t2;
+
+  logic [PATHS-1:0][3:0]             start_shift;
+  logic [PATHS-1:0][GAIN_W-1:0]      start_los_i;
+  logic [PATHS-1:0][GAIN_W-1:0]      start_los_q;
+  logic [PATHS-1:0][3:0]             held_shift;
+  logic [PATHS-1:0][GAIN_W-1:0]      held_los_i;
+  logic [PATHS-1:0][GAIN_W-1:0]      held_los_q;
 
   logic                              x_valid;
   logic [ITEM_W-1:0]                 x_item;
@@ -216,6 +224,33 @@ module fce_ch_cic
     end
   end
 
+  // Take the path shifts and line-of-sight values at the start of the sample period and hand them
+  // on at the launch, because the items of one sample reach the x stage after the next period has
+  // started. One sample then uses one value of each, also across a root gate.
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      start_shift <= '0;
+      start_los_i <= '0;
+      start_los_q <= '0;
+    end else if (sample_start) begin
+      start_shift <= shift;
+      start_los_i <= los_i;
+      start_los_q <= los_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      held_shift <= '0;
+      held_los_i <= '0;
+      held_los_q <= '0;
+    end else if (launch) begin
+      held_shift <= start_shift;
+      held_los_i <= start_los_i;
+      held_los_q <= start_los_q;
+    end
+  end
+
   // fetch the path's shift and line-of-sight value
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
@@ -228,8 +263,8 @@ module fce_ch_cic
       x_valid <= d_valid;
       x_item <= d_item;
       x_value <= d_t2;
-      x_shift <= 5'(rate_l2) + 5'(shift[d_path]);
-      x_los <= d_item[0] ? los_q[d_path] : los_i[d_path];
+      x_shift <= 5'(rate_l2) + 5'(held_shift[d_path]);
+      x_los <= d_item[0] ? held_los_q[d_path] : held_los_i[d_path];
     end
   end
 

@@ -10,16 +10,22 @@ module fce_ch_clocking (
   input  logic scan_en,
   input  logic ctl_gate_en,
   input  logic stop_flag,
+  input  logic stop_idle,
   output logic clk_core_free,
   output logic clk_core_gated,
   output logic clk_ch_root,
   output logic rst_ch_tog_n,
   output logic rst_ch_n,
-  output logic rst_dp_n
+  output logic rst_dp_n,
+  output logic ch_in_reset
 );
 
   logic test_enable;
   logic ch_reset_in_n;
+  logic rst_ch_clear_n;
+  logic stop_ch;
+  logic ch_live;
+  logic ch_live_core;
   logic dp_release;
 
   // select the scan clock at both roots
@@ -55,22 +61,54 @@ module fce_ch_clocking (
     .rst_out_n(rst_ch_tog_n)
   );
 
-  // Mask the stop flag in test mode, so that a scan flop never drives the reset during shift.
-  assign ch_reset_in_n = rst_n & (~stop_flag | test_mode);
+  // Clear the converter side at once for a stopped clock. Mask the flag in test mode, so that a
+  // scan flop never drives the reset during shift.
+  assign ch_reset_in_n = rst_n & (~stop_idle | test_mode);
 
   fce_reset_sync u_reset_ch (
     .clk(clk_ch_root),
     .rst_in_n(ch_reset_in_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_ch_n)
+    .rst_out_n(rst_ch_clear_n)
   );
 
-  // release the core datapath one cycle after the stop flag clears
+  // Assert the reset on a clk_ch edge for a restart while the clock runs, so that the converter
+  // ports change only in step with clk_ch.
+  fce_sync u_sync_stop (
+    .clk(clk_ch_root),
+    .rst_n(rst_ch_tog_n),
+    .d(stop_flag),
+    .q(stop_ch)
+  );
+
+  assign rst_ch_n = rst_ch_clear_n & (~stop_ch | test_mode);
+
+  // report the converter side in reset
+  always_ff @(posedge clk_ch_root or negedge rst_ch_n) begin
+    if (!rst_ch_n) begin
+      ch_live <= 1'b0;
+    end else begin
+      ch_live <= 1'b1;
+    end
+  end
+
+  fce_sync u_sync_live (
+    .clk(clk_core_free),
+    .rst_n(rst_core_n),
+    .d(ch_live),
+    .q(ch_live_core)
+  );
+
+  assign ch_in_reset = ~ch_live_core;
+
+  // Reset the core datapath only once the converter side is seen in reset, so that each sample
+  // buffer is cleared on its converter side first and never reads a pointer that jumps back.
+  // Release it one cycle after the stop flag clears.
   always_ff @(posedge clk_core_free or negedge rst_core_n) begin
     if (!rst_core_n) begin
       dp_release <= 1'b0;
     end else begin
-      dp_release <= ~stop_flag;
+      dp_release <= ~(stop_flag & (stop_idle | ch_in_reset | ~dp_release));
     end
   end
 

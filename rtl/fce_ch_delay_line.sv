@@ -25,6 +25,9 @@ module fce_ch_delay_line
   logic [FILL_W-1:0]       fill;
   logic                    fetch_read;
   logic [PATH_BITS-1:0]    fetch_path;
+  logic                    fetch_first;
+  logic [PATHS-1:0][9:0]        held_delay;
+  logic [PATHS-1:0][FRAC_W-1:0] held_frac;
   logic                    f_read;
   logic                    f_comp;
   logic [9:0]              f_delay;
@@ -68,6 +71,20 @@ module fce_ch_delay_line
   // fetch the path's delay and fraction
   assign fetch_path = fetch_item[PATH_BITS:1];
   assign fetch_read = fetch_valid & ~fetch_item[0];
+  assign fetch_first = fetch_valid & (fetch_item == '0);
+
+  // Hold every path's delay and fraction from the first item of the sample period. A write can
+  // land between items, or while the root gate holds a period part-way, and one sample must use
+  // one value.
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      held_delay <= '0;
+      held_frac <= '0;
+    end else if (fetch_first) begin
+      held_delay <= delay;
+      held_frac <= frac;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
@@ -78,8 +95,8 @@ module fce_ch_delay_line
     end else begin
       f_read <= fetch_read;
       f_comp <= fetch_item[0];
-      f_delay <= delay[fetch_path];
-      f_frac <= frac[fetch_path];
+      f_delay <= fetch_first ? delay[fetch_path] : held_delay[fetch_path];
+      f_frac <= fetch_first ? frac[fetch_path] : held_frac[fetch_path];
     end
   end
 

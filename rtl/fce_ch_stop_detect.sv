@@ -8,7 +8,9 @@ module fce_ch_stop_detect
   input  logic clk,
   input  logic rst_core_n,
   input  logic restart,
-  output logic stop_flag
+  input  logic ch_in_reset,
+  output logic stop_flag,
+  output logic stop_idle
 );
 
   localparam int IDLE_W = $clog2(STOP_IDLE_CYCLES);
@@ -72,10 +74,21 @@ module fce_ch_stop_detect
       hold_count <= HOLD_W'(RESTART_HOLD);
     end else if (hold_count != '0) begin
       hold_count <= hold_count - 1'b1;
-    end else if (toggle_change) begin
+    end else if (toggle_change && ch_in_reset) begin
       stop_flag <= 1'b0;
     end else if (idle_expired) begin
       stop_flag <= 1'b1;
+    end
+  end
+
+  // Mark a stop of the clock itself, whose converter side is cleared at once.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stop_idle <= 1'b1;
+    end else if (toggle_change) begin
+      stop_idle <= 1'b0;
+    end else if (idle_expired) begin
+      stop_idle <= 1'b1;
     end
   end
 

@@ -37,6 +37,8 @@ module fce_channel
   logic                         rst_ch_n;
   logic                         rst_dp_n;
   logic                         stop_flag;
+  logic                         stop_idle;
+  logic                         ch_in_reset;
   logic                         restart;
 
   logic [PATHS-1:0][9:0]        delay;
@@ -98,12 +100,14 @@ module fce_channel
     .scan_en(scan_en),
     .ctl_gate_en(ctl_gate_en),
     .stop_flag(stop_flag),
+    .stop_idle(stop_idle),
     .clk_core_free(clk_core_free),
     .clk_core_gated(clk_core_gated),
     .clk_ch_root(clk_ch_root),
     .rst_ch_tog_n(rst_ch_tog_n),
     .rst_ch_n(rst_ch_n),
-    .rst_dp_n(rst_dp_n)
+    .rst_dp_n(rst_dp_n),
+    .ch_in_reset(ch_in_reset)
   );
 
   // ungated branch
@@ -113,7 +117,9 @@ module fce_channel
     .clk(clk_core_free),
     .rst_core_n(rst_core_n),
     .restart(restart),
-    .stop_flag(stop_flag)
+    .ch_in_reset(ch_in_reset),
+    .stop_flag(stop_flag),
+    .stop_idle(stop_idle)
   );
 
   assign sts_stopped = stop_flag;
@@ -266,6 +272,7 @@ module fce_channel
   fce_ch_cic u_cic (
     .clk(clk_core_gated),
     .rst_dp_n(rst_dp_n),
+    .sample_start(start),
     .launch(cic_launch),
     .sample_consume(sample_consume),
     .sample_tick(sample_tick),

@@ -85,6 +85,18 @@ reason = "the stop detector's toggle flop, which flips on every converter clock 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_stop_detect.stop_flag"]
+to = ["u_clocking.u_sync_stop.stage1*"]
+reason = "the stop flag, which a restart on a running converter clock turns into a reset asserted on clk_ch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.ch_live"]
+to = ["u_clocking.u_sync_live.stage1*"]
+reason = "the converter side out of reset, so that the core datapath resets only after it"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["overflow"]
 to = ["u_status.u_sync_overflow.stage1*"]
 reason = "the sticky input overflow flag, a level that only chip or channel reset clears"
@@ -135,9 +147,9 @@ reason = "chip reset, asserted asynchronously and released by the converter cloc
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["sts_stopped"]
+from = ["u_stop_detect.stop_idle"]
 to = ["u_clocking.u_reset_ch.stage*"]
-reason = "the stop flag holds the converter side in reset through the same synchronizer as the chip reset"
+reason = "a stopped converter clock holds the converter side in reset through the same synchronizer as the chip reset"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
