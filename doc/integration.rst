@@ -71,8 +71,9 @@ Clocks
      - shift mode only
 
 The clocks are asynchronous to one another. None is divided or generated inside the block, and the block needs no
-phase relation between them. In func mode you hold ``test_mode`` and ``scan_en`` low, and ``test_mode`` must not
-change while any clock runs.
+phase relation between them. A running channel clock can change its period at an edge, within its range, without
+stopping, and ``clk_scan`` can keep running in func mode. Neither affects the block. In func mode you hold
+``test_mode`` and ``scan_en`` low, and ``test_mode`` must not change while any clock runs.
 
 The table gives the insertion of each clock from the block's pin to the clock pins of its registers, with the 5
 percent late derate, at both corners. Balance your own tree to these figures. The port budgets below count from the
@@ -149,7 +150,8 @@ its path to every synchronizer to 5 ns. Each domain releases it on its own clock
    * - rst_ch_n
      - clk_chN
      - two ``clk_chN`` edges after the channel's clock is first seen running
-     - ``pkt_status[N]`` falls when the clock is seen, and ``chN_in_*`` samples are taken from this release on
+     - ``pkt_status[N]`` falls within five core cycles of the toggle's first flip (the third ``clk_chN`` edge), and
+       ``chN_in_*`` samples are taken from this release on
    * - rst_dp_n
      - clk_core
      - one ``clk_core`` cycle after the channel's clock is first seen running
@@ -246,8 +248,9 @@ its first output follows its first accepted input within 64 ``clk_chN`` cycles (
 
 A GATE packet stops the channel's core side with its state kept, and nothing at the ports shows the gate itself.
 While gated, the input buffer fills to eight samples and then drops samples and sets the overflow flag
-(``pkt_status[N+4]``), and the output drains on ``clk_chN`` and then stays idle. After GATE(0) the channel runs on
-from its kept state. The packets are given in the ERIE-FCE interface document (Packets).
+(``pkt_status[N+4]``), and the output drains on ``clk_chN`` and then stays idle. Up to three samples that had started
+when the root gate closed stay in the stopped datapath and come out only after GATE(0), in order. After GATE(0) the
+channel runs on from its kept state. The packets are given in the ERIE-FCE interface document (Packets).
 
 
 Placement in the chip
@@ -509,7 +512,8 @@ Scan
 
 Each level has four chains, and the top concatenates every partition's chains with its own. The chains shift on
 ``clk_scan`` at 25 MHz with ``test_mode`` and ``scan_en`` held high. The clock muxes then put ``clk_scan`` on every
-root, the root gates stay open and every asynchronous reset is held off. Hold the functional clocks still while you
+root, the root gates stay open and ``test_mode`` holds every reset off except ``rst_n``, which still clears the 20
+scan flops of the reset synchronizers that take it. Hold ``rst_n`` high and the functional clocks still while you
 shift.
 
 .. list-table:: Scan chains (scan-final3, top-final4 on the partition of ch-freeze1)
@@ -825,8 +829,9 @@ These are open or were not checked, and you should not rely on the block for the
 * The typical corner in flat timing. Setup, hold, recovery, removal and the port budgets were timed flat at the slow
   and fast corners only. The sign-off of release 1.2 times the typical corner with the partitions' Liberty views
   (setup +1.689 ns, hold +0.047 ns).
-* Reset timing in shift mode. Run top-leaf2 covers func mode, and in shift mode every reset is held off. The ports'
-  tester budget in shift mode is timed by the flat timing of top-leaf2 only.
+* Reset timing in shift mode. Run top-leaf2 covers func mode, and in shift mode every reset but ``rst_n`` is held
+  off and ``rst_n`` is held high. The ports' tester budget in shift mode is timed by the flat timing of top-leaf2
+  only.
 * The top's own side of the partition's boundary budgets. The partition was timed against its budgets alone, and the
   paths across its pins were timed whole in the flat runs.
 * The pin and strap figures above were read from the routed database, not from the LEF that ``make views`` writes

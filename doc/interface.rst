@@ -47,12 +47,12 @@ Top (erie_fce)
      - in
      - 1
      - async
-     - chip reset, active low
+     - chip reset, active low, held high in shift mode
    * - test_mode
      - in
      - 1
      - static
-     - 1 in shift mode (scan clocks, resets held off), 0 in func
+     - 1 in shift mode (scan clocks, every reset but ``rst_n`` held off), 0 in func
    * - scan_en
      - in
      - 1
@@ -270,7 +270,7 @@ A word transfers in a ``clk_core`` cycle in which ``pkt_valid`` and ``pkt_ready`
 word followed by the number of data words that its type fixes. The receiver handles words strictly in order, and a
 packet takes effect only after every earlier packet has. ``pkt_ready`` is a register. It is low while ``rst_core_n`` is low and rises at the first
 ``clk_core`` edge after the release. After that it is low only while a COEF write waits for a free cycle on the
-coefficient SRAM.
+coefficient SRAM, for one to three core cycles from the second cycle after the packet's last data word.
 
 Inside the block a SEED lands later than the packets behind it. Its live state changes at the end of cycle 4, counted
 from the transfer of its last data word (cycle 0), while the next header can be decoded in cycle 2. A START or GATE(0)
@@ -324,7 +324,8 @@ still see the packets take effect in order.
    * - 4
      - PATH_PROFILE
      - 0
-     - path ``addr[2:0]`` of ``channel`` uses profile ``imm[2:0]``. A path ``addr`` of ``PATHS`` or more is ignored.
+     - path ``addr`` of ``channel`` uses profile ``imm[2:0]``. The path is the whole ``addr`` field, and an ``addr`` of
+       ``PATHS`` to 255 is ignored.
    * - 5
      - SEED
      - 3
@@ -517,7 +518,8 @@ then waits one cycle, until ``pkt_ready`` rises.
    * - input and output buffers
      - emptied
      - emptied
-     - kept, input fills to eight samples, output drains on ``clk_ch``
+     - kept, input fills to eight samples, output drains on ``clk_ch``. Up to three samples that had started when the
+       root gate closed stay in the datapath and come out after GATE(0), in order.
    * - gain buffers, CIC state, sample index, delay-line fill
      - reset (one zero gain entry per path, ``n`` = 0, older samples read as zero)
      - reset, as for the chip reset
@@ -548,7 +550,9 @@ The resets of single domains are these:
   stay sample-exact. After the clock returns the channel restarts from sample index 0, and its first output follows its first
   accepted input within the 64 ``clk_ch`` cycles that the requirements allow.
 * A rate-change restart resets the same logic as a clock stop, for the hold time given in the specification and until
-  the next toggle is seen. The new ``R1`` and ``R2`` apply from the restart.
+  the next toggle is seen. Because the clock runs, the ``clk_ch`` domain enters reset at the second ``clk_chN`` edge
+  after the stop flag sets (the third if the synchronizer takes the flag late), so up to two samples already in the
+  output buffer can still come out after the flag. The new ``R1`` and ``R2`` apply from the restart.
 * The capture bus reset ``rst_bus_n`` is driven only by the chip reset. No stop, gate or packet affects the capture
   retimer.
 * The toggle flop of the stop detector is reset only by the chip reset.
@@ -574,10 +578,13 @@ Where requests meet
        after it, and the other lane is not affected. The cycle of a Doppler job's draw is given in the specification
        (Engine pipeline). A SEED also sets the seed register, which every later reinitialization loads.
    * - PROFILE or PATH_PROFILE write to a started channel
-     - Takes effect at a job that is not defined (the order is free). PROFILE acts on every channel that uses the
-       profile.
+     - Each job uses one profile wholly, the one in place when the scheduler issues it. Counting the header's transfer
+       as cycle 0, the last job of a path that can use the old profile is the one issued in cycle 2 (cycle 4 if the
+       header follows a COEF write that waits). PROFILE acts on every channel that uses the profile.
    * - CFG write to a running channel
-     - Takes effect at a sample that is not defined (the order is free).
+     - Each output sample uses either the old or the new value of a register wholly. Counting the packet's data word as
+       cycle 0, the register changes at the end of cycle 3, so the last sample period that can use the old value is
+       the one that starts in cycle 3.
    * - CFG write to a gated or stopped channel
      - Written at once and kept, because the registers are on the ungated branch. The channel uses the new value from
        its first sample period after the ungate or restart. A CFG_RATE write that changes the rate restarts the
@@ -586,8 +593,11 @@ Where requests meet
      - The stop is flagged and overrides the gate. The channel is reset and reinitialized, stays gated after its clock
        returns, and resumes from reset on GATE(0).
    * - Rate-change write during a stop
-     - The flag stays set for the hold time and then until the clock is seen running. The new factors
-       apply from the restart, which is one restart and not two.
+     - Counting the data word as cycle 0, the write reaches the partition in cycle 2 and sets the stop flag at the end
+       of cycle 3. A stop, or an earlier write's hold, whose flag is still set in cycle 3 becomes part of this restart,
+       and the flag stays set for the hold time and then until the clock is seen running. One whose flag clears before
+       cycle 3 ends on its own, and the write restarts the channel once more, with ``pkt_status[N]`` low for one to
+       three cycles between. Either way the data after the restart is exact, and the new factors apply from it.
    * - GATE during a stop
      - The gate request is recorded. Once the channel's jobs have drained the root gate closes. When the clock returns
        the channel is reinitialized but stays gated, and it resumes from reset on GATE(0).

@@ -572,20 +572,34 @@ domain's own clock. Every flop has an asynchronous active-low reset.
    * - rst_ch_tog_n
      - clk_ch
      - ``rst_n``, one ``fce_reset_sync`` in each partition
-     - the stop detector's toggle flop
+     - the stop detector's toggle flop and the stop flag's ``clk_ch`` synchronizer
    * - rst_ch_n
      - clk_ch
-     - ``rst_n`` and not the stop flag, one ``fce_reset_sync`` in each partition
-     - the channel's ``clk_ch`` logic (input buffer write side, overflow flag, output buffer read side, output registers)
+     - ``rst_n`` and not a stopped clock through one ``fce_reset_sync``, and the stop flag through one ``fce_sync``,
+       in each partition
+     - the channel's ``clk_ch`` logic (input buffer write side, overflow flag, output buffer read side, output
+       registers, the flop that reports the domain out of reset)
    * - rst_dp_n
      - clk_core
-     - a register on the ungated branch, cleared by ``rst_core_n``, loading not the stop flag
+     - a register on the ungated branch, cleared by ``rst_core_n``, that asserts once the stop flag is set and the
+       ``clk_ch`` logic is seen in reset, and releases a cycle after the flag clears
      - the core datapath behind the root gate
 
 The core reset is synchronized once, on the balanced tree in the top's spine, so both levels leave reset in the same
 cycle. Its deasserting edge must meet recovery at the far partitions within one period at up to 6.0 ns of insertion.
-In shift mode every reset is held inactive by ``test_mode``. For ``rst_dp_n`` the hold is an OR with ``test_mode``
-after its register, because the register itself is a scan flop and shifts.
+
+The chip reset and a stopped clock clear the channel's ``clk_ch`` logic asynchronously, because no ``clk_ch`` edge may
+come. A rate-change restart happens while ``clk_ch`` runs. Its stop flag is synchronized into ``clk_ch`` and asserts
+``rst_ch_n`` at a ``clk_ch`` edge, so ``chN_out_valid`` and ``chN_out_data`` change only at ``clk_chN`` edges. A flop
+cleared by ``rst_ch_n`` is synchronized back into ``clk_core``, and ``rst_dp_n`` asserts only once it shows the
+``clk_ch`` logic in reset (at once for a stopped clock), so the ``clk_ch`` side of each sample buffer is cleared
+before its core side.
+
+In shift mode ``test_mode`` holds every reset inactive except ``rst_n`` itself. ``rst_n`` still clears both stages of
+each reset synchronizer that takes it, ``u_sync_core`` and ``u_sync_bus`` in the top and ``u_reset_toggle`` and
+``u_reset_ch`` in each partition, 20 scan flops in all, so ``rst_n`` must be held high while you shift. For
+``rst_dp_n`` the hold is an OR with ``test_mode`` after its register, because the register itself is a scan flop and
+shifts.
 
 
 Clock stop
@@ -598,16 +612,22 @@ the last rising edge of ``clk_ch``, inside the 32 that the requirements allow. A
 14 core cycles, so a running clock is never flagged. The chip reset sets the flag, so a channel counts as stopped until
 its first toggle change is seen, and chip reset and clock restart share one release sequence.
 
-While the flag is set, ``rst_ch_n`` and ``rst_dp_n`` hold the channel's ``clk_ch`` logic and core datapath in reset. The
-top latches the stop, drains and reinitializes the channel's fading state, and holds its credits at zero. The first seen
-toggle change clears the flag. ``rst_dp_n`` releases a cycle later, and ``rst_ch_n`` two ``clk_ch`` edges after the flag
-clears. The first output then follows the first accepted input sample by under 20 ``clk_ch`` cycles at 40 MHz, inside
-the 64 that the requirements allow, because the first sample uses the preloaded zero gains and waits for no job. A stop
-never resets the channel's configuration, start or gate.
+When the flag sets for a stopped clock, the channel's ``clk_ch`` logic is cleared asynchronously and its core datapath
+is reset a cycle later. The top latches the stop, drains and reinitializes the channel's fading state, and holds its
+credits at zero. The first toggle change seen with the ``clk_ch`` logic in reset clears the flag. ``pkt_status[N]``
+then falls at the fourth ``clk_core`` edge after the first rising edge of the returning clock, or the fifth when the
+toggle's synchronizer takes the change a cycle late, so within five core cycles. A clock that returns while the stop is
+being declared, in the few core cycles before the ``clk_ch`` logic is seen in reset, still meets the asynchronous
+clear, and the flag then falls at the next toggle change. ``rst_dp_n`` releases a cycle after the flag
+clears, and ``rst_ch_n`` two ``clk_ch`` edges after. The first output then follows the first accepted input sample by
+under 20 ``clk_ch`` cycles at 40 MHz, inside the 64 that the requirements allow, because the first sample uses the
+preloaded zero gains and waits for no job. A stop never resets the channel's configuration, start or gate.
 
 A CFG_RATE write whose clamped ``L1`` or ``L2`` differs from the current value restarts the channel in the same way.
-The write sets the stop flag and holds it for 40 core cycles whatever the toggle does, and the flag then clears on the
-next seen toggle change. The new factors apply from the restart. The hold makes a restart last as long as a short
+Counting its data word as cycle 0, the write reaches the partition in cycle 2 and sets the stop flag at the end of
+cycle 3. The flag is held for 40 core cycles whatever the toggle does, and then clears on the next toggle change seen
+with the ``clk_ch`` logic in reset. The ``clk_ch`` logic enters reset at a ``clk_ch`` edge, and the core datapath
+after it (Reset tree). The new factors apply from the restart. The hold makes a restart last as long as a short
 clock stop, so the top latches it and the ``clk_ch`` side sees two edges in reset even at 10 MHz.
 
 
@@ -631,8 +651,8 @@ Every flop is a scan flop. Each level has four chains (``SCAN_CHAINS``), and a p
 concatenates with its own. In the RTL ``scan_in`` feeds ``u_ch0``, each partition feeds the next, and ``u_ch3`` feeds
 ``scan_out``. The flow inserts the top's own segment, so the top has as many chains as a partition. In shift mode the
 clock muxes put ``clk_scan`` on every root, the root gates are held open (test enable ``test_mode | scan_en``), and
-every asynchronous reset is held off. A lockup latch joins chain segments wherever a chain changes clock root or level.
-A chain never ends on the first stage of a synchronizer.
+every reset but ``rst_n`` is held off (Reset tree). A lockup latch joins chain segments wherever a chain changes clock
+root or level. A chain never ends on the first stage of a synchronizer.
 
 
 Floorplan
@@ -975,4 +995,6 @@ path across the partition boundary on ``clk_core`` is registered on both sides, 
 The top's register and wire get 3.5 ns up to the pin, and the partition gets 7.142 - 3.5 - 0.215 = 3.43 ns from the
 pin to its register. The root gate's enable ``ctl_gate_en`` comes straight from a top register, and the gate's clock
 pin is about 2 ns ahead of the flops that the budget counts from, so the top's side gets 0.5 ns less (3.0 ns) and
-the gate sits by the spine pins. The capture bus has one full 10 ns cycle to cross the die between its two stages.
+the gate sits by the spine pins. Both capture stages sit at the west end, and the second stage's outputs cross the die
+to ``cap_out_*`` within the 4.7 ns that the output budget leaves, the 10 ns cycle less 5.0 ns and 0.3 ns of
+uncertainty.

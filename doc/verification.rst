@@ -70,8 +70,8 @@ chain tests with ``+``, each from its own chip reset (``+test=capture+round_edge
 
 Gate simulation starts every flop at a random value, and a simulated asynchronous reset acts only on an edge. A
 synchronized reset that starts low therefore never falls, and the flops behind it keep their start values until their
-first clock edge. The testbench holds ``test_mode`` high from time zero, which holds every reset off, asserts ``rst_n``
-at 1 ns and drops ``test_mode`` 0.5 ns later. Every reset then falls before the first clock edge (run
+first clock edge. The testbench holds ``test_mode`` high from time zero, which holds every reset but ``rst_n`` off, asserts
+``rst_n`` at 1 ns and drops ``test_mode`` 0.5 ns later. Every reset then falls before the first clock edge (run
 bench-gatesim1).
 
 .. list-table:: Runs
