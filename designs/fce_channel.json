@@ -80,10 +80,10 @@
       "+test=workload",
       "+test=stop_restart +seed=1",
       "+test=reset",
-      "+test=config",
+      "+test=config+torn",
       "+test=capture",
       "+test=overflow",
-      "+test=rate_change",
+      "+test=rate_change+restart_phase",
       "+test=short_stop",
       "+test=gate_pulse",
       "+test=start",

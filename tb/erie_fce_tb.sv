@@ -142,6 +142,27 @@ module erie_fce_tb;
   bit          record_times = 1'b0;
   realtime     match_times [CHANNELS][$];
 
+  // torn-sample watch
+  localparam int TORN_BOTH = 0;
+  localparam int TORN_OLD = 1;
+  localparam int TORN_NEW = 2;
+  bit          torn_watch [CHANNELS];
+  fce_model    model_old [CHANNELS];
+  fce_model    model_new [CHANNELS];
+  bit [31:0]   expected_old [CHANNELS][$];
+  bit [31:0]   expected_new [CHANNELS][$];
+  int          torn_class [CHANNELS][$];
+  bit          new_seen [CHANNELS];
+  int unsigned torn_samples [CHANNELS];
+  int unsigned torn_telling [CHANNELS];
+
+  // outputs that a rate-change restart may still send after its flag
+  bit [31:0]   restart_tail [CHANNELS][$];
+
+  // output edge monitor
+  bit          edge_watch [CHANNELS];
+  int unsigned edge_changes [CHANNELS];
+
   // status flags
   bit          stop_allowed [CHANNELS];
   bit          stop_until_clear [CHANNELS];
@@ -271,6 +292,12 @@ module erie_fce_tb;
       slow_restarts[c] = 0;
       new_rate_restarts[c] = 0;
       period_picks[c] = 0;
+      torn_watch[c] = 1'b0;
+      new_seen[c] = 1'b0;
+      torn_samples[c] = 0;
+      torn_telling[c] = 0;
+      edge_watch[c] = 1'b0;
+      edge_changes[c] = 0;
     end
   end
 
@@ -345,6 +372,17 @@ module erie_fce_tb;
     always @(negedge clk_ch[g]) begin
       check_output(g);
       drive_input(g);
+    end
+
+    // outputs move only with a clk_ch rising edge
+    always @(ch_out_valid[g] or ch_out_data[g]) begin
+      if (edge_watch[g] && rst_n && ch_running[g]) begin
+        edge_changes[g]++;
+        if ($realtime != rise_time[g]) begin
+          fail($sformatf("ch%0d: ch%0d_out_valid %b, ch%0d_out_data %h at %0.3f ns, %0.3f ns after the last clk_ch%0d rising edge",
+                         g, g, ch_out_valid[g], g, ch_out_data[g], $realtime, $realtime - rise_time[g], g));
+        end
+      end
     end
   end
 
@@ -564,6 +602,10 @@ module erie_fce_tb;
 
   function automatic void accept(int c, bit [31:0] sample, realtime sent);
     expected[c].push_back(model.push_sample(c, sample));
+    if (torn_watch[c]) begin
+      expected_old[c].push_back(model_old[c].push_sample(c, sample));
+      expected_new[c].push_back(model_new[c].push_sample(c, sample));
+    end
     expected_time[c].push_back(sent);
     if (first_gain_watch) begin
       first_in_cycle[c].push_back(core_cycles - release_core_cycle);
@@ -613,6 +655,8 @@ module erie_fce_tb;
   function automatic void flush(int c);
     expected[c].delete();
     expected_time[c].delete();
+    expected_old[c].delete();
+    expected_new[c].delete();
     held[c].delete();
     held_rise[c].delete();
     observed[c].delete();
@@ -624,6 +668,11 @@ module erie_fce_tb;
   function automatic void compare(int c, bit [31:0] got);
     bit [31:0] want;
     realtime sent;
+    bit good;
+    if (expected[c].size() == 0 && restart_tail[c].size() > 0) begin
+      expected[c].push_back(restart_tail[c].pop_front());
+      expected_time[c].push_back($realtime);
+    end
     if (expected[c].size() == 0) begin
       fail($sformatf("ch%0d: unexpected output %s", c, iq(got)));
       return;
@@ -633,10 +682,17 @@ module erie_fce_tb;
     if (first_gain_watch) begin
       first_out_cycle[c].push_back(core_cycles - release_core_cycle);
     end
-    if (got !== want) begin
+    if (torn_watch[c] && expected_old[c].size() > 0) begin
+      good = compare_torn(c, got);
+    end else begin
+      good = (got === want);
+      if (!good) begin
+        fail($sformatf("ch%0d: output %0d after the last reset is %s, model gives %s",
+                       c, out_index[c], iq(got), iq(want)));
+      end
+    end
+    if (!good) begin
       mismatched[c]++;
-      fail($sformatf("ch%0d: output %0d after the last reset is %s, model gives %s",
-                     c, out_index[c], iq(got), iq(want)));
     end else begin
       matched[c]++;
       if (got[31:16] == 16'h7fff || got[31:16] == 16'h8000 || got[15:0] == 16'h7fff || got[15:0] == 16'h8000) begin
@@ -650,6 +706,34 @@ module erie_fce_tb;
       end
     end
     out_index[c]++;
+  endfunction
+
+  // Accept an output only if it equals the model with every old register value or with every new one,
+  // and once a sample has taken the new values, hold every later sample to them.
+  function automatic bit compare_torn(int c, bit [31:0] got);
+    bit [31:0] old_sample = expected_old[c].pop_front();
+    bit [31:0] new_sample = expected_new[c].pop_front();
+    torn_samples[c]++;
+    if (old_sample != new_sample) begin
+      torn_telling[c]++;
+    end
+    if (got === new_sample) begin
+      torn_class[c].push_back(old_sample == new_sample ? TORN_BOTH : TORN_NEW);
+      new_seen[c] = new_seen[c] || old_sample != new_sample;
+    end else if (got === old_sample) begin
+      torn_class[c].push_back(TORN_OLD);
+      if (new_seen[c]) begin
+        fail($sformatf("ch%0d: output %0d after the last reset is %h, the old registers' sample, after a sample that took the new ones (new gives %h)",
+                       c, out_index[c], got, new_sample));
+        return 1'b0;
+      end
+    end else begin
+      torn_class[c].push_back(-1);
+      fail($sformatf("ch%0d: output %0d after the last reset is %h %s, torn: the model gives %h %s with the old registers and %h %s with the new",
+                     c, out_index[c], got, iq(got), old_sample, iq(old_sample), new_sample, iq(new_sample)));
+      return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   function automatic void check_output(int c);
@@ -1293,11 +1377,18 @@ module erie_fce_tb;
     clear_seen[c] = 1'b0;
     wait_packets(post_cfg(c, CFG_RATE, rate_word(log_r1, log_r2)));
     wait_stop_shown(c, 20);
+
+    // The clk_ch side enters reset two clk_ch edges after the flag, so up to two buffered samples still come out.
+    restart_tail[c].delete();
+    for (int i = 0; i < 2 && i < expected[c].size(); i++) begin
+      restart_tail[c].push_back(expected[c][i]);
+    end
     flush(c);
     model.channel_restart(c);
     restarts[c]++;
     restart_rise[c] = ch_rises[c];
     wait_clear_shown(c, RESTART_HOLD + 400);
+    restart_tail[c].delete();
     if (clear_seen[c] && stop_length[c] < RESTART_HOLD) begin
       fail($sformatf("ch%0d: rate change held the stop flag for %0d core cycles", c, stop_length[c]));
     end
@@ -2627,6 +2718,293 @@ module erie_fce_tb;
     end
   endtask
 
+  // Torn samples
+
+  localparam int TORN_LIVE_TRIALS = 48;
+  localparam int TORN_GATED_TRIALS = 24;
+  localparam bit [31:0] TORN_DELAY_A = 32'h01db_0003;
+  localparam bit [31:0] TORN_DELAY_B = 32'h0fcb_0001;
+
+  int unsigned torn_writes [CHANNELS];
+  int unsigned torn_switches [CHANNELS];
+  int unsigned torn_frozen [CHANNELS];
+
+  // Copy the model twice, once to keep the registers as they are and once to take the writes.
+  function automatic void torn_arm(int c);
+    model_old[c] = new model;
+    model_new[c] = new model;
+    expected_old[c].delete();
+    expected_new[c].delete();
+    torn_class[c].delete();
+    new_seen[c] = 1'b0;
+    torn_watch[c] = 1'b1;
+  endfunction
+
+  function automatic void torn_disarm(int c);
+    torn_watch[c] = 1'b0;
+    model_old[c] = null;
+    model_new[c] = null;
+  endfunction
+
+  function automatic string torn_pattern(int c);
+    string line = "";
+    foreach (torn_class[c][i]) begin
+      case (torn_class[c][i])
+        TORN_OLD: line = {line, "o"};
+        TORN_NEW: line = {line, "n"};
+        TORN_BOTH: line = {line, "="};
+        default: line = {line, "x"};
+      endcase
+    end
+    return line;
+  endfunction
+
+  function automatic int torn_count(int c, int kind);
+    int count = 0;
+    foreach (torn_class[c][i]) begin
+      if (torn_class[c][i] == kind) count++;
+    end
+    return count;
+  endfunction
+
+  // the last sample of a trial must have taken the write
+  function automatic void torn_expect_new_at_end(int c, string what);
+    int last = torn_class[c].size() - 1;
+    if (last < 0) begin
+      fail($sformatf("ch%0d: no output checked after the %s write", c, what));
+    end else if (torn_class[c][last] == TORN_OLD) begin
+      fail($sformatf("ch%0d: output %0d after the last reset still ignores the %s write (%s)",
+                     c, out_index[c] - 1, what, torn_pattern(c)));
+    end
+  endfunction
+
+  // Start a stream of eight inputs from an idle channel and write the register offset core cycles
+  // after the first input is offered. Offsets 0 to 47 cover four sample periods.
+  task automatic torn_live(int c, int p, bit shift_writes);
+    bit [31:0] values [2];
+    bit [7:0] address;
+    string what;
+    int unsigned first;
+    realtime deadline;
+    if (shift_writes) begin
+      values = '{32'd0, 32'd3};
+      address = CFG_SHIFT + p;
+      what = $sformatf("CFG_SHIFT[%0d]", p);
+    end else begin
+      values = '{TORN_DELAY_A, TORN_DELAY_B};
+      address = CFG_DELAY + p;
+      what = $sformatf("CFG_DELAY[%0d]", p);
+    end
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    wait_packets(post_cfg(c, address, values[0]));
+    for (int offset = 0; offset < TORN_LIVE_TRIALS; offset++) begin
+      wait_core(40);
+      torn_arm(c);
+      model_new[c].cfg_write(c, address, values[(offset + 1) % 2]);
+
+      first = offered[c];
+      offer_budget[c] = 8;
+      enable_input(c);
+      deadline = $realtime + 20000.0;
+      while (offered[c] == first && $realtime < deadline) begin
+        @(posedge clk_core);
+      end
+      wait_core(offset);
+      wait_packets(post_cfg(c, address, values[(offset + 1) % 2]));
+      torn_writes[c]++;
+
+      while (offer_budget[c] > 0 && $realtime < deadline) begin
+        #5;
+      end
+      in_enable[c] = 1'b0;
+      offer_budget[c] = -1;
+      wait_drain(c);
+      wait_rises(c, 2);
+      torn_expect_new_at_end(c, what);
+      if (torn_count(c, TORN_OLD) > 0 && torn_count(c, TORN_NEW) > 0) begin
+        torn_switches[c]++;
+      end
+      $display("%0.3f ns: ch%0d %s = %h, %0d core cycles into the stream: %s", $realtime, c, what,
+               values[(offset + 1) % 2], offset, torn_pattern(c));
+      torn_disarm(c);
+    end
+  endtask
+
+  // From a restart while gated, with eight samples waiting, run the root clock for a swept number of
+  // edges, so that the gate closes at every cycle of two sample periods. Write CFG_DELAY and CFG_LOS_I
+  // while the gate is closed, then ungate for good.
+  task automatic torn_gated(int c, int p);
+    bit [31:0] delays [2] = '{TORN_DELAY_A, TORN_DELAY_B};
+    bit [31:0] gains [2] = '{32'h0001_0000, 32'h0003_6000};
+    int edges;
+    int pulses;
+    int long_pulses;
+    int shown;
+    int old_after;
+    int kept [int];
+    int unsigned ticket;
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    wait_packets(post_cfg(c, CFG_DELAY + p, delays[0]));
+    wait_packets(post_cfg(c, CFG_LOS_I + p, gains[0]));
+    wait_packets(post_gate(c, 1'b1));
+    wait_core(300);
+    for (int trial = 0; trial < TORN_GATED_TRIALS; trial++) begin
+      edges = PULSE_FIRST + trial;
+      pulses = (edges + PULSE_SHORT) / (PULSE_SHORT + 1);
+      long_pulses = edges - PULSE_SHORT * pulses;
+      rate_restart(c, 4 - trial % 2, 3);
+      torn_arm(c);
+      model_new[c].cfg_write(c, CFG_DELAY + p, delays[(trial + 1) % 2]);
+      model_new[c].cfg_write(c, CFG_LOS_I + p, gains[(trial + 1) % 2]);
+      offer_burst(c, 8);
+      wait_rises(c, 3);
+
+      // freeze a sample part-way through its period
+      for (int i = 0; i < pulses; i++) begin
+        gate_pulse(c, (i * long_pulses) % pulses < long_pulses);
+      end
+      wait_rises(c, 12);
+      shown = torn_class[c].size();
+
+      // write while gated, then ungate
+      ticket = post_cfg(c, CFG_DELAY + p, delays[(trial + 1) % 2]);
+      ticket = post_cfg(c, CFG_LOS_I + p, gains[(trial + 1) % 2]);
+      wait_packets(ticket);
+      torn_writes[c] += 2;
+      wait_core(20);
+      wait_packets(post_gate(c, 1'b0));
+      wait_drain(c);
+
+      // Outputs before the ungate must keep the old values, and at most three samples started before
+      // the gate may keep them after it.
+      old_after = 0;
+      for (int i = 0; i < torn_class[c].size(); i++) begin
+        if (i < shown && torn_class[c][i] == TORN_NEW) begin
+          fail($sformatf("ch%0d: output %0d of trial %0d came out before the ungate with the values written while gated (%s)",
+                         c, i, trial, torn_pattern(c)));
+        end
+        if (i >= shown && torn_class[c][i] == TORN_OLD) begin
+          old_after++;
+        end
+      end
+      if (old_after > 3) begin
+        fail($sformatf("ch%0d: %0d samples after the ungate of trial %0d kept the old values (%s)",
+                       c, old_after, trial, torn_pattern(c)));
+      end
+      if (old_after > 0) begin
+        torn_frozen[c]++;
+      end
+      kept[edges] = shown + old_after;
+      $display("%0.3f ns: ch%0d gate closed after %0d root clock edges, %0d outputs before the ungate: %s",
+               $realtime, c, edges, shown, torn_pattern(c));
+      torn_disarm(c);
+      wait_packets(post_gate(c, 1'b1));
+      wait_core(100);
+    end
+
+    // Samples started before the gate keep the old values, so twelve more edges keep one more.
+    foreach (kept[e]) begin
+      if (kept.exists(e + SAMPLE_CYCLES) && kept[e] < 8 && kept[e + SAMPLE_CYCLES] != kept[e] + 1) begin
+        fail($sformatf("ch%0d: %0d samples kept the old values after %0d root clock edges but %0d after %0d",
+                       c, kept[e], e, kept[e + SAMPLE_CYCLES], e + SAMPLE_CYCLES));
+      end
+      if (kept.exists(e - 1) && kept[e] < kept[e - 1]) begin
+        fail($sformatf("ch%0d: %0d samples kept the old values after %0d root clock edges, %0d after one edge less",
+                       c, kept[e], e, kept[e - 1]));
+      end
+    end
+
+    wait_packets(post_gate(c, 1'b0));
+    enable_input(c);
+    wait_outputs(c, 20);
+    if (torn_frozen[c] == 0) begin
+      fail($sformatf("ch%0d: no trial left a frozen sample with the old values after the ungate", c));
+    end
+  endtask
+
+  task automatic test_torn();
+    power_up();
+    bring_up();
+
+    // Path 1 of channel 2 and path 2 of channel 3 pass the input at unit gain, so that a delay
+    // change moves every output. Path 0 of channel 0 draws at its first job, so its gain is live early.
+    wait_packets(post_cfg(2, CFG_LOS_I + 1, 32'h0001_0000));
+    wait_packets(post_cfg(2, CFG_LOS_Q + 1, 32'd0));
+    wait_packets(post_cfg(3, CFG_LOS_I + 2, 32'h0001_0000));
+    wait_packets(post_cfg(3, CFG_LOS_Q + 2, 32'd0));
+    wait_packets(post_cfg(0, CFG_LOS_I + 0, 32'd0));
+    wait_packets(post_cfg(0, CFG_LOS_Q + 0, 32'd0));
+    for (int c = 0; c < CHANNELS; c++) begin
+      enable_input(c);
+    end
+    wait_outputs(0, 140);
+
+    fork
+      torn_live(2, 1, 1'b0);
+      torn_live(0, 0, 1'b1);
+      torn_gated(3, 2);
+    join
+    wait_outputs(1, 20);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (torn_writes[c] > 0) begin
+        $display("torn summary: ch%0d %0d writes, %0d samples checked against both register sets, %0d told them apart, %0d trials switched mid-stream, %0d kept a frozen sample",
+                 c, torn_writes[c], torn_samples[c], torn_telling[c], torn_switches[c], torn_frozen[c]);
+        if (torn_telling[c] == 0) begin
+          fail($sformatf("ch%0d: no checked sample differs between the old and new registers", c));
+        end
+      end
+    end
+  endtask
+
+  // Restart phase
+
+  localparam int RESTART_PHASES = 16;
+
+  // Restart the channel by rate changes written at swept phases of clk_ch, with the monitor on.
+  task automatic restart_phases(int c);
+    realtime offset;
+    wait_outputs(c, 20);
+    edge_watch[c] = 1'b1;
+    for (int phase = 0; phase < RESTART_PHASES; phase++) begin
+      wait_outputs(c, 6);
+      in_enable[c] = 1'b0;
+      if (ch_out_data[c] == 32'd0) begin
+        fail($sformatf("ch%0d: output data is zero before restart %0d, so a clear cannot show", c, phase));
+      end
+      @(posedge clk_ch[c]);
+      offset = ch_period[c] * phase / RESTART_PHASES;
+      #(offset);
+      rate_restart(c, 4 - phase % 2, 3);
+      $display("%0.3f ns: ch%0d rate change written %0.3f ns after a clk_ch edge, output data now %h, %0d output changes watched",
+               $realtime, c, offset, ch_out_data[c], edge_changes[c]);
+      awaiting_first[c] = 1'b1;
+      enable_input(c);
+    end
+    wait_outputs(c, 20);
+    edge_watch[c] = 1'b0;
+  endtask
+
+  task automatic test_restart_phase();
+    power_up();
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b1);
+    end
+    clock_stop(3, 1000.0, CH_SLOW_NS, 1'b0, 0);
+    for (int c = 0; c < 3; c++) begin
+      enable_input(c);
+    end
+    fork
+      restart_phases(1);
+      restart_phases(3);
+    join
+    $display("restart_phase summary: ch1 (%0.1f ns) %0d and ch3 (%0.1f ns) %0d output changes, all at clk_ch rising edges unless reported",
+             ch_period[1], edge_changes[1], ch_period[3], edge_changes[3]);
+  endtask
+
   // Run
 
   function automatic realtime watchdog_for(string name);
@@ -2638,6 +3016,8 @@ module erie_fce_tb;
       "start": return 400000.0;
       "config": return 500000.0;
       "round_edges": return 400000.0;
+      "torn": return 400000.0;
+      "restart_phase": return 300000.0;
       default: return 300000.0;
     endcase
   endfunction
@@ -2699,6 +3079,8 @@ module erie_fce_tb;
       "gate_pulse": test_gate_pulse();
       "seed_race": test_seed_race();
       "round_edges": test_round_edges();
+      "torn": test_torn();
+      "restart_phase": test_restart_phase();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
