@@ -131,6 +131,9 @@ module erie_fce_tb;
   bit          gated_quiet [CHANNELS];
   bit          awaiting_first [CHANNELS];
   int unsigned restart_rise [CHANNELS];
+  int unsigned status_stop_rise [CHANNELS];
+  realtime     status_stop_time [CHANNELS];
+  bit          reset_bound [CHANNELS];
   int unsigned outputs [CHANNELS];
   int unsigned matched [CHANNELS];
   int unsigned mismatched [CHANNELS];
@@ -240,6 +243,9 @@ module erie_fce_tb;
       gated_quiet[c] = 1'b0;
       awaiting_first[c] = 1'b0;
       restart_rise[c] = 0;
+      status_stop_rise[c] = 0;
+      status_stop_time[c] = 0;
+      reset_bound[c] = 1'b0;
       outputs[c] = 0;
       matched[c] = 0;
       mismatched[c] = 0;
@@ -345,6 +351,12 @@ module erie_fce_tb;
     always @(negedge clk_ch[g]) begin
       check_output(g);
       drive_input(g);
+    end
+
+    // clk_ch rising edges counted when pkt_status shows a stop
+    always @(posedge pkt_status[g]) begin
+      status_stop_rise[g] = ch_rises[g];
+      status_stop_time[g] = $realtime;
     end
   end
 
@@ -673,6 +685,11 @@ module erie_fce_tb;
     end
     got = ch_out_data[c];
     outputs[c]++;
+    if (reset_bound[c] && ch_rises[c] >= status_stop_rise[c] + 3) begin
+      fail($sformatf("ch%0d: output %s on clk_ch rising edge %0d after pkt_status[%0d] rose at %0.3f ns, after the converter reset of a rate change",
+                     c, iq(got), ch_rises[c] - status_stop_rise[c], c, status_stop_time[c]));
+      return;
+    end
     if (awaiting_first[c]) begin
       awaiting_first[c] = 1'b0;
       cycles = ch_rises[c] - restart_rise[c];
@@ -1286,23 +1303,42 @@ module erie_fce_tb;
     enable_input(c);
   endtask
 
+  // Keep the old queue until the converter reset, which a rate change on a running clock asserts on
+  // a clk_ch edge: samples already in the output buffer still leave and match the old queue. By the
+  // third rising edge after pkt_status shows the flag the reset has asserted, so the output stays low.
+  task automatic wait_converter_reset(int c);
+    reset_bound[c] = 1'b1;
+    while (ch_rises[c] < status_stop_rise[c] + 3) begin
+      @(negedge clk_ch[c]);
+    end
+
+    // let this edge's output check run before the flush
+    #1;
+  endtask
+
   // write a changed rate and follow the restart until the converter side has left reset
   task automatic rate_restart(int c, int log_r1, int log_r2);
+    int unsigned shown_outputs;
     stop_allowed[c] = 1'b1;
     stop_seen[c] = 1'b0;
     clear_seen[c] = 1'b0;
     wait_packets(post_cfg(c, CFG_RATE, rate_word(log_r1, log_r2)));
     wait_stop_shown(c, 20);
+    restart_rise[c] = ch_rises[c];
+    shown_outputs = outputs[c];
+    wait_converter_reset(c);
+    $display("%0.3f ns: ch%0d rate change restart, old outputs after the stop flag %0d, flushed %0d",
+             $realtime, c, outputs[c] - shown_outputs, expected[c].size());
     flush(c);
     model.channel_restart(c);
     restarts[c]++;
-    restart_rise[c] = ch_rises[c];
     wait_clear_shown(c, RESTART_HOLD + 400);
     if (clear_seen[c] && stop_length[c] < RESTART_HOLD) begin
       fail($sformatf("ch%0d: rate change held the stop flag for %0d core cycles", c, stop_length[c]));
     end
     wait_rises(c, 4);
     stop_allowed[c] = 1'b0;
+    reset_bound[c] = 1'b0;
   endtask
 
   // Tests
@@ -2024,17 +2060,7 @@ module erie_fce_tb;
     ticket = post_cfg(c, CFG_LOS_Q + PATHS - 1, 32'd9000);
     wait_packets(ticket);
     if (rate_change) begin
-      stop_allowed[c] = 1'b1;
-      stop_seen[c] = 1'b0;
-      clear_seen[c] = 1'b0;
-      wait_packets(post_cfg(c, CFG_RATE, rate_word(3, 3)));
-      wait_stop_shown(c, 20);
-      model.channel_restart(c);
-      restarts[c]++;
-      flush(c);
-      wait_clear_shown(c, RESTART_HOLD + 400);
-      wait_rises(c, 4);
-      stop_allowed[c] = 1'b0;
+      rate_restart(c, 3, 3);
     end else begin
       wait_packets(post_cfg(c, CFG_RATE, rate_word(4, 3)));
     end
