@@ -108,6 +108,12 @@ bench-gatesim1).
        gated and stopped channels, including delays 0, 1 and 1,020, a write of 1,023, clamped rates and ignored
        addresses
      - outputs equal to the model after the ungate or restart, the delay saturation (review rows 2 and 4)
+   * - ``+test=torn`` (run behind ``+test=config``)
+     - writes ``CFG_DELAY`` and ``CFG_SHIFT`` of running channels at 48 phases of a sample stream, so that writes land
+       between the I and Q items of their path, and writes ``CFG_DELAY`` and ``CFG_LOS_I`` of a channel whose root
+       gate holds a sample period part-way, the gate closed 72 to 95 root edges after a restart
+     - each output equal to the model with every old register value or with every new one, never old after new; after
+       GATE(0) at most three outputs with the old values, one more for every 12 more root edges before the gate
    * - ``+test=capture``
      - sends random capture words and applies the chip reset in mid-traffic
      - ``cap_out_*`` equal to ``cap_in_*`` two ``clk_bus`` cycles earlier, ``cap_out_valid`` low in reset, a word taken
@@ -127,8 +133,13 @@ bench-gatesim1).
        the model
    * - ``+test=rate_change``
      - changes ``L1`` and ``L2`` on running channels, and writes a rate that clamps to the current one
-     - a restart only on a real change, the stop flag held for at least 40 core cycles, outputs equal to the model
-       with ``channel_restart`` after the change (review row 11)
+     - a restart only on a real change, the stop flag held for at least 40 core cycles, the old samples that leave
+       before the converter side's reset equal to the model and none from the third ``clk_chN`` edge after
+       ``pkt_status[N]`` rises, outputs equal to the model with ``channel_restart`` after the change (review row 11)
+   * - ``+test=restart_phase`` (run behind ``+test=rate_change``)
+     - restarts channel 1 at 40 MHz and channel 3 at 10 MHz by rate changes written at 16 phases of the ``clk_chN``
+       period, with a line-of-sight tap so that the outputs are not zero
+     - ``chN_out_valid`` and ``chN_out_data`` change only in the time step of a ``clk_chN`` rising edge
    * - ``+test=short_stop``
      - stops each channel clock eight times for just over the detection time
      - the channel is restarted with reinitialized fading state and matches the model after the restart (review row 9)

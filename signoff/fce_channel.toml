@@ -85,7 +85,7 @@ reason = "the stop detector's toggle flop, which flips on every converter clock 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_stop_detect.stop_flag"]
+from = ["sts_stopped"]
 to = ["u_clocking.u_sync_stop.stage1*"]
 reason = "the stop flag, which a restart on a running converter clock turns into a reset asserted on clk_ch"
 
@@ -147,7 +147,7 @@ reason = "chip reset, asserted asynchronously and released by the converter cloc
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_stop_detect.stop_idle"]
+from = ["stop_idle"]
 to = ["u_clocking.u_reset_ch.stage*"]
 reason = "a stopped converter clock holds the converter side in reset through the same synchronizer as the chip reset"
 
