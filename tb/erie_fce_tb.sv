@@ -149,13 +149,16 @@ module erie_fce_tb;
   localparam int TORN_BOTH = 0;
   localparam int TORN_OLD = 1;
   localparam int TORN_NEW = 2;
+  localparam int TORN_FIRST = 3;
   bit          torn_watch [CHANNELS];
   fce_model    model_old [CHANNELS];
+  fce_model    model_first [CHANNELS];
   fce_model    model_new [CHANNELS];
   bit [31:0]   expected_old [CHANNELS][$];
+  bit [31:0]   expected_first [CHANNELS][$];
   bit [31:0]   expected_new [CHANNELS][$];
   int          torn_class [CHANNELS][$];
-  bit          new_seen [CHANNELS];
+  int          torn_stage [CHANNELS];
   int unsigned torn_samples [CHANNELS];
   int unsigned torn_telling [CHANNELS];
 
@@ -296,7 +299,7 @@ module erie_fce_tb;
       new_rate_restarts[c] = 0;
       period_picks[c] = 0;
       torn_watch[c] = 1'b0;
-      new_seen[c] = 1'b0;
+      torn_stage[c] = 0;
       torn_samples[c] = 0;
       torn_telling[c] = 0;
       edge_watch[c] = 1'b0;
@@ -614,6 +617,9 @@ module erie_fce_tb;
     if (torn_watch[c]) begin
       expected_old[c].push_back(model_old[c].push_sample(c, sample));
       expected_new[c].push_back(model_new[c].push_sample(c, sample));
+      if (model_first[c] != null) begin
+        expected_first[c].push_back(model_first[c].push_sample(c, sample));
+      end
     end
     expected_time[c].push_back(sent);
     if (first_gain_watch) begin
@@ -665,6 +671,7 @@ module erie_fce_tb;
     expected[c].delete();
     expected_time[c].delete();
     expected_old[c].delete();
+    expected_first[c].delete();
     expected_new[c].delete();
     held[c].delete();
     held_rise[c].delete();
@@ -714,30 +721,60 @@ module erie_fce_tb;
   endfunction
 
   // Accept an output only if it equals the model with every old register value or with every new one,
-  // and once a sample has taken the new values, hold every later sample to them.
+  // and once a sample has taken the new values, hold every later sample to them. Where two packets
+  // write, the model with only the first write is a third stage between the two; a sample with the
+  // second write but not the first matches none of the three.
   function automatic bit compare_torn(int c, bit [31:0] got);
-    bit [31:0] old_sample = expected_old[c].pop_front();
-    bit [31:0] new_sample = expected_new[c].pop_front();
+    bit [31:0] stages [3];
+    bit        staged = model_first[c] != null;
+    int        stage = -1;
+    int        behind = -1;
+    stages[0] = expected_old[c].pop_front();
+    stages[2] = expected_new[c].pop_front();
+    stages[1] = staged ? expected_first[c].pop_front() : stages[2];
     torn_samples[c]++;
-    if (old_sample != new_sample) begin
+    if (stages[0] != stages[2]) begin
       torn_telling[c]++;
     end
-    if (got === new_sample) begin
-      torn_class[c].push_back(old_sample == new_sample ? TORN_BOTH : TORN_NEW);
-      new_seen[c] = new_seen[c] || old_sample != new_sample;
-    end else if (got === old_sample) begin
-      torn_class[c].push_back(TORN_OLD);
-      if (new_seen[c]) begin
-        fail($sformatf("ch%0d: output %0d after the last reset is %h, the old registers' sample, after a sample that took the new ones (new gives %h)",
-                       c, out_index[c], got, new_sample));
-        return 1'b0;
+
+    // lowest stage at or above the last one reached
+    for (int s = 2; s >= 0; s--) begin
+      if ((s != 1 || staged) && got === stages[s]) begin
+        if (s >= torn_stage[c]) begin
+          stage = s;
+        end else if (behind < 0) begin
+          behind = s;
+        end
       end
-    end else begin
+    end
+
+    if (stage < 0 && behind < 0) begin
       torn_class[c].push_back(-1);
-      fail($sformatf("ch%0d: output %0d after the last reset is %h %s, torn: the model gives %h %s with the old registers and %h %s with the new",
-                     c, out_index[c], got, iq(got), old_sample, iq(old_sample), new_sample, iq(new_sample)));
+      if (staged) begin
+        fail($sformatf("ch%0d: output %0d after the last reset is %h %s, torn: the model gives %h %s with the old registers, %h %s with the first write only and %h %s with both",
+                       c, out_index[c], got, iq(got), stages[0], iq(stages[0]), stages[1], iq(stages[1]),
+                       stages[2], iq(stages[2])));
+      end else begin
+        fail($sformatf("ch%0d: output %0d after the last reset is %h %s, torn: the model gives %h %s with the old registers and %h %s with the new",
+                       c, out_index[c], got, iq(got), stages[0], iq(stages[0]), stages[2], iq(stages[2])));
+      end
       return 1'b0;
     end
+
+    if (got === stages[2]) begin
+      torn_class[c].push_back(stages[0] == stages[2] ? TORN_BOTH : TORN_NEW);
+    end else if (stage == 1 || behind == 1) begin
+      torn_class[c].push_back(TORN_FIRST);
+    end else begin
+      torn_class[c].push_back(TORN_OLD);
+    end
+    if (stage < 0) begin
+      fail($sformatf("ch%0d: output %0d after the last reset is %h, the sample of %s, after a sample that took %s (new gives %h)",
+                     c, out_index[c], got, behind == 0 ? "the old registers" : "the first write only",
+                     torn_stage[c] == 2 ? "the new ones" : "the first write", stages[2]));
+      return 1'b0;
+    end
+    torn_stage[c] = stage;
     return 1'b1;
   endfunction
 
@@ -2734,6 +2771,7 @@ module erie_fce_tb;
 
   localparam int TORN_LIVE_TRIALS = 48;
   localparam int TORN_GATED_TRIALS = 24;
+  localparam int TORN_PAIR_TRIALS = 36;
   localparam bit [31:0] TORN_DELAY_A = 32'h01db_0003;
   localparam bit [31:0] TORN_DELAY_B = 32'h0fcb_0001;
 
@@ -2744,17 +2782,20 @@ module erie_fce_tb;
   // Copy the model twice, once to keep the registers as they are and once to take the writes.
   function automatic void torn_arm(int c);
     model_old[c] = new model;
+    model_first[c] = null;
     model_new[c] = new model;
     expected_old[c].delete();
+    expected_first[c].delete();
     expected_new[c].delete();
     torn_class[c].delete();
-    new_seen[c] = 1'b0;
+    torn_stage[c] = 0;
     torn_watch[c] = 1'b1;
   endfunction
 
   function automatic void torn_disarm(int c);
     torn_watch[c] = 1'b0;
     model_old[c] = null;
+    model_first[c] = null;
     model_new[c] = null;
   endfunction
 
@@ -2764,6 +2805,7 @@ module erie_fce_tb;
       case (torn_class[c][i])
         TORN_OLD: line = {line, "o"};
         TORN_NEW: line = {line, "n"};
+        TORN_FIRST: line = {line, "f"};
         TORN_BOTH: line = {line, "="};
         default: line = {line, "x"};
       endcase
@@ -2779,25 +2821,50 @@ module erie_fce_tb;
     return count;
   endfunction
 
-  // the last sample of a trial must have taken the write
+  // the last sample of a trial must have taken every write
   function automatic void torn_expect_new_at_end(int c, string what);
     int last = torn_class[c].size() - 1;
     if (last < 0) begin
       fail($sformatf("ch%0d: no output checked after the %s write", c, what));
-    end else if (torn_class[c][last] == TORN_OLD) begin
+    end else if (torn_class[c][last] == TORN_OLD || torn_class[c][last] == TORN_FIRST) begin
       fail($sformatf("ch%0d: output %0d after the last reset still ignores the %s write (%s)",
                      c, out_index[c] - 1, what, torn_pattern(c)));
     end
   endfunction
 
-  // Start a stream of eight inputs from an idle channel and write the register offset core cycles
-  // after the first input is offered. Offsets 0 to 47 cover four sample periods.
+  // Start a stream of eight inputs from an idle channel and post the writes back to back, offset core
+  // cycles after the first input is offered. The models must be armed before.
+  task automatic torn_stream(int c, int offset, bit [7:0] addresses [$], bit [31:0] values [$]);
+    int unsigned first = offered[c];
+    int unsigned ticket;
+    realtime deadline;
+    offer_budget[c] = 8;
+    enable_input(c);
+    deadline = $realtime + 20000.0;
+    while (offered[c] == first && $realtime < deadline) begin
+      @(posedge clk_core);
+    end
+    wait_core(offset);
+    foreach (addresses[i]) begin
+      ticket = post_cfg(c, addresses[i], values[i]);
+    end
+    wait_packets(ticket);
+    torn_writes[c] += addresses.size();
+
+    while (offer_budget[c] > 0 && $realtime < deadline) begin
+      #5;
+    end
+    in_enable[c] = 1'b0;
+    offer_budget[c] = -1;
+    wait_drain(c);
+    wait_rises(c, 2);
+  endtask
+
+  // Write one register at swept offsets into the stream. Offsets 0 to 47 cover four sample periods.
   task automatic torn_live(int c, int p, bit shift_writes);
     bit [31:0] values [2];
     bit [7:0] address;
     string what;
-    int unsigned first;
-    realtime deadline;
     if (shift_writes) begin
       values = '{32'd0, 32'd3};
       address = CFG_SHIFT + p;
@@ -2814,25 +2881,7 @@ module erie_fce_tb;
       wait_core(40);
       torn_arm(c);
       model_new[c].cfg_write(c, address, values[(offset + 1) % 2]);
-
-      first = offered[c];
-      offer_budget[c] = 8;
-      enable_input(c);
-      deadline = $realtime + 20000.0;
-      while (offered[c] == first && $realtime < deadline) begin
-        @(posedge clk_core);
-      end
-      wait_core(offset);
-      wait_packets(post_cfg(c, address, values[(offset + 1) % 2]));
-      torn_writes[c]++;
-
-      while (offer_budget[c] > 0 && $realtime < deadline) begin
-        #5;
-      end
-      in_enable[c] = 1'b0;
-      offer_budget[c] = -1;
-      wait_drain(c);
-      wait_rises(c, 2);
+      torn_stream(c, offset, '{address}, '{values[(offset + 1) % 2]});
       torn_expect_new_at_end(c, what);
       if (torn_count(c, TORN_OLD) > 0 && torn_count(c, TORN_NEW) > 0) begin
         torn_switches[c]++;
@@ -2936,6 +2985,57 @@ module erie_fce_tb;
     end
   endtask
 
+  // Next value for a register of the pair sweep, unlike the one in place. The line-of-sight values
+  // are 0.75 and -0.75, so that a change moves the output by well over one step.
+  function automatic bit [31:0] torn_flip(int c, bit [7:0] address);
+    int p = int'(address[3:0]);
+    case (address & 8'hf0)
+      CFG_SHIFT: return model.shift(c, p) == 3 ? 32'd0 : 32'd3;
+      CFG_LOS_I: return model.los_i(c, p) == 49152 ? 32'd0 : 32'h0000_c000;
+      default: return model.los_q(c, p) == -49152 ? 32'd0 : 32'h0003_4000;
+    endcase
+  endfunction
+
+  // Write one register kind on path 0 and then on path 1, 2 or 3 in back-to-back packets. Every path
+  // takes its registers at the start of a sample period, so no sample may take the later path's
+  // write without the path-0 one. Offsets step by one core cycle over three sample periods, and
+  // each kind and path comes back every nine trials at another phase.
+  task automatic torn_pairs(int c);
+    bit [7:0] kinds [3] = '{CFG_SHIFT, CFG_LOS_I, CFG_LOS_Q};
+    string names [3] = '{"CFG_SHIFT", "CFG_LOS_I", "CFG_LOS_Q"};
+    bit [7:0] addresses [$];
+    bit [31:0] values [$];
+    string what;
+    int p;
+    int k;
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    for (int offset = 0; offset < TORN_PAIR_TRIALS; offset++) begin
+      p = 1 + offset % 3;
+      k = (offset / 3) % 3;
+      addresses = '{kinds[k], kinds[k] + 8'(p)};
+      values = '{torn_flip(c, addresses[0]), torn_flip(c, addresses[1])};
+      what = $sformatf("%s[0] and %s[%0d]", names[k], names[k], p);
+      wait_core(40);
+
+      torn_arm(c);
+      model_first[c] = new model;
+      model_first[c].cfg_write(c, addresses[0], values[0]);
+      model_new[c].cfg_write(c, addresses[0], values[0]);
+      model_new[c].cfg_write(c, addresses[1], values[1]);
+      torn_stream(c, offset, addresses, values);
+      torn_expect_new_at_end(c, what);
+
+      if (torn_count(c, TORN_FIRST) > 0 || (torn_count(c, TORN_OLD) > 0 && torn_count(c, TORN_NEW) > 0)) begin
+        torn_switches[c]++;
+      end
+      $display("%0.3f ns: ch%0d %s = %h and %h, %0d core cycles into the stream: %s", $realtime, c, what,
+               values[0], values[1], offset, torn_pattern(c));
+      torn_disarm(c);
+    end
+    enable_input(c);
+  endtask
+
   task automatic test_torn();
     power_up();
     bring_up();
@@ -2954,9 +3054,19 @@ module erie_fce_tb;
     wait_outputs(0, 140);
 
     fork
-      torn_live(2, 1, 1'b0);
-      torn_live(0, 0, 1'b1);
-      torn_gated(3, 2);
+      begin
+        torn_live(2, 1, 1'b0);
+        torn_pairs(2);
+      end
+      begin
+        torn_live(0, 0, 1'b1);
+        torn_pairs(0);
+      end
+      torn_pairs(1);
+      begin
+        torn_gated(3, 2);
+        torn_pairs(3);
+      end
     join
     wait_outputs(1, 20);
 
