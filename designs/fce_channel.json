@@ -87,7 +87,7 @@
       "+test=short_stop",
       "+test=gate_pulse",
       "+test=start",
-      "+test=full_rate",
+      "+test=full_rate+gain_race",
       "+test=seed_race"
     ]
   },

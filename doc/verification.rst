@@ -162,6 +162,11 @@ bench-gatesim1).
      - no input dropped at the full rate and the gain buffer assertion holding (review row 8), per channel the cycle
        at which sample 64 needs the first new gain and whether it waited for it, coefficient writes that wait one and
        two cycles for the SRAM port with ``pkt_ready`` low, no word lost behind them, outputs equal to the model
+   * - ``+test=gain_race`` (run behind ``+test=full_rate``)
+     - restarts channel 0 alone 33 times, bringing its clock back at 26.0 to 30.0 ns in 0.125 ns steps with the first
+       input on the 11th rising edge, so that the pop of path 0's first gain walks across the delivery of its second
+     - outputs equal to the model for 100 outputs a trial, then all four channels at 25 ns. The run does not show at
+       the ports that a push and a pop met; a probe outside the repository saw it two to six times a run on path 0
    * - ``+test=seed_race``
      - runs channel 3 alone on a profile of Doppler sections only, so that each gain follows one draw at once. It
        gates the channel, restarts it by a clock stop and leaves four samples waiting. GATE(0), ignored

@@ -3127,6 +3127,65 @@ module erie_fce_tb;
              ch_period[1], edge_changes[1], ch_period[3], edge_changes[3]);
   endtask
 
+  // After a restart, path 0 of ch0 is the only path whose job 0 draws noise, so its entry g[1] is the
+  // only first new gain that is not zero. The engine delivers it about 55 core cycles after the first
+  // rising edge of the returning clock, while the first sample could pop g[0] from the third. The
+  // sweep holds the first input back to a fixed rising edge and moves the clk_ch period in quarter
+  // nanoseconds, so that the pop of g[0] walks across that delivery in steps of about a fifth of a core cycle.
+  localparam int GAIN_RACE_EDGE = 10;
+  localparam real GAIN_RACE_FIRST_NS = 26.0;
+  localparam real GAIN_RACE_STEP_NS = 0.125;
+  localparam int GAIN_RACE_TRIALS = 33;
+  localparam int GAIN_RACE_OUTPUTS = 100;
+
+  task automatic gain_race_trial(int c, real period);
+    int unsigned mismatched_before = mismatched[c];
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    clock_hold(c, 400.0 + $urandom_range(0, 200), period, 1'b0, 0, 1'b0);
+    stop_allowed[c] = 1'b0;
+
+    // Enable just after a falling edge, so that the first input is offered on the next one and
+    // written on rising edge GAIN_RACE_EDGE + 1, counted from 0 at the restart.
+    while (ch_rises[c] < restart_rise[c] + GAIN_RACE_EDGE) begin
+      @(negedge clk_ch[c]);
+    end
+    #1;
+    enable_input(c);
+    wait_outputs(c, GAIN_RACE_OUTPUTS);
+    $display("%0.3f ns: gain_race ch%0d at %0.3f ns, first input written %0.1f ns after the restart, %0d outputs off the model",
+             $realtime, c, period, (GAIN_RACE_EDGE + 1) * period, mismatched[c] - mismatched_before);
+  endtask
+
+  task automatic test_gain_race();
+    int unsigned ticket;
+    power_up();
+    load_coefficients(0, 6);
+    load_profiles();
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b0);
+    end
+
+    // path 0 of ch0 unshifted, so that its Q gain moves the outputs
+    ticket = post_cfg(0, CFG_SHIFT, 32'd0);
+    wait_packets(ticket);
+    for (int c = 0; c < CHANNELS; c++) begin
+      start_channel(c);
+    end
+
+    // ch0 alone, so that no other channel's jobs move the delivery
+    for (int trial = 0; trial < GAIN_RACE_TRIALS; trial++) begin
+      gain_race_trial(0, GAIN_RACE_FIRST_NS + trial * GAIN_RACE_STEP_NS);
+    end
+
+    // back to 40 MHz, then every channel
+    clock_stop(0, 400.0, CH_FAST_NS, 1'b0);
+    for (int c = 1; c < CHANNELS; c++) begin
+      enable_input(c);
+    end
+    run_all(100);
+  endtask
+
   // Run
 
   function automatic realtime watchdog_for(string name);
@@ -3140,6 +3199,7 @@ module erie_fce_tb;
       "round_edges": return 400000.0;
       "torn": return 400000.0;
       "restart_phase": return 300000.0;
+      "gain_race": return 600000.0;
       default: return 300000.0;
     endcase
   endfunction
@@ -3203,6 +3263,7 @@ module erie_fce_tb;
       "round_edges": test_round_edges();
       "torn": test_torn();
       "restart_phase": test_restart_phase();
+      "gain_race": test_gain_race();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
