@@ -17,7 +17,7 @@ set reset_sources {
   {^u_clocking\.u_sync_bus\.stage2/Q$} rst_bus_n
   {^u_ch\d/u_clocking\.u_reset_toggle\.stage2/Q$} rst_ch_tog_n
   {^u_ch\d/u_clocking\.u_reset_ch\.stage2/Q$} rst_ch_n
-  {^u_ch\d/u_clocking\.u_sync_stop\.q/Q$} rst_ch_n
+  {^u_ch\d/u_clocking\.stop_ch/Q(_N)?$} rst_ch_n
   {^u_ch\d/u_clocking\.dp_release/Q$} rst_dp_n
 }
 set synchronizer_stages {^(u_ch\d/)?u_clocking\.(u_sync_core|u_sync_bus|u_reset_toggle|u_reset_ch)\.stage[12]/RESET_B$}
