@@ -427,6 +427,12 @@ with 16-bit I and Q parts. The write of sample ``n`` overwrites sample ``n - 1,0
 period. A tap index below zero, older than the channel's last reset, reads as zero. The fill counter does this, because
 clearing the banks would take 256 cycles.
 
+Each sample period uses one value of every path's ``D`` and ``mu``: the delay line takes them for all paths at the
+period's first item and holds them to its last. The gain interpolators likewise take every path's shift and
+line-of-sight values at the period's start and hand them on at their launch, because the items of one sample reach
+them after the next period has started. A CFG write therefore changes a sample wholly or not at all, also when the
+root gate holds a period part-way.
+
 
 Farrow filter
 -------------
@@ -716,7 +722,10 @@ placed design of run ch-signoff4 had 606,423 um2 of cells (35,304), 0.35 percent
 and a utilization of 52.08 percent. 947 of those cells were the tree's ``sg13g2_buf_16``, the root buffer, which the
 tree builder took for every level; 593 of them were leaves driving eight sinks within 60 um. With ``sg13g2_buf_8``
 leaves (Clock trees and timing budgets) the final placed design has 593,594 um2 of cells (35,308) and a utilization
-of 51.27 percent (util-leaf1, release 1.2).
+of 51.27 percent (util-leaf1, release 1.2). The registers that hold each sample's configuration for the whole sample (Delay line,
+gain interpolators) add 414 scan flops. With them the final placed design has 638,124 um2 of cells (37,388) and a
+utilization of 54.13 percent (release-1.4), above the 52 percent of the requirements, and the locked die-area goal
+keeps the outline.
 
 .. list-table:: Partition outline derived at RTL freeze (ch-eco1)
    :header-rows: 1

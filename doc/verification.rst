@@ -65,7 +65,7 @@ every clock at its period (``clk_core`` 7.142 ns, ``clk_chN`` 25 ns unless a run
 sends packets, feeds the channels and the capture bus, and checks every output against the model. It uses only the
 ports, never reaches into ``dut``, writes no files and has a watchdog. It reports its progress as it runs and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. The runs together must finish in under 40 seconds, because gate simulation and
-mutants repeat them. They took 9.6 seconds in run bench-round1. The check takes twelve runs at most, so a run can
+mutants repeat them. They took 10.4 seconds in the top's sign-off run of release 1.4. The check takes twelve runs at most, so a run can
 chain tests with ``+``, each from its own chip reset (``+test=capture+round_edges``).
 
 Gate simulation starts every flop at a random value, and a simulated asynchronous reset acts only on an edge. A
@@ -244,13 +244,27 @@ These are listed misses and weaknesses:
 * ``+test=round_edges`` meets each rounding edge at one or two sums, in sections with no output shift. A sum that
   rounds exactly to 2^23 - 1 or to -2^23 is met but cannot fail, because a wrong saturation gives the same value.
 
-Two mutants survive, and neither can be seen at a port. A third, which saturated a sum of ``w`` in [-half, -1] to
--2^23 instead of rounding it to 0, survived until ``+test=round_edges`` was added (run bench-round1).
+In the top's draw two mutants survive, and neither can be seen at a port. A third, which saturated a sum of ``w``
+in [-half, -1] to -2^23 instead of rounding it to 0, survived until ``+test=round_edges`` was added (run
+bench-round1), and a fourth, which loaded the interpolators' held shifts on every cycle but the launch, until
+``+test=torn`` wrote two paths in one trial (release-1.4).
 
 * ``u_ch0.u_status.sts_consume[0]`` inverted makes the top see one false consume change right after the chip reset.
   That change falls in the stop window that follows the reset, where the credits are held at zero, so it is absorbed.
 * ``u_ch1.u_tap_sum.op_last`` inverted changes a redundant state that matters only for back-to-back loads of the tap
   sum, which never occur.
+
+In the partition's draw three mutants survive (release-1.4).
+
+* ``stop_idle`` stuck at 0 in the datapath reset makes a stopped clock's datapath reset wait two or three core cycles
+  for the converter side's flop. No port shows it, because the stop flag masks every pop and the datapath is reset
+  before it is released.
+* The channel clock mux's scan input stuck at 1 acts only in shift mode, which the bench does not drive.
+  ``scripts/scan_shift.sh`` shifts every chain of the final netlists on ``clk_scan``.
+* The gain buffer's push-and-pop branch at one entry, taking the stale tail into ``head_q``, is drawn on path 1. Path
+  1's first gain after a restart is zero by the job numbering, and later gains arrive about 50 core cycles after a pop
+  while the next pop is at least 768 cycles away. ``+test=gain_race`` takes the branch on path 0 and fails on the same
+  fault there.
 
 Verification also found two design faults. They are not rows of the design review, because the plan did not contain
 them.

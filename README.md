@@ -11,7 +11,7 @@ hardened once and placed four times (`u_ch0` to `u_ch3`), and the top `erie_fce`
 
 ![Routed top erie_fce](runs/erie_fce.png)
 
-The routed top `erie_fce` (release 1.3, the layout of commit d7f2ac3 from its clean run): the four partitions in two
+The routed top `erie_fce` (release 1.4, the layout of commit 0d8b7da from its run from RTL): the four partitions in two
 rows with 37.8 um channels at the north and south edges, the 350 um spine between them with the three 256x48 SRAMs
 east of the centre and the engine along the spine west of them, the noise lanes in the open bays at the west end, and
 both capture stages at the west end of the capture corridor. The routed partition of the same run is in
@@ -19,97 +19,111 @@ both capture stages at the west end of the capture corridor. The routed partitio
 
 ## Status
 
-Release 1.3 gives SIGNOFF PASS at both levels, and it removes the strict antenna deck's marker that release 1.2 left
-at `u_ch2`'s `cfg_addr[4]`. It is the layout of commit d7f2ac3: the partition with a diode beside each input port, and
-the top with useful skew at the multiplier's stage-1 registers and 37.8 um edge channels, sized for the channel ports'
-buffers, delay cells and diodes (runs/top-edge1.rst). `SIGNOFF_ARGS=--record make signoff` rebuilt both levels from
-a clean clone of d7f2ac3 into an empty build folder at 8 threads on a machine shared with a second clean run; both of
-its `signoff` steps gave SIGNOFF PASS, writing the record (`fce_channel` 29 checks, `erie_fce` 30), and `signoff run
---release` then gave **SIGNOFF PASS** at both levels on that build (`fce_channel` 30 checks, `erie_fce` 31 checks, DRC
-and LVS of the whole block included, the record compared; runs/release-1.3.rst). Of the project's own checks in that
-run, 13 of 14 steps passed (scan shift, four-state, the final netlists from nine starts, MAC equivalence, flat timing,
-clock report and utilization among them); **`scripts/reset_timing.tcl` failed**: every timed reset pin meets recovery
-and removal, but three lockup latches' RESET_B pins hang on a buffer that placement repair put on their tie-high net
-(`place27603`, `sg13g2_buf_2`; release 1.2's tie net had none), so the script finds them neither timed nor tied off. That miss is open; its fix, a tie cell of
-its own beside each lockup latch so that no repair buffers a tie net, needs a rebuild of the top and has not been made. The kit's antenna deck, made stricter as `signoff help closing` gives
-it, finds one net in the top's GDS, at a cumulative ratio of 200.6, within the 220 that may stand. `signoff/pending`
-is empty. On this machine, which replaced the one that built release 1.2, the same command from a clean clone of
-release 1.2's commit gave SIGNOFF PASS at both levels with release 1.2's record compared, the same figures to the
-digits that `signoff` prints (runs/signoff-clean2.rst). Each target names its run and the commit of the flow that
-made it.
+Release 1.4 gives SIGNOFF PASS at both levels. It is a new layout of both levels from RTL, commit 0d8b7da, which
+makes every output sample use one value of each channel register, asserts the converter-side reset of a rate-change
+restart on a `clk_chN` edge, and gives each lockup latch a tie cell of its own (runs/release-1.4.rst). In a clean
+clone of 0d8b7da with an empty build folder, at 8 threads, `make fce_channel` and `make erie_fce` built both levels
+(1,423 s and 5,097 s), `signoff run --record` gave **SIGNOFF PASS** at both levels, writing the record
+(`fce_channel` 29 checks, `erie_fce` 30), and `signoff run --release` then gave **SIGNOFF PASS** at both levels on
+that build (`fce_channel` 30 checks, `erie_fce` 31, DRC and LVS of the whole block included, the record compared).
+`make views` passed. Of the project's own checks, 8 of 9 passed: scan shift at both levels, four-state, the final
+netlists from nine starts, MAC equivalence, flat timing, the clock report and reset timing, which release 1.3 failed
+and which now finds all 14 lockup latches tied off. **The partition's
+utilization fails**: 54.13 percent against the 52 of the requirements, because the registers that hold a sample's
+configuration add 414 scan flops inside the outline that the locked die-area goal fixes.
+The kit's antenna deck, made stricter as `signoff help closing` gives it, finds one net in the top's GDS, at a
+cumulative ratio of 202.5, within the 220 that may stand, and nothing inside the partitions.
+`signoff/pending` is empty. Each target names its run and the commit of the flow that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput per channel | at least 8.75 MS/s | 11.667 MS/s (`FIGURE channel_msps`) | release-1.2 |
-| testbench runs | all pass | 12 of 12 (21 items), the rounding edges included | bench-round1, release-1.2 |
-| line and branch coverage | 90 percent each | partition 99.2 and 99.5 percent, top 98.9 and 98.6 percent | release-1.2 |
-| mutants caught | 85 percent, 70 percent control | partition 29 of 30 and 20 of 20, top 29 of 30 (96.7 percent) and 19 of 20 | release-1.2 |
-| setup and hold, partition, 5 percent OCV | no negative slack | +0.078 ns slow, +0.040 ns fast | release-1.3, d7f2ac3 |
-| DRC and LVS, partition | no marker | 0 and clean | release-1.3, d7f2ac3 |
-| partition die area | at most 1,563,723 um2 | 1,563,722 um2 (1,477.44 x 1,058.40 um, 1.396:1) | release-1.3, d7f2ac3 |
-| partition utilization | 52 percent on the final placed design | 51.32 percent | release-1.3, d7f2ac3 |
-| top die area and aspect | at most 14,125,144 um2, 2:1 | 12,943,567 um2 (5,088.00 x 2,543.94 um), 2:1, 37.8 um edge channels | release-1.3, d7f2ac3 |
-| setup, top, slow corner | no negative slack | +0.033 ns | release-1.3, d7f2ac3 |
-| hold, top, fast corner | no negative slack | +0.060 ns | release-1.3, d7f2ac3 |
-| DRC, LVS and antennas, top with the partitions' GDS | no marker | DRC 0, LVS clean, no antenna net (the partitions' inputs are not checked by `signoff`, for want of antenna values in their LEF; the stricter deck finds one net at 200.6 in the top's own logic, within 220) | release-1.3, d7f2ac3 |
-| static IR drop | 1.5 percent per level | partition 0.11 percent, top 0.21 percent | release-1.3 |
-| workload power | no limit given | partition 60.4 mW, top 300.2 mW with the partitions | release-1.3 |
-| flat timing, both levels, both modes | no negative slack | met: func setup +0.033 ns slow, hold +0.040 ns fast; shift hold +0.159 ns slow and +0.040 ns fast | release-1.3, d7f2ac3 |
-| recovery and removal, both levels, both corners | no negative slack | **missed as a check**: all 20,502 timed pins met (worst recovery +0.133 ns slow at u_engine.u_mac_q.state_capture[45], removal +0.198 ns fast; the core reset reaches the farthest partition flop with +1.658 ns), but `scripts/reset_timing.tcl` fails because three lockup latches' RESET_B pins (`scan_lockup_0`, `_3`, `_5`) hang on a buffer that placement repair put on the tie-high net, so they are neither timed nor seen as tied off; release 1.2 passed with all 14 lockup latches tied directly (signoff-clean2) | release-1.3, d7f2ac3 |
-| port budgets (packet, channel, capture) | met at both corners | all met; packet inputs (`pkt_data`, `pkt_valid`) setup +0.616 ns slow and hold +0.238 ns fast, partition core inputs hold +0.101 ns fast, `cap_out` setup +0.628 ns | release-1.3, d7f2ac3 |
-| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 5.113 to 5.616 ns, skew 0.503 ns (slow); 0.226 ns (fast) | release-1.3, d7f2ac3 |
-| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 0.998 to 1.202 ns, skew 0.200 ns | release-1.3, d7f2ac3 |
-| clk_bus insertion and skew | 2.7 ns and 0.5 ns | 1.104 to 1.266 ns, skew 0.162 ns | release-1.3, d7f2ac3 |
-| clk_scan skew, both levels | 0.5 ns | 0.397 ns slow (6.328 to 6.725 ns), 0.176 ns fast | release-1.3, d7f2ac3 |
-| scan shift | every chain shifts | 4 chains shift at both routed levels, synchronizer stages adjacent | release-1.3 |
-| control outputs after reset | never unknown | none unknown (Icarus, four-state) | release-1.3 |
-| stop and restart of every channel | no mismatch, stop within 32 core cycles, output within 64 clk_ch cycles | 92 stops and restarts a run, 0 mismatches, stop shown within 24 core cycles, first output within 28 clk_ch cycles; RTL seeds 1 to 8, and the final netlists of both levels of releases 1.0, 1.1, 1.2 and 1.3 from nine starts (36 runs each, all BENCH PASS) | stop-restart, release-1.3 |
-| cells | about 84,000 planned | 146,830 cells at both levels without the mapper's buffers (4 x 30,406 + 25,206), 183,894 with them (synthesis) | release-1.0 (synthesis unchanged since) |
-
-Closed in this release: the strict antenna deck's marker at `u_ch2`'s `cfg_addr[4]`. The partition's input diodes
-cost the top 0.019 ns of setup at the multiplier's stage 1 (antenna-guard2); after the tree, `sg13g2_buf_2` cells
-ahead of that stage's clock leaf groups (one a group and pass, 43 in all) move its clock later, to within 0.1 ns past
-the top's latest core register (top-skew1). The top's global route then overflowed Metal5 once in the 22.68 um edge channel by `u_ch2`,
-where two rows under each partition's 67 channel pins held 128 um of row for 318 um of port buffers, hold delay cells
-and diodes; 37.8 um channels (six rows, the widest within the requirements' 40 um) route at the first try, and the
-top closed at +0.033 ns setup and +0.060 ns hold (runs/top-edge1.rst). Release 1.2's closure of the partition's
-utilization (`sg13g2_buf_8` clock leaves, runs/util-leaf1.rst) and the ECO's joint setup and electrical rounds
-(runs/top-leaf2.rst) stand.
+| throughput per channel | at least 8.75 MS/s | 11.667 MS/s (`FIGURE channel_msps`) | release-1.4 |
+| testbench runs | all pass | 12 of 12 at both levels (17 and 21 items), `torn`, `restart_phase` and `gain_race` included | release-1.4 |
+| one value of each register per output sample | no torn sample | none in `+test=torn` (live writes at 48 phases, two-path writes on every channel, writes while gated); release 1.3's RTL fails it with 32 errors | release-1.4 |
+| converter outputs on a running `clk_chN` | change only at `clk_chN` rising edges | none off the edge over 32 rate-change restarts at 16 phases, 40 and 10 MHz (`+test=restart_phase`); release 1.3's RTL fails it | release-1.4 |
+| line and branch coverage | 90 percent each | partition 99.2 and 99.5 percent, top 98.9 and 98.6 percent | release-1.4 |
+| mutants caught | 85 percent, 70 percent control | partition 28 of 30 (93.3 percent) and 19 of 20, top 29 of 30 (96.7 percent) and 19 of 20 | release-1.4 |
+| setup and hold, partition, 5 percent OCV | no negative slack | +0.366 ns slow, +0.032 ns fast | release-1.4, 0d8b7da |
+| DRC and LVS, partition | no marker | 0 and clean | release-1.4, 0d8b7da |
+| partition die area | at most 1,563,723 um2 | 1,563,722 um2 (1,477.44 x 1,058.40 um, 1.396:1) | release-1.4, 0d8b7da |
+| partition utilization | 52 percent on the final placed design | **missed: 54.13 percent** (638,124 um2 of cells and 197,954 um2 of SRAM on 1,544,483 um2 of core; 51.4 percent after detailed placement) | release-1.4, 0d8b7da |
+| top die area and aspect | at most 14,125,144 um2, 2:1 | 12,943,567 um2 (5,088.00 x 2,543.94 um), 2:1, 37.8 um edge channels | release-1.4, 0d8b7da |
+| setup, top, slow corner | no negative slack | +0.015 ns | release-1.4, 0d8b7da |
+| hold, top, fast corner | no negative slack | +0.040 ns | release-1.4, 0d8b7da |
+| DRC, LVS and antennas, top with the partitions' GDS | no marker | DRC 0, LVS clean, no antenna net (the partitions' inputs are not checked by `signoff`, for want of antenna values in their LEF; the stricter deck finds one net at 202.5 in the top's own logic, within 220) | release-1.4, 0d8b7da |
+| static IR drop | 1.5 percent per level | partition 0.11 percent, top 0.21 percent | release-1.4 |
+| workload power | no limit given | partition 64.8 mW, top 318.1 mW with the partitions | release-1.4 |
+| flat timing, both levels, both modes | no negative slack | met: func setup +0.015 ns slow, hold +0.035 ns fast; shift hold +0.142 ns slow and +0.032 ns fast | release-1.4, 0d8b7da |
+| recovery and removal, both levels, both corners | no negative slack | met: 22,158 of 22,172 reset pins timed and the 14 lockup latches tied off, none untimed; worst recovery +0.256 ns slow, removal +0.241 ns fast; the core reset reaches the farthest partition flop with +1.621 ns | release-1.4, 0d8b7da |
+| port budgets (packet, channel, capture) | met at both corners | all met; packet inputs setup +0.617 ns slow and hold +0.104 ns fast, partition core inputs hold +0.147 ns fast, `cap_out` setup +0.725 ns | release-1.4, 0d8b7da |
+| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 5.087 to 5.668 ns, skew 0.581 ns (slow); 0.225 ns (fast) | release-1.4, 0d8b7da |
+| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 1.020 to 1.275 ns, skew 0.246 ns | release-1.4, 0d8b7da |
+| clk_bus insertion and skew | 2.7 ns and 0.5 ns | 0.821 to 0.852 ns, skew 0.031 ns | release-1.4, 0d8b7da |
+| clk_scan skew, both levels | 0.5 ns | 0.486 ns slow (6.207 to 6.693 ns), 0.280 ns fast | release-1.4, 0d8b7da |
+| scan shift | every chain shifts | 4 chains shift at both routed levels, synchronizer stages adjacent | release-1.4 |
+| control outputs after reset | never unknown | none unknown (Icarus, four-state) | release-1.4 |
+| stop and restart of every channel | no mismatch, stop within 32 core cycles, output within 64 clk_ch cycles | 92 stops and restarts a run, 0 mismatches, stop shown within 24 core cycles, first output within 28 clk_ch cycles; RTL seeds 1 to 8 at 466eebb, and the final netlists of both levels of release 1.4 from nine starts (seed 1, all BENCH PASS) | stop-restart, release-1.4 |
+| cells | about 84,000 planned | 150,137 logic cells at both levels, as `signoff` counts them after synthesis (4 x 31,356 + 24,713) | release-1.4 |
 
 Not done, and known weaknesses:
 
-* `scripts/reset_timing.tcl` fails on release 1.3 (above): `scan_lockup_0`, `scan_lockup_3` and `scan_lockup_5` take
-  RESET_B from `place27603`, a buffer that repair at global placement put on `scan_lockup_tie_high`, the one tie-high
-  net of all 14 lockup latches. The pins are held high and have no recovery or removal arc, but the script counts only
-  pins driven by a tie cell as tied off. The fix is in the flow, a tie cell beside each lockup latch, and takes a
-  rebuild; the check itself was not changed.
-
+* The partition's utilization is 54.13 percent, above the 52 percent of the requirements (`scripts/utilization.tcl`
+  fails). The registers that hold every path's delay, fraction, shift and line-of-sight values for a whole sample
+  add 414 scan flops, about 43,500 um2 of cells with their tree and repair, and the partition's outline is held by
+  the locked die-area goal that was derived at 52 percent from release 1.0's RTL. The design routes without a DRC
+  marker and meets timing at this density. Holding the interpolators' values from the launch only would leave about
+  53 percent and let a write while gated reach a sample frozen before its launch (runs/release-1.4.rst).
+* A clock that returns in the few core cycles in which its stop is being declared still meets the asynchronous clear
+  of the converter side, so its outputs can clear off its edge. Any stop detected by idle time has this window, and the
+  specification (Clock stop) states it.
+* A rate-change restart on a running clock still sends the samples already in the output buffer until the converter
+  reset asserts, at most two, at the second or third `clk_chN` edge after the flag. The bench checks the bound from
+  `pkt_status[N]`, which lags the partition's flag by a cycle, so a reset one stage later could pass.
+* `+test=torn` checks that each sample is wholly old or wholly new and that the switch happens once, not the
+  documented switch point (the last old period starts in cycle 3 of the data word), because period starts are not
+  visible at the ports. The gated trials infer the frozen sample from the count of old samples after GATE(0).
+* `+test=restart_phase` sees a change of `chN_out_*` off the edge only when it falls at another time step than a
+  `clk_chN` rising edge; a `clk_core` edge in the same time step would not be seen.
+* Mutant survivors: in the partition, `stop_idle` stuck at 0 in the datapath reset (no port shows it), the channel
+  clock mux's scan input stuck at 1 (shift mode only, which `scripts/scan_shift.sh` covers on the netlists), and the
+  gain buffer's push-and-pop branch at one entry on path 1, whose first gain after a restart is zero and whose later
+  gains come well ahead of the pops (`+test=gain_race` takes the branch on path 0 only); in the top, `sts_consume[0]`
+  and `op_last` inverted, as since bench-round1 (doc/verification.rst).
 * Metal and active fill are not inserted, and the kit's density rules are not part of sign-off (the `signoff`
   command leaves density out on a design of this size). The kit's own density check (`run_drc.py --density_only`)
   fails on the partition's GDS of release 1.2: Metal1 26.1 percent, Metal2 to Metal5 5.0 to 14.8 percent against a
-  35 percent minimum, Activ 34.1 against 35, TopMetal1 5.8 and TopMetal2 0 against 25. Fill is left to the chip's
-  assembly, and the block's timing does not include its capacitance.
+  35 percent minimum, Activ 34.1 against 35, TopMetal1 5.8 and TopMetal2 0 against 25. It was not run on release 1.4.
+  Fill is left to the chip's assembly, and the block's timing does not include its capacitance.
 * Antennas across the partitions' edges are checked only by the kit's antenna deck made stricter (as `signoff help
   closing` gives it), which is not part of `signoff`: the `signoff` antenna check passes, but it does not check the
-  partitions' inputs, whose LEF has no antenna values. Release 1.2's top GDS had two nets over the 200 limit there
-  (`u_ch2`'s `cfg_addr[4]` at 269.5, over the 220 that may stand, and an SRAM input at 204.0). Release 1.3 puts a
-  diode beside each of the partition's input ports (antenna-guard2) and adds useful skew at the multiplier's stage-1
-  registers, whose stage bound the top with those diodes (top-skew1), with edge channels wide enough for the channel
-  ports' cells (top-edge1); the deck then finds one net in the top's own logic, two gates at (686.29, 817.13) um at a
-  cumulative ratio of 200.6 on Metal2 and Metal3, within 220, and nothing inside the partitions (runs/release-1.3.rst).
-* The top's Liberty model from `make views` reads up to 0.349 ns optimistic at its ports against flat timing with
-  the derates (`flow/handoff_flat.tcl` on release 1.3's views, 2 threads: FAIL against its 0.010 ns, `pkt_ready`
-  hold at the slow corner; 0.350 ns on release 1.2's), because the
-  timing-model writer leaves out the OCV derates, so integration should time the block's ports flat. Derating the
-  model cell itself does not cover it (still 0.347 ns optimistic with 5 percent on its cell delays, on release 1.2's
-  views; doc/integration.rst).
-* `doc/integration.rst` gives release 1.3's outline, partition and SRAM placement and signal pins, read from its
-  routed database; its supply-strap table, power split, flat timing figures and model comparison are release 1.2's
-  and were not measured again on release 1.3.
+  partitions' inputs, whose LEF has no antenna values. Each partition input has a diode beside its port. On release 1.4's top GDS the deck finds one net, two
+  gates at (539.6, 1034.7) and (541.0, 1032.8) um in the west bay of the top's own logic, at a cumulative ratio of
+  202.5 to Metal4 (177.2 of it on Metal4), within 220, and nothing inside the partitions (runs/release-1.4.rst).
+* The top's Liberty model from `make views` reads optimistic at its ports against flat timing with the derates,
+  because the timing-model writer leaves out the OCV derates, so integration should time the block's ports flat.
+  `flow/handoff_flat.tcl` on release 1.4's views (2 threads) fails against its 0.010 ns: the model reads up to
+  0.352 ns optimistic (`pkt_valid` setup at the slow corner; 0.349 ns on release 1.3's views). Derating the model cell itself does not cover it (still 0.347 ns optimistic with 5 percent on its
+  cell delays, on release 1.2's views; doc/integration.rst).
+* `doc/integration.rst` gives release 1.3's outline, partition and SRAM placement and signal pins, which release 1.4's
+  flow settings leave unchanged; its supply-strap table, power split, flat timing figures and model comparison are
+  release 1.2's and were not measured again.
 * The top's IR figure gives the partition instances no power; the partitions' own drop is measured in their own
   sign-off.
 * Limits that differ from the requirements are listed in the specification: the locked cell counts are twice the
   plan's estimate.
+
+## Release 1.4
+
+Release 1.4 is the layout of commit 0d8b7da, from RTL (runs/release-1.4.rst). The partition holds each sample's
+configuration for the whole sample, its converter-side reset asserts on a `clk_chN` edge for a rate-change restart
+while a stopped clock still clears it at once, and its core datapath reset waits for the converter side; each lockup
+latch has its own tie cell. The stages ran in a clean clone of 0d8b7da with an empty build folder at 8 threads:
+`make fce_channel` took 1,423 s and `make erie_fce` 5,097 s. The later commits of that clone change benches,
+documents, the partition's crossing names and a pattern of the reset timing script, and no input of a flow stage.
+`signoff run --record` passed at the partition (29 checks, 1,341 s, at 26a1e1c) and the top (30 checks, 2,405 s, at
+af905de); `make views` passed (329 s); the project's own checks ran with the command lines of `scripts/signoff.sh`;
+`signoff run --release` passed at the partition (30 checks, 1,257 s, 4 threads) and the top (31 checks, 1,050 s, 6
+threads), both at 466eebb with the record compared. A full `make signoff` of this release in one run was not made.
 
 ## Release 1.3
 
