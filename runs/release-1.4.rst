@@ -200,3 +200,11 @@ What was not run
 release 1.3: the top's model reads up to 0.3516 ns above flat timing with the derates (``pkt_valid`` setup at the
 slow corner) and up to 0.1219 ns below. The kit's density check was not run. The integration notes' supply straps, power split and flat timing figures were
 not measured again.
+
+CI and rebuild
+--------------
+
+``.ci/run`` ran on a clean clone of 099cac5 (the last commit that changed a script or a bench input before the
+records) with an empty HOME and ``NUM_THREADS=3``: 10 of 10 steps passed in 1,486 s. In the release's clone, pulled
+to 269e722, ``make all NUM_THREADS=8`` rebuilt nothing, and ``rtl/``, ``flow/``, ``constraints/`` and the Makefile
+equal those of 0d8b7da.
