@@ -166,7 +166,7 @@ if {$functional} {
   set_max_delay -ignore_clock_latency 7.142 -from [get_cells u_fifo_out.memory*] -to [get_clocks clk_ch]
   set_false_path -hold -from [get_cells u_fifo_out.memory*] -to [get_clocks clk_ch]
 
-  # Stop flag into the converter side, which the restart asserts on clk_ch
+  # Stop flag into the converter side, whose reset it asserts on clk_ch
   set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk_core] -to [synchronizer_inputs u_clocking.u_sync_stop]
   set_false_path -hold -from [get_clocks clk_core] -to [synchronizer_inputs u_clocking.u_sync_stop]
 
@@ -174,9 +174,6 @@ if {$functional} {
   set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk_ch] -to [synchronizer_inputs u_clocking.u_sync_live]
   set_false_path -hold -from [get_clocks clk_ch] -to [synchronizer_inputs u_clocking.u_sync_live]
 
-  # Clock stop into the converter reset synchronizer, which it asserts asynchronously and releases on clk_ch
-  set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk_core] -to [get_pins u_clocking.u_reset_ch.stage*/RESET_B]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_clocking.u_reset_ch.stage*/RESET_B]
 }
 
 # Scan paths on the functional clocks

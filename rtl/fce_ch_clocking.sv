@@ -10,23 +10,22 @@ module fce_ch_clocking (
   input  logic scan_en,
   input  logic ctl_gate_en,
   input  logic stop_flag,
-  input  logic stop_idle,
   output logic clk_core_free,
   output logic clk_core_gated,
   output logic clk_ch_root,
   output logic rst_ch_tog_n,
   output logic rst_ch_n,
   output logic rst_dp_n,
+  output logic rst_buf_n,
   output logic ch_in_reset
 );
 
   logic test_enable;
-  logic ch_reset_in_n;
-  logic rst_ch_clear_n;
-  logic stop_ch;
+  logic ch_run;
   logic ch_live;
   logic ch_live_core;
-  logic dp_release;
+  logic dp_run;
+  logic buf_release;
 
   // select the scan clock at both roots
   fce_clock_mux u_mux_core (
@@ -61,27 +60,17 @@ module fce_ch_clocking (
     .rst_out_n(rst_ch_tog_n)
   );
 
-  // Clear the converter side at once for a stopped clock. Mask the flag in test mode, so that a
-  // scan flop never drives the reset during shift.
-  assign ch_reset_in_n = rst_n & (~stop_idle | test_mode);
-
-  fce_reset_sync u_reset_ch (
-    .clk(clk_ch_root),
-    .rst_in_n(ch_reset_in_n),
-    .test_mode(test_mode),
-    .rst_out_n(rst_ch_clear_n)
-  );
-
-  // Assert the reset on a clk_ch edge for a restart while the clock runs, so that the converter
-  // ports change only in step with clk_ch.
+  // Reset the converter side only on a clk_ch edge, also after a stop of the clock itself, so that
+  // its ports change only in step with clk_ch. A stopped clock leaves it as it was until the clock
+  // returns. The synchronizer carries the inverted flag, so that the side starts in reset.
   fce_sync u_sync_stop (
     .clk(clk_ch_root),
     .rst_n(rst_ch_tog_n),
-    .d(stop_flag),
-    .q(stop_ch)
+    .d(~stop_flag),
+    .q(ch_run)
   );
 
-  assign rst_ch_n = rst_ch_clear_n & (~stop_ch | test_mode);
+  assign rst_ch_n = rst_ch_tog_n & (ch_run | test_mode);
 
   // report the converter side in reset
   always_ff @(posedge clk_ch_root or negedge rst_ch_n) begin
@@ -101,17 +90,21 @@ module fce_ch_clocking (
 
   assign ch_in_reset = ~ch_live_core;
 
-  // Reset the core datapath only once the converter side is seen in reset, so that each sample
-  // buffer is cleared on its converter side first and never reads a pointer that jumps back.
-  // Release it one cycle after the stop flag clears.
+  // Stop the core datapath one cycle after the flag sets, so that it no longer pushes to or pops
+  // from a buffer. Clear the buffers' core sides only once the converter side is seen in reset,
+  // because until then the converter side can still read them. Neither side then acts on a pointer
+  // that the other side's reset moved. Release both one cycle after the flag clears.
   always_ff @(posedge clk_core_free or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      dp_release <= 1'b0;
+      dp_run <= 1'b0;
+      buf_release <= 1'b0;
     end else begin
-      dp_release <= ~(stop_flag & (stop_idle | ch_in_reset | ~dp_release));
+      dp_run <= ~stop_flag;
+      buf_release <= ~(stop_flag & (ch_in_reset | ~buf_release));
     end
   end
 
-  assign rst_dp_n = dp_release | test_mode;
+  assign rst_dp_n = dp_run | test_mode;
+  assign rst_buf_n = buf_release | test_mode;
 
 endmodule

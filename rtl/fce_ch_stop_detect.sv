@@ -9,8 +9,7 @@ module fce_ch_stop_detect
   input  logic rst_core_n,
   input  logic restart,
   input  logic ch_in_reset,
-  output logic stop_flag,
-  output logic stop_idle
+  output logic stop_flag
 );
 
   localparam int IDLE_W = $clog2(STOP_IDLE_CYCLES);
@@ -78,17 +77,6 @@ module fce_ch_stop_detect
       stop_flag <= 1'b0;
     end else if (idle_expired) begin
       stop_flag <= 1'b1;
-    end
-  end
-
-  // Mark a stop of the clock itself, whose converter side is cleared at once.
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      stop_idle <= 1'b1;
-    end else if (toggle_change) begin
-      stop_idle <= 1'b0;
-    end else if (idle_expired) begin
-      stop_idle <= 1'b1;
     end
   end
 

@@ -36,8 +36,8 @@ module fce_channel
   logic                         rst_ch_tog_n;
   logic                         rst_ch_n;
   logic                         rst_dp_n;
+  logic                         rst_buf_n;
   logic                         stop_flag;
-  logic                         stop_idle;
   logic                         ch_in_reset;
   logic                         restart;
 
@@ -100,13 +100,13 @@ module fce_channel
     .scan_en(scan_en),
     .ctl_gate_en(ctl_gate_en),
     .stop_flag(stop_flag),
-    .stop_idle(stop_idle),
     .clk_core_free(clk_core_free),
     .clk_core_gated(clk_core_gated),
     .clk_ch_root(clk_ch_root),
     .rst_ch_tog_n(rst_ch_tog_n),
     .rst_ch_n(rst_ch_n),
     .rst_dp_n(rst_dp_n),
+    .rst_buf_n(rst_buf_n),
     .ch_in_reset(ch_in_reset)
   );
 
@@ -118,8 +118,7 @@ module fce_channel
     .rst_core_n(rst_core_n),
     .restart(restart),
     .ch_in_reset(ch_in_reset),
-    .stop_flag(stop_flag),
-    .stop_idle(stop_idle)
+    .stop_flag(stop_flag)
   );
 
   assign sts_stopped = stop_flag;
@@ -172,7 +171,7 @@ module fce_channel
     .wr_full(in_full),
     .wr_level(),
     .rd_clk(clk_core_gated),
-    .rd_rst_n(rst_dp_n),
+    .rd_rst_n(rst_buf_n),
     .rd_en(start),
     .rd_data(in_data),
     .rd_empty(in_empty)
@@ -180,7 +179,7 @@ module fce_channel
 
   fce_async_fifo u_fifo_out (
     .wr_clk(clk_core_gated),
-    .wr_rst_n(rst_dp_n),
+    .wr_rst_n(rst_buf_n),
     .wr_en(out_valid),
     .wr_data(out_data),
     .wr_full(out_full),

@@ -11,16 +11,16 @@ proc fail {message} {
 }
 
 # Reset of each recovery path, from its launching register. The synchronizers' own stages take the chip reset rst_n
-# straight from the port (and the clock stop at rst_ch_n), so they are grouped by endpoint instead.
+# straight from the port, so they are grouped by endpoint instead.
 set reset_sources {
   {^u_clocking\.u_sync_core\.stage2/Q$} rst_core_n
   {^u_clocking\.u_sync_bus\.stage2/Q$} rst_bus_n
   {^u_ch\d/u_clocking\.u_reset_toggle\.stage2/Q$} rst_ch_tog_n
-  {^u_ch\d/u_clocking\.u_reset_ch\.stage2/Q$} rst_ch_n
-  {^u_ch\d/u_clocking\.stop_ch/Q(_N)?$} rst_ch_n
-  {^u_ch\d/u_clocking\.dp_release/Q$} rst_dp_n
+  {^u_ch\d/u_clocking\.ch_run/Q(_N)?$} rst_ch_n
+  {^u_ch\d/u_clocking\.dp_run/Q(_N)?$} rst_dp_n
+  {^u_ch\d/u_clocking\.buf_release/Q(_N)?$} rst_buf_n
 }
-set synchronizer_stages {^(u_ch\d/)?u_clocking\.(u_sync_core|u_sync_bus|u_reset_toggle|u_reset_ch)\.stage[12]/RESET_B$}
+set synchronizer_stages {^(u_ch\d/)?u_clocking\.(u_sync_core|u_sync_bus|u_reset_toggle)\.stage[12]/RESET_B$}
 
 proc level_of {name} {
   return [expr {[string match u_ch*/* $name] ? "partitions" : "top"}]

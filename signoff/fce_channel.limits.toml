@@ -28,7 +28,10 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# Outline at RTL freeze: 52 percent utilization of the final placed design, 1,477.44 x 1,058.40 um
+# Outline: 52 percent utilization of the final placed design. Re-derived from release 1.4, whose RTL holds each
+# sample's configuration: 638,124 um2 of cells and 197,954 um2 of SRAM need 1,607,842 um2 of core, 1,627,871 um2 of
+# die with the core margin of the freeze outline (1,544,483 of 1,563,722), and 1 percent more for the tree and repair
+# of the larger outline
 [[goal]]
 figure = "die_area_um2"
-max = 1563723
+max = 1644149

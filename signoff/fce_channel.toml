@@ -85,9 +85,9 @@ reason = "the stop detector's toggle flop, which flips on every converter clock 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["sts_stopped"]
+from = ["sts_stopped", "u_stop_detect.*"]
 to = ["u_clocking.u_sync_stop.stage1*"]
-reason = "the stop flag, which a restart on a running converter clock turns into a reset asserted on clk_ch"
+reason = "the stop flag, inverted, which resets the converter side on a clk_ch edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -141,15 +141,8 @@ reason = "output buffer words, read only behind the synchronized write pointer"
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_clocking.u_reset_toggle.stage*", "u_clocking.u_reset_ch.stage*"]
-reason = "chip reset, asserted asynchronously and released by the converter clock's own synchronizers"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["stop_idle"]
-to = ["u_clocking.u_reset_ch.stage*"]
-reason = "a stopped converter clock holds the converter side in reset through the same synchronizer as the chip reset"
+to = ["u_clocking.u_reset_toggle.stage*"]
+reason = "chip reset, asserted asynchronously and released by the converter clock's own synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -20,9 +20,9 @@ set macro_gds($sram) $sram_dir/gds/$sram.gds
 set utilization 0.52
 set area_allowance 1.2
 set aspect 1.4
-# The core of the outline derived at RTL freeze (specification, Floorplan, Outline at RTL freeze): 52 percent of the
-# final placed design at 1.4:1, die 1,477.44 x 1,058.40 um with the margin
-set core_size {1469.76 1050.84}
+# The core of the outline (specification, Floorplan): 52 percent for release 1.4's placed cells and SRAM, with one
+# percent more for the tree and repair, at 1.4:1, die 1,515.36 x 1,084.86 um with the margin
+set core_size {1507.68 1077.30}
 set core_margin 3.5
 set bank_channel 80.0
 set bank_column_gap 200.0
