@@ -156,6 +156,10 @@ its path to every synchronizer to 5 ns. Each domain releases it on its own clock
      - clk_core
      - one ``clk_core`` cycle after the channel's clock is first seen running
      - none
+   * - rst_buf_n
+     - clk_core
+     - with ``rst_dp_n``
+     - none
 
 After the release the block clears its state SRAMs (256 core cycles) and reinitializes the channels before it runs
 any job. From the rise of ``pkt_ready`` you can load coefficients, profiles and seeds and start the channels with

@@ -534,7 +534,8 @@ then waits one cycle, until ``pkt_ready`` rises.
      - unchanged
    * - ``chN_out_valid``, ``chN_out_data``
      - 0
-     - 0
+     - 0 from the second or third ``clk_chN`` edge after the flag sets or the clock returns, and up to then as
+       while running
      - unchanged until the output buffer is empty
    * - capture retimer
      - reset (``cap_out_valid`` = 0)
@@ -545,10 +546,14 @@ The resets of single domains are these:
 
 * The chip reset ``rst_n`` resets every domain. The core side leaves reset two ``clk_core`` edges after ``rst_n`` rises,
   the capture retimer two ``clk_bus`` edges after, and each channel once its clock has been seen running.
-* A channel's ``clk_ch`` domain is reset by a clock stop, together with that channel's core datapath, from the moment
-  the stop is flagged (within 32 core cycles of the last ``clk_ch`` edge). The other channels run on undisturbed and
-  stay sample-exact. After the clock returns the channel restarts from sample index 0, and its first output follows its first
-  accepted input within the 64 ``clk_ch`` cycles that the requirements allow.
+* A clock stop resets that channel's core datapath a cycle after the stop is flagged (within 32 core cycles of the
+  last ``clk_ch`` edge). The channel's ``clk_ch`` domain is reset only on its own clock, so it keeps its state while
+  the clock stays stopped, and ``chN_out_valid`` and ``chN_out_data`` hold their last values. It enters reset at the
+  second ``clk_chN`` edge after the clock returns, or the third when the clock returns while the stop is being
+  declared, so up to two samples already in the output buffer can still come out after the stop. The outputs change
+  only at ``clk_chN`` rising edges. The other channels run on undisturbed and stay sample-exact. The channel then
+  restarts from sample index 0, and its first output follows its first accepted input within the 64 ``clk_ch`` cycles
+  that the requirements allow.
 * A rate-change restart resets the same logic as a clock stop, for the hold time given in the specification and until
   the next toggle is seen. Because the clock runs, the ``clk_ch`` domain enters reset at the second ``clk_chN`` edge
   after the stop flag sets (the third if the synchronizer takes the flag late), so up to two samples already in the

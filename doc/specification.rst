@@ -581,31 +581,36 @@ domain's own clock. Every flop has an asynchronous active-low reset.
      - the stop detector's toggle flop and the stop flag's ``clk_ch`` synchronizer
    * - rst_ch_n
      - clk_ch
-     - ``rst_n`` and not a stopped clock through one ``fce_reset_sync``, and the stop flag through one ``fce_sync``,
-       in each partition
+     - ``rst_ch_tog_n``, and the inverted stop flag through one ``fce_sync`` (``u_sync_stop``), in each partition
      - the channel's ``clk_ch`` logic (input buffer write side, overflow flag, output buffer read side, output
        registers, the flop that reports the domain out of reset)
    * - rst_dp_n
      - clk_core
+     - a register on the ungated branch, cleared by ``rst_core_n``, that asserts a cycle after the stop flag sets and
+       releases a cycle after it clears
+     - the core datapath behind the root gate
+   * - rst_buf_n
+     - clk_core
      - a register on the ungated branch, cleared by ``rst_core_n``, that asserts once the stop flag is set and the
        ``clk_ch`` logic is seen in reset, and releases a cycle after the flag clears
-     - the core datapath behind the root gate
+     - the core sides of the input and output buffers
 
 The core reset is synchronized once, on the balanced tree in the top's spine, so both levels leave reset in the same
 cycle. Its deasserting edge must meet recovery at the far partitions within one period at up to 6.0 ns of insertion.
 
-The chip reset and a stopped clock clear the channel's ``clk_ch`` logic asynchronously, because no ``clk_ch`` edge may
-come. A rate-change restart happens while ``clk_ch`` runs. Its stop flag is synchronized into ``clk_ch`` and asserts
-``rst_ch_n`` at a ``clk_ch`` edge, so ``chN_out_valid`` and ``chN_out_data`` change only at ``clk_chN`` edges. A flop
-cleared by ``rst_ch_n`` is synchronized back into ``clk_core``, and ``rst_dp_n`` asserts only once it shows the
-``clk_ch`` logic in reset (at once for a stopped clock), so the ``clk_ch`` side of each sample buffer is cleared
-before its core side.
+The chip reset clears the channel's ``clk_ch`` logic asynchronously, because no ``clk_ch`` edge may come. A stop or
+restart clears it only at a ``clk_ch`` edge, because a stopped clock can return at any time, also while its stop is
+being declared. The stop flag is synchronized into ``clk_ch`` and asserts ``rst_ch_n`` at the second ``clk_ch`` edge
+after it sets, or after the clock returns, so ``chN_out_valid`` and ``chN_out_data`` change only at ``clk_chN`` edges.
+The core datapath stops a cycle after the flag sets, so no push or pop of either sample buffer follows. A flop cleared
+by ``rst_ch_n`` is synchronized back into ``clk_core``, and ``rst_buf_n`` asserts only once it shows the ``clk_ch``
+logic in reset. Each buffer's ``clk_ch`` side is therefore cleared before its core side, and neither side acts on a
+pointer that the other side's reset moved.
 
 In shift mode ``test_mode`` holds every reset inactive except ``rst_n`` itself. ``rst_n`` still clears both stages of
-each reset synchronizer that takes it, ``u_sync_core`` and ``u_sync_bus`` in the top and ``u_reset_toggle`` and
-``u_reset_ch`` in each partition, 20 scan flops in all, so ``rst_n`` must be held high while you shift. For
-``rst_dp_n`` the hold is an OR with ``test_mode`` after its register, because the register itself is a scan flop and
-shifts.
+each reset synchronizer that takes it, ``u_sync_core`` and ``u_sync_bus`` in the top and ``u_reset_toggle`` in each
+partition, 12 scan flops in all, so ``rst_n`` must be held high while you shift. For ``rst_dp_n`` and ``rst_buf_n``
+the hold is an OR with ``test_mode`` after the register, because the register itself is a scan flop and shifts.
 
 
 Clock stop
@@ -618,22 +623,24 @@ the last rising edge of ``clk_ch``, inside the 32 that the requirements allow. A
 14 core cycles, so a running clock is never flagged. The chip reset sets the flag, so a channel counts as stopped until
 its first toggle change is seen, and chip reset and clock restart share one release sequence.
 
-When the flag sets for a stopped clock, the channel's ``clk_ch`` logic is cleared asynchronously and its core datapath
-is reset a cycle later. The top latches the stop, drains and reinitializes the channel's fading state, and holds its
-credits at zero. The first toggle change seen with the ``clk_ch`` logic in reset clears the flag. ``pkt_status[N]``
-then falls at the fourth ``clk_core`` edge after the first rising edge of the returning clock, or the fifth when the
-toggle's synchronizer takes the change a cycle late, so within five core cycles. A clock that returns while the stop is
-being declared, in the few core cycles before the ``clk_ch`` logic is seen in reset, still meets the asynchronous
-clear, and the flag then falls at the next toggle change. ``rst_dp_n`` releases a cycle after the flag
-clears, and ``rst_ch_n`` two ``clk_ch`` edges after. The first output then follows the first accepted input sample by
-under 20 ``clk_ch`` cycles at 40 MHz, inside the 64 that the requirements allow, because the first sample uses the
-preloaded zero gains and waits for no job. A stop never resets the channel's configuration, start or gate.
+When the flag sets for a stopped clock, the channel's core datapath is reset a cycle later. The top latches the stop,
+drains and reinitializes the channel's fading state, and holds its credits at zero. The ``clk_ch`` logic has no edge
+to reset on, so it keeps its state while the clock stays stopped, and ``chN_out_valid`` and ``chN_out_data`` hold their
+last values. It enters reset at the second rising edge of the returning clock, so up to two samples that were already
+in the output buffer still come out first. A clock that returns while its stop is being declared is reset in the same
+way, at the second or third edge after the flag sets. The first toggle change seen with the ``clk_ch`` logic in reset
+clears the flag. ``pkt_status[N]`` then falls at the fourth or fifth ``clk_core`` edge after the second rising edge of
+the returning clock, or after the third edge when the ``clk_ch`` logic is seen in reset a cycle after the second
+edge's toggle change. ``rst_dp_n`` and ``rst_buf_n`` release a cycle after the flag clears, and ``rst_ch_n`` two
+``clk_ch`` edges after. The first output then follows the first accepted input sample by under 20 ``clk_ch`` cycles
+at 40 MHz, inside the 64 that the requirements allow, because the first sample uses the preloaded zero gains and waits
+for no job. A stop never resets the channel's configuration, start or gate.
 
 A CFG_RATE write whose clamped ``L1`` or ``L2`` differs from the current value restarts the channel in the same way.
 Counting its data word as cycle 0, the write reaches the partition in cycle 2 and sets the stop flag at the end of
 cycle 3. The flag is held for 40 core cycles whatever the toggle does, and then clears on the next toggle change seen
-with the ``clk_ch`` logic in reset. The ``clk_ch`` logic enters reset at a ``clk_ch`` edge, and the core datapath
-after it (Reset tree). The new factors apply from the restart. The hold makes a restart last as long as a short
+with the ``clk_ch`` logic in reset. The core datapath stops a cycle after the flag sets, the ``clk_ch`` logic enters
+reset at the second or third ``clk_ch`` edge after it, and the buffers' core sides after that (Reset tree). The new factors apply from the restart. The hold makes a restart last as long as a short
 clock stop, so the top latches it and the ``clk_ch`` side sees two edges in reset even at 10 MHz.
 
 

@@ -800,7 +800,7 @@ module erie_fce_tb;
     got = ch_out_data[c];
     outputs[c]++;
     if (reset_bound[c] && ch_rises[c] >= status_stop_rise[c] + 3) begin
-      fail($sformatf("ch%0d: output %s on clk_ch rising edge %0d after pkt_status[%0d] rose at %0.3f ns, after the converter reset of a rate change",
+      fail($sformatf("ch%0d: output %s on clk_ch rising edge %0d after pkt_status[%0d] rose at %0.3f ns, after the converter reset",
                      c, iq(got), ch_rises[c] - status_stop_rise[c], c, status_stop_time[c]));
       return;
     end
@@ -1261,7 +1261,6 @@ module erie_fce_tb;
         if (detect > STOP_DETECT_LIMIT) begin
           fail($sformatf("ch%0d: stop shown %0d core cycles after the last clk_ch edge", c, detect));
         end
-        flush(c);
         model.channel_restart(c);
         restarts[c]++;
         stops[c]++;
@@ -1277,6 +1276,11 @@ module erie_fce_tb;
         $display("%0.3f ns: ch%0d clock restarted with a period of %0.3f ns", $realtime, c, period);
       end
     join
+
+    // The converter side enters reset only at a clk_ch edge after the clock returns, so the samples
+    // that it holds may still leave and must match the old queue.
+    wait_converter_reset(c);
+    flush(c);
     if (period <= CH_FAST_NS + 0.001) fast_restarts[c]++;
     if (period >= CH_SLOW_NS - 0.001) slow_restarts[c]++;
     if (period > old_period + 0.001 || period < old_period - 0.001) new_rate_restarts[c]++;
@@ -1284,6 +1288,7 @@ module erie_fce_tb;
     if (settle) begin
       wait_rises(c, 4);
     end
+    reset_bound[c] = 1'b0;
   endtask
 
   task automatic clock_stop(int c, realtime hold, real period, bit short, int level = -1);
@@ -1417,9 +1422,9 @@ module erie_fce_tb;
     enable_input(c);
   endtask
 
-  // Keep the old queue until the converter reset, which a rate change on a running clock asserts on
-  // a clk_ch edge: samples already in the output buffer still leave and match the old queue. By the
-  // third rising edge after pkt_status shows the flag the reset has asserted, so the output stays low.
+  // Keep the old queue until the converter reset, which a restart asserts on a clk_ch edge: samples
+  // already in the output buffer still leave and match the old queue. By the third rising edge after
+  // pkt_status shows the flag the reset has asserted, so the output stays low.
   task automatic wait_converter_reset(int c);
     reset_bound[c] = 1'b1;
     while (ch_rises[c] < status_stop_rise[c] + 3) begin
