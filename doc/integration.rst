@@ -260,11 +260,11 @@ channel runs on from its kept state. The packets are given in the ERIE-FCE inter
 Placement in the chip
 =====================
 
-The block is twice as wide as tall, 5,088.00 x 2,543.94 um (12.94 mm2, release-1.3). Each partition is 1,477.44 x
-1,058.40 um (1.56 mm2). The partitions sit in two rows, 20.16 um apart within a row and 37.80 um from the north and
+The block is twice as wide as tall, 5,194.56 x 2,596.86 um (13.49 mm2, release-1.5). Each partition is 1,515.36 x
+1,084.86 um (1.64 mm2). The partitions sit in two rows, 20.16 um apart within a row and 37.80 um from the north and
 south edges, with a spine of 351.54 um between the rows (the specification's 350 um, rounded up to whole rows).
 
-.. list-table:: Partition placement (release-1.3)
+.. list-table:: Partition placement (release-1.5)
    :header-rows: 1
 
    * - Instance
@@ -274,30 +274,30 @@ south edges, with a spine of 351.54 um between the rows (the specification's 350
      - Channel edge
    * - u_ch0
      - north row, west of centre
-     - 1,056.48, 1,447.74
+     - 1,071.84, 1,474.20
      - R0
      - north
    * - u_ch1
      - north row, east of centre
-     - 2,554.08, 1,447.74
+     - 2,607.36, 1,474.20
      - MY
      - north
    * - u_ch2
      - south row, west of centre
-     - 1,056.48, 37.80
+     - 1,071.84, 37.80
      - MX
      - south
    * - u_ch3
      - south row, east of centre
-     - 2,554.08, 37.80
+     - 2,607.36, 37.80
      - R180
      - south
 
-The bays west and east of the partition rows are 1,056.48 um wide. The west bays are open, and a placement region
-(x below 1,040.48 um, the block's full height) keeps the noise lanes there, where they spread over the west end of
+The bays west and east of the partition rows are 1,071.84 um wide. The west bays are open, and a placement region
+(x below 1,055.84 um, the block's full height) keeps the noise lanes there, where they spread over the west end of
 the spine and the bays above and below it. Both capture stages sit at the west end of the spine beside ``cap_in_*``
 and ``clk_bus`` (x below 305 um in release 1.2), and the bus synchronizer is also at the west end. The engine's three SRAMs sit
-along the spine's north side east of the centre (x = 2,983.20 to 4,813.28 um). The engine's registers spread along
+along the spine's north side east of the centre (x = 3,046.56 to 4,876.64 um). The engine's registers spread along
 the spine from x = 519 to 4,759 um in release 1.2, and most of them, the MAC lanes among them, lie west of the SRAMs. The capture
 corridor, 40 um tall, runs along the spine's south side from the capture stages to the east edge. The east bays are
 blocked and hold no logic.

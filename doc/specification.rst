@@ -730,9 +730,29 @@ and a utilization of 52.08 percent. 947 of those cells were the tree's ``sg13g2_
 tree builder took for every level; 593 of them were leaves driving eight sinks within 60 um. With ``sg13g2_buf_8``
 leaves (Clock trees and timing budgets) the final placed design has 593,594 um2 of cells (35,308) and a utilization
 of 51.27 percent (util-leaf1, release 1.2). The registers that hold each sample's configuration for the whole sample (Delay line,
-gain interpolators) add 414 scan flops. With them the final placed design has 638,124 um2 of cells (37,388) and a
-utilization of 54.13 percent (release-1.4), above the 52 percent of the requirements, and the locked die-area goal
-keeps the outline.
+gain interpolators) add 414 scan flops. With them the final placed design had 638,124 um2 of cells (37,388) and a
+utilization of 54.13 percent at the freeze outline (release-1.4), above the 52 percent of the requirements.
+
+The outline is therefore derived again from release-1.4 in the same way, with one percent more area for the tree and
+repair of the larger outline, and the locked die-area goal follows it (at most 1,644,149 um2). The top keeps its rule
+and grows around the partitions (Top).
+
+.. list-table:: Partition outline derived from release-1.4
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - cell area of the final placed design
+     - 638,124 um2 (37,388 cells)
+   * - macro area
+     - 197,954 um2
+   * - core area at 52 percent ((638,124 + 197,954) / 0.52), and one percent more
+     - 1,607,842 um2, 1,623,920 um2
+   * - core at 1.4:1, rounded to whole sites and rows
+     - 1,507.68 x 1,077.30 um (1.399:1), 1,624,224 um2
+   * - die, with the 3.5 um margin rounded to the grid
+     - 1,515.36 x 1,084.86 um (1.397:1), 1,643,953 um2
 
 .. list-table:: Partition outline derived at RTL freeze (ch-eco1)
    :header-rows: 1
@@ -785,7 +805,7 @@ Top
 
 The die is twice as wide as tall. Its height is two partition rows, a 350 um spine between them and a 37.8 um channel
 at the north and south edges. The two partitions of a row are 20 um apart, inside the limit of 40 um. The bays west and
-east of the partition rows are about 1,055 um wide. The west bays are open to the top's logic, and the east bays are
+east of the partition rows are about 1,070 um wide. The west bays are open to the top's logic, and the east bays are
 blocked.
 
 The north and south edge channels hold each partition's channel ports. The 67 ports of a partition stand at 0.96 um
@@ -805,20 +825,20 @@ die's full height. The worst vertical cut through them then carries 1,233 nets o
 2.7 along the 500 um spine, and no cut of the spine east of them carries more than about 760 (run top-bays1 and the
 trials recorded with it). The spine is therefore the plan's 350 um.
 
-.. list-table:: Top outline (partition at its freeze outline)
+.. list-table:: Top outline (partition at its outline derived from release-1.4)
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
      - Value
-   * - height (2 x (1,058.40 + 37.8) + 350 = 2,542.40 um, rounded up to whole rows)
-     - 2,543.94 um
+   * - height (2 x (1,084.86 + 37.8) + 350 = 2,595.32 um, rounded up to whole rows)
+     - 2,596.86 um
    * - width (twice the height, rounded up to the site grid)
-     - 5,088.00 um
+     - 5,194.56 um
    * - die area
-     - 12.94 mm2, against the goal of 14.13 mm2
-   * - width of a partition row (2 x 1,477.44 um and a 20 um channel)
-     - 2,975 um
+     - 13.49 mm2, against the goal of 14.13 mm2
+   * - width of a partition row (2 x 1,515.36 um and a 20 um channel)
+     - 3,051 um
    * - three 256x48 SRAMs in a row (596.48 x 118.78 um each, 20 um apart)
      - 1,830 x 119 um
 

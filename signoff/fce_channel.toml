@@ -85,7 +85,7 @@ reason = "the stop detector's toggle flop, which flips on every converter clock 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["sts_stopped", "u_stop_detect.*"]
+from = ["sts_stopped"]
 to = ["u_clocking.u_sync_stop.stage1*"]
 reason = "the stop flag, inverted, which resets the converter side on a clk_ch edge"
 
