@@ -82,9 +82,9 @@
       "+test=reset",
       "+test=config+torn",
       "+test=capture",
-      "+test=overflow",
+      "+test=overflow+rate_full",
       "+test=rate_change+restart_phase",
-      "+test=short_stop",
+      "+test=short_stop+stop_window",
       "+test=gate_pulse",
       "+test=start",
       "+test=full_rate+gain_race",

@@ -165,6 +165,7 @@ module erie_fce_tb;
   // output edge monitor
   bit          edge_watch [CHANNELS];
   int unsigned edge_changes [CHANNELS];
+  int unsigned edge_misses [CHANNELS];
 
   // status flags
   bit          stop_allowed [CHANNELS];
@@ -304,6 +305,7 @@ module erie_fce_tb;
       torn_telling[c] = 0;
       edge_watch[c] = 1'b0;
       edge_changes[c] = 0;
+      edge_misses[c] = 0;
     end
   end
 
@@ -385,6 +387,7 @@ module erie_fce_tb;
       if (edge_watch[g] && rst_n && ch_running[g]) begin
         edge_changes[g]++;
         if ($realtime != rise_time[g]) begin
+          edge_misses[g]++;
           fail($sformatf("ch%0d: ch%0d_out_valid %b, ch%0d_out_data %h at %0.3f ns, %0.3f ns after the last clk_ch%0d rising edge",
                          g, g, ch_out_valid[g], g, ch_out_data[g], $realtime, $realtime - rise_time[g], g));
         end
@@ -3191,6 +3194,220 @@ module erie_fce_tb;
     run_all(100);
   endtask
 
+  // Stop window
+
+  // A clock whose next rising edge comes just after the stop detection threshold returns while its
+  // stop is still being declared. The pauses between rising edges are swept 6 ns either side of 21
+  // core cycles, which spans that window at any phase of clk_core.
+  localparam real WINDOW_CENTRE_CYCLES = 21.0;
+  localparam int WINDOW_STEPS = 6;
+  localparam real WINDOW_STEP_NS = 1.0;
+
+  int unsigned window_pauses [CHANNELS];
+  int unsigned window_flagged [CHANNELS];
+
+  // Hold the clock low after a rising edge so that the next one comes gap later. The clock may be
+  // running again when the flag shows, so the old samples may still leave until the converter reset,
+  // as in a rate-change restart.
+  task automatic window_pause(int c, realtime gap, output bit flagged);
+    longint last_rise_core;
+    realtime release_at;
+    int detect;
+    int count = 0;
+    in_enable[c] = 1'b0;
+    stop_allowed[c] = 1'b1;
+    stop_seen[c] = 1'b0;
+    clear_seen[c] = 1'b0;
+    if (ch_out_data[c] == 32'd0) begin
+      fail($sformatf("ch%0d: output data is zero before a pause, so a clear cannot show", c));
+    end
+    @(posedge clk_ch[c]);
+    #0.01;
+    ch_hold_level[c] = 1'b0;
+    ch_hold_request[c] = 1'b1;
+    last_rise_core = rise_core[c];
+    release_at = rise_time[c] + gap;
+    wait (!ch_running[c]);
+    #(release_at - $realtime);
+    restart_rise[c] = ch_rises[c];
+    ch_hold_request[c] = 1'b0;
+    window_pauses[c]++;
+
+    // a flag, if any, shows within the limit after the last rising edge
+    while (!stop_seen[c] && count < STOP_DETECT_LIMIT + 8) begin
+      @(negedge clk_core);
+      count++;
+    end
+    flagged = stop_seen[c];
+    if (flagged) begin
+      detect = stop_shown_cycle[c] - last_rise_core;
+      if (detect > max_detect_cycles[c]) begin
+        max_detect_cycles[c] = detect;
+      end
+      if (detect > STOP_DETECT_LIMIT) begin
+        fail($sformatf("ch%0d: stop shown %0d core cycles after the last clk_ch edge", c, detect));
+      end
+      wait_converter_reset(c);
+      flush(c);
+      model.channel_restart(c);
+      restarts[c]++;
+      stops[c]++;
+      window_flagged[c]++;
+      wait_clear_shown(c, 400);
+      reset_bound[c] = 1'b0;
+      wait_rises(c, 4);
+      awaiting_first[c] = 1'b1;
+    end else begin
+      pauses[c]++;
+    end
+    stop_allowed[c] = 1'b0;
+    enable_input(c);
+  endtask
+
+  task automatic window_sweep(int c, real period);
+    realtime gap;
+    bit flagged;
+    string outcome;
+    int unsigned changes = edge_changes[c];
+    int unsigned flags = 0;
+    if (ch_period[c] != period) begin
+      clock_stop(c, 500.0, period, 1'b0, 0);
+    end
+    wait_outputs(c, 20);
+    edge_watch[c] = 1'b1;
+    for (int step = -WINDOW_STEPS; step <= WINDOW_STEPS; step++) begin
+      wait_outputs(c, 8);
+      gap = WINDOW_CENTRE_CYCLES * core_period + step * WINDOW_STEP_NS;
+      window_pause(c, gap, flagged);
+      outcome = flagged ? "flagged" : "not flagged";
+      if (flagged) flags++;
+      $display("%0.3f ns: ch%0d at %0.1f ns, rising edges %0.3f ns (%0.2f core cycles) apart, %s, output data now %h",
+               $realtime, c, ch_period[c], gap, gap / core_period, outcome, ch_out_data[c]);
+    end
+    wait_outputs(c, 20);
+    edge_watch[c] = 1'b0;
+    $display("%0.3f ns: ch%0d at %0.1f ns, %0d pauses, %0d flagged, %0d output changes watched",
+             $realtime, c, ch_period[c], 2 * WINDOW_STEPS + 1, flags, edge_changes[c] - changes);
+  endtask
+
+  // Channel 0 sweeps at 40 MHz and then at 10 MHz, channel 2 the other way round.
+  task automatic test_stop_window();
+    power_up();
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_channel(c, 1'b1);
+      enable_input(c);
+    end
+    fork
+      begin
+        window_sweep(0, CH_FAST_NS);
+        window_sweep(0, CH_SLOW_NS);
+      end
+      begin
+        window_sweep(2, CH_SLOW_NS);
+        window_sweep(2, CH_FAST_NS);
+      end
+    join
+    run_all(20);
+    $display("stop_window summary: ch0 %0d and ch2 %0d pauses of %0.1f to %0.1f ns at 40 and 10 MHz, %0d and %0d flagged, %0d and %0d output changes, %0d and %0d of them off a clk_ch rising edge",
+             window_pauses[0], window_pauses[2], WINDOW_CENTRE_CYCLES * core_period - WINDOW_STEPS * WINDOW_STEP_NS,
+             WINDOW_CENTRE_CYCLES * core_period + WINDOW_STEPS * WINDOW_STEP_NS, window_flagged[0], window_flagged[2],
+             edge_changes[0], edge_changes[2], edge_misses[0], edge_misses[2]);
+  endtask
+
+  // Rate change with the output buffer full
+
+  // From 13.1 to 40 MHz the output buffer drains faster than samples arrive and never fills in steady
+  // operation. A restart that clears the buffer's read side before its write side leaves the writer
+  // seeing every sample pushed since the last restart, and eight of them look like a full buffer.
+  // Each trial sends a lead of 0 to 6 samples after a restart and lets them drain, then a burst that
+  // brings the count to nine. CFG_RATE posted FULL_REACH_NS after the burst's first write, less a
+  // sample period per lead sample, resets the converter side as the ninth sample is pushed, and the
+  // sweep also posts it up to FULL_SPREAD clk_ch edges earlier and later.
+  localparam int FULL_LEADS = 7;
+  localparam int FULL_COUNT = 9;
+  localparam int FULL_SPREAD = 2;
+  localparam int FULL_PASSES = 2;
+  localparam real FULL_REACH_NS = 800.0;
+
+  int unsigned full_trials [CHANNELS];
+
+  task automatic full_trial(int c, int lead, int edges, int log_r1, int log_r2);
+    int unsigned first;
+    if (lead > 0) begin
+      offer_burst(c, lead);
+      wait_drain(c);
+    end
+
+    // burst from rising edge first, CFG_RATE posted just after rising edge first + edges
+    @(posedge clk_ch[c]);
+    #1;
+    per_frame[c] = FRAME;
+    frame_position[c] = FRAME - 1;
+    offer_budget[c] = FULL_COUNT - lead;
+    in_enable[c] = 1'b1;
+    first = ch_rises[c] + 1;
+    while (ch_rises[c] < first + edges) begin
+      @(posedge clk_ch[c]);
+    end
+    #0.5;
+    in_enable[c] = 1'b0;
+    offer_budget[c] = -1;
+    rate_restart(c, log_r1, log_r2);
+    awaiting_first[c] = 1'b1;
+    full_trials[c]++;
+  endtask
+
+  // Alternate (L1, L2) between (3, 4) and (5, 3), and between (4, 3) and (3, 5) on the second pass.
+  task automatic full_sweep(int c, real period);
+    int centre;
+    int trial = 0;
+    int unsigned matched_before;
+    if (ch_period[c] != period) begin
+      clock_stop(c, 500.0, period, 1'b0, 0);
+    end
+    in_enable[c] = 1'b0;
+    wait_drain(c);
+    rate_restart(c, 5, 3);
+    matched_before = matched[c];
+    for (int pass = 0; pass < FULL_PASSES; pass++) begin
+      for (int lead = 0; lead < FULL_LEADS; lead++) begin
+        centre = $rtoi((FULL_REACH_NS - SAMPLE_CYCLES * core_period * lead) / period);
+        for (int edges = centre - FULL_SPREAD; edges <= centre + FULL_SPREAD; edges++) begin
+          if (pass == 0) begin
+            full_trial(c, lead, edges, (trial % 2 == 0) ? 3 : 5, (trial % 2 == 0) ? 4 : 3);
+          end else begin
+            full_trial(c, lead, edges, (trial % 2 == 0) ? 4 : 3, (trial % 2 == 0) ? 3 : 5);
+          end
+          trial++;
+        end
+      end
+      $display("%0.3f ns: ch%0d at %0.1f ns, pass %0d done, %0d rate changes, %0d outputs matched since the first",
+               $realtime, c, period, pass, trial, matched[c] - matched_before);
+    end
+
+    // run on from the last restart
+    enable_input(c);
+    wait_outputs(c, 40);
+  endtask
+
+  task automatic test_rate_full();
+    power_up();
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      enable_input(c);
+    end
+    fork
+      full_sweep(0, 76.3);
+      full_sweep(1, 50.0);
+      full_sweep(2, CH_FAST_NS);
+      wait_outputs(3, 200);
+    join
+    $display("rate_full summary: %0d, %0d and %0d rate changes on ch0 (%0.1f ns), ch1 (%0.1f ns) and ch2 (%0.1f ns), leads 0 to %0d, first output after a restart within %0d, %0d and %0d clk_ch cycles",
+             full_trials[0], full_trials[1], full_trials[2], ch_period[0], ch_period[1], ch_period[2], FULL_LEADS - 1,
+             max_restart_cycles[0], max_restart_cycles[1], max_restart_cycles[2]);
+  endtask
+
   // Run
 
   function automatic realtime watchdog_for(string name);
@@ -3205,6 +3422,8 @@ module erie_fce_tb;
       "torn": return 400000.0;
       "restart_phase": return 300000.0;
       "gain_race": return 600000.0;
+      "stop_window": return 300000.0;
+      "rate_full": return 400000.0;
       default: return 300000.0;
     endcase
   endfunction
@@ -3269,6 +3488,8 @@ module erie_fce_tb;
       "torn": test_torn();
       "restart_phase": test_restart_phase();
       "gain_race": test_gain_race();
+      "stop_window": test_stop_window();
+      "rate_full": test_rate_full();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
