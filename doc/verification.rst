@@ -143,6 +143,19 @@ bench-gatesim1).
    * - ``+test=short_stop``
      - stops each channel clock eight times for just over the detection time
      - the channel is restarted with reinitialized fading state and matches the model after the restart (review row 9)
+   * - ``+test=stop_window`` (run behind ``+test=short_stop``)
+     - holds the clock of channel 0 low after a rising edge so that the next edge comes 144 to 156 ns later, across
+       the detection threshold in 1 ns steps, 13 pauses at 40 MHz and 13 at 10 MHz, and channel 2 the same with the
+       rates the other way round, with samples flowing through a line-of-sight tap
+     - ``chN_out_valid`` and ``chN_out_data`` change only in the time step of a ``clk_chN`` rising edge, also in the
+       cycles after the clock returns; after a flagged pause the old samples equal to the model and none from the third
+       ``clk_chN`` edge after ``pkt_status[N]`` rises, and the first output within 64 ``clk_ch`` cycles
+   * - ``+test=rate_full`` (run behind ``+test=overflow``)
+     - restarts channels 0, 1 and 2 at 76.3, 50.0 and 25.0 ns 70 times each by rate changes, writing the rate at five
+       ``clk_chN`` edges around the ninth sample pushed since the previous restart, so that the converter side's
+       reset moves the output buffer's read pointer while the core side pushes
+     - the partition's ``out_room_check`` assertion (no push into a full output buffer) holding, and the outputs as
+       under ``+test=rate_change``
    * - ``+test=gate_pulse``
      - gates each channel, restarts it by a rate change while gated with eight samples waiting, and then runs its root
        clock for 72 to 95 edges through short GATE(0) and GATE(1) pairs. It then withdraws gates while they drain,
@@ -190,9 +203,9 @@ Every reset is tested alone, in mid-traffic and with an access in the first cycl
    * - chip reset (``rst_core_n`` and the channel resets)
      - ``+test=reset``, ``+test=full_rate``, every run at power-on
    * - a channel's ``clk_ch`` domain, by a clock stop
-     - ``+test=stop_restart``, ``+test=short_stop``, ``+test=overflow``, ``+test=seed_race``
+     - ``+test=stop_restart``, ``+test=short_stop``, ``+test=stop_window``, ``+test=overflow``, ``+test=seed_race``
    * - a channel's ``clk_ch`` domain, by a rate-change restart
-     - ``+test=rate_change``, ``+test=gate_pulse``, ``+test=overflow``
+     - ``+test=rate_change``, ``+test=rate_full``, ``+test=gate_pulse``, ``+test=overflow``
    * - the capture bus reset ``rst_bus_n``
      - ``+test=capture``
 
@@ -243,6 +256,14 @@ These are listed misses and weaknesses:
   does not show that a job or a reinitialization was under way.
 * ``+test=round_edges`` meets each rounding edge at one or two sums, in sections with no output shift. A sum that
   rounds exactly to 2^23 - 1 or to -2^23 is met but cannot fail, because a wrong saturation gives the same value.
+* ``+test=rate_full`` aims its rate writes at the ninth push since the restart with the present input-to-push latency
+  (800 ns in the testbench). If that latency moves by more than about two ``clk_ch`` cycles, the writes miss the ninth
+  push and the run passes without reaching the case. It does not fill the output buffer, which needs a clock below
+  11.67 MHz, and at 13.1 MHz it reaches the case only at some phases of ``clk_ch`` against ``clk_core`` (three of five
+  seeds on the RTL of 8b24873). It relies on ``out_room_check``, so gate-level runs, which have no assertions, see
+  the fault only in wrong or late outputs.
+* ``+test=stop_window`` judges output changes only while the clock runs, holds the clock low only, and pauses channels
+  0 and 2. Its 144 to 156 ns sweep is centred on the detection threshold of the present design.
 
 In the top's draw two mutants survive, and neither can be seen at a port. A third, which saturated a sum of ``w``
 in [-half, -1] to -2^23 instead of rounding it to 0, survived until ``+test=round_edges`` was added (run
