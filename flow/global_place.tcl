@@ -20,6 +20,23 @@ read_constraints $::env(SDC_FILE)
 check_constraints $level_dir/reports/unconstrained.rpt
 check_crossings $level_dir/reports/crossings.rpt
 
+# Keep repair off the nets between synchronizer stages for the rest of the flow, because a delay cell there takes
+# settling time from a metastable first stage. Hold repair after the clock tree had put one on an output buffer
+# pointer (release-1.5 trial: hold12382, 0.25 ns, on a path with 0.10 ns of hold slack without it).
+set synchronizer_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm Q]
+  if {![string match *stage1* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  [$output getNet] setDoNotTouch 1
+  incr synchronizer_nets
+}
+puts "global_place: $synchronizer_nets synchronizer first-stage nets kept from repair"
+if {$synchronizer_nets == 0} {
+  error "global_place: no synchronizer first stage (*stage1*) found"
+}
+
 # Release the clock cells while repair buffers their select and enable nets, which fails on a protected load;
 # the cells themselves must come out unchanged
 set clock_cells_before [clock_cell_masters]

@@ -188,8 +188,14 @@ foreach name $scan_flops {
     [$iterm getInst] getName
   }]]
   set load_inst [expr {[llength $loads] == 1 ? [$block findInst [lindex $loads 0]] : "NULL"}]
-  if {$load_inst eq "NULL" || [[[$load_inst findITerm D] getNet] getName] ne [[[$inst findITerm Q] getNet] getName]
-      || [[[$load_inst findITerm SCD] getNet] getName] ne [[[$inst findITerm Q] getNet] getName]} {
+  set stage_net [[$inst findITerm Q] getNet]
+  set load_pins {}
+  if {$load_inst ne "NULL"} {
+    set load_pins [lmap pin {D SCD} {$load_inst findITerm $pin}]
+  }
+  if {$load_inst eq "NULL" || "NULL" in $load_pins
+      || [lsort -unique [lmap pin $load_pins {expr {[$pin getNet] eq "NULL" ? "" : [[$pin getNet] getName]}}]]
+         ne [list [$stage_net getName]]} {
     lappend faults "synchronizer first stage $name drives [join $loads {, }], not its second stage alone on D and SCD"
   }
 }
