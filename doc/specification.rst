@@ -629,9 +629,9 @@ to reset on, so it keeps its state while the clock stays stopped, and ``chN_out_
 last values. It enters reset at the second rising edge of the returning clock, so up to two samples that were already
 in the output buffer still come out first. A clock that returns while its stop is being declared is reset in the same
 way, at the second or third edge after the flag sets. The first toggle change seen with the ``clk_ch`` logic in reset
-clears the flag. ``pkt_status[N]`` then falls at the fourth or fifth ``clk_core`` edge after the second rising edge of
-the returning clock, or after the third edge when the ``clk_ch`` logic is seen in reset a cycle after the second
-edge's toggle change. ``rst_dp_n`` and ``rst_buf_n`` release a cycle after the flag clears, and ``rst_ch_n`` two
+clears the flag. ``pkt_status[N]`` then falls at the fourth ``clk_core`` edge after the second rising edge of the
+returning clock, or after the third edge when the ``clk_ch`` logic is seen in reset a cycle after the second edge's
+toggle change, and one edge later when a synchronizer takes a change a cycle late. ``rst_dp_n`` and ``rst_buf_n`` release a cycle after the flag clears, and ``rst_ch_n`` two
 ``clk_ch`` edges after. The first output then follows the first accepted input sample by under 20 ``clk_ch`` cycles
 at 40 MHz, inside the 64 that the requirements allow, because the first sample uses the preloaded zero gains and waits
 for no job. A stop never resets the channel's configuration, start or gate.

@@ -275,11 +275,9 @@ bench-round1), and a fourth, which loaded the interpolators' held shifts on ever
 * ``u_ch1.u_tap_sum.op_last`` inverted changes a redundant state that matters only for back-to-back loads of the tap
   sum, which never occur.
 
-In the partition's draw three mutants survive (release-1.4).
+In the partition's draw two mutants survive (release-1.5). The third of release 1.4, ``stop_idle`` stuck at 0 in the
+datapath reset, went with the signal.
 
-* ``stop_idle`` stuck at 0 in the datapath reset makes a stopped clock's datapath reset wait two or three core cycles
-  for the converter side's flop. No port shows it, because the stop flag masks every pop and the datapath is reset
-  before it is released.
 * The channel clock mux's scan input stuck at 1 acts only in shift mode, which the bench does not drive.
   ``scripts/scan_shift.sh`` shifts every chain of the final netlists on ``clk_scan``.
 * The gain buffer's push-and-pop branch at one entry, taking the stale tail into ``head_q``, is drawn on path 1. Path

@@ -67,25 +67,20 @@ cumulative ratio of 202.5, within the 220 that may stand, and nothing inside the
 
 Not done, and known weaknesses:
 
-* The partition's utilization is 54.13 percent, above the 52 percent of the requirements (`scripts/utilization.tcl`
-  fails). The registers that hold every path's delay, fraction, shift and line-of-sight values for a whole sample
-  add 414 scan flops, about 43,500 um2 of cells with their tree and repair, and the partition's outline is held by
-  the locked die-area goal that was derived at 52 percent from release 1.0's RTL. The design routes without a DRC
-  marker and meets timing at this density. Holding the interpolators' values from the launch only would leave about
-  53 percent and let a write while gated reach a sample frozen before its launch (runs/release-1.4.rst).
-* A clock that returns in the few core cycles in which its stop is being declared still meets the asynchronous clear
-  of the converter side, so its outputs can clear off its edge. Any stop detected by idle time has this window, and the
-  specification (Clock stop) states it.
-* A rate-change restart on a running clock still sends the samples already in the output buffer until the converter
-  reset asserts, at most two, at the second or third `clk_chN` edge after the flag. The bench checks the bound from
-  `pkt_status[N]`, which lags the partition's flag by a cycle, so a reset one stage later could pass.
+* A restart still sends the samples already in the output buffer until the converter reset asserts, at most two: at
+  the second or third `clk_chN` edge after the flag for a rate change, and after the clock returns for a clock stop.
+  While a stopped clock stays stopped, `chN_out_valid` and `chN_out_data` hold their last values. The bench checks the
+  bound from `pkt_status[N]`, which lags the partition's flag by a cycle, so a reset one stage later could pass.
+* `+test=rate_full` aims its rate writes at the ninth push since a restart with the present input-to-push latency, so
+  a change of that latency by more than about two `clk_ch` cycles would leave it passing without reaching the case. It
+  relies on the `out_room_check` assertion, which gate-level runs do not have. `+test=stop_window` holds clocks low
+  only, on channels 0 and 2 (doc/verification.rst).
 * `+test=torn` checks that each sample is wholly old or wholly new and that the switch happens once, not the
   documented switch point (the last old period starts in cycle 3 of the data word), because period starts are not
   visible at the ports. The gated trials infer the frozen sample from the count of old samples after GATE(0).
 * `+test=restart_phase` sees a change of `chN_out_*` off the edge only when it falls at another time step than a
   `clk_chN` rising edge; a `clk_core` edge in the same time step would not be seen.
-* Mutant survivors: in the partition, `stop_idle` stuck at 0 in the datapath reset (no port shows it), the channel
-  clock mux's scan input stuck at 1 (shift mode only, which `scripts/scan_shift.sh` covers on the netlists), and the
+* Mutant survivors: in the partition, the channel clock mux's scan input stuck at 1 (shift mode only, which `scripts/scan_shift.sh` covers on the netlists), and the
   gain buffer's push-and-pop branch at one entry on path 1, whose first gain after a restart is zero and whose later
   gains come well ahead of the pops (`+test=gain_race` takes the branch on path 0 only); in the top, `sts_consume[0]`
   and `op_last` inverted, as since bench-round1 (doc/verification.rst).
