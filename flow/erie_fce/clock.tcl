@@ -130,6 +130,31 @@ foreach root [lmap name $tree_nets {$block findNet $name}] {
 puts "clock tree: $split buffers split nets of more than $cts_cluster_size loads"
 detailed_placement
 
+# Drive the long-wire repeaters of the trees and trunks with the root buffer. The path from the clk_core port through
+# the core mux to the far west band runs about 4.9 mm, and in the release-1.5 trial its sg13g2_buf_2 and _8
+# repeaters took 0.14 to 0.21 ns each, which brought the latest partition register to 6.015 ns against the
+# specification's 6.0 ns insertion limit.
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set upsized 0
+foreach root [lmap name $tree_nets {$block findNet $name}] {
+  foreach net [tree_nets_below $root] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set driver [$output getInst]
+    if {([string match wire* [$driver getName]] || [string match max_length* [$driver getName]])
+        && [[$driver getMaster] getName] ne $clock_root_buffer} {
+      if {![$driver swapMaster $root_master]} {
+        error "clock tree: [$driver getName] kept its master"
+      }
+      incr upsized
+    }
+  }
+}
+puts "clock tree: $upsized long-wire repeaters on the trees and trunks now $clock_root_buffer"
+detailed_placement
+
 # Groups for the branch report
 set clock_groups [list \
   "core registers" clk_core $core_sinks \
