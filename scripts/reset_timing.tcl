@@ -285,7 +285,7 @@ puts ""
 puts [format "%-12s %-10s %-5s %-8s %5s %9s  %s" reset level corner check pins slack endpoint]
 set expected {
   rst_core_n top rst_core_n partitions rst_bus_n top rst_ch_tog_n partitions rst_ch_n partitions
-  rst_dp_n partitions rst_n top rst_n partitions
+  rst_dp_n partitions rst_buf_n partitions rst_n top rst_n partitions
 }
 foreach {reset level} $expected {
   foreach corner $corners {
@@ -295,6 +295,26 @@ foreach {reset level} $expected {
       if {$row eq "" && $reset eq "rst_n" && $check eq "removal"} {
         puts [format "%-12s %-10s %-5s %-8s %5s %9s  %s" $reset $level $corner $check - cut "hold cut from rst_n"]
         continue
+      }
+      # rst_ch_n is rst_ch_tog_n gated by the stop flag's synchronizer, and the earlier of the two releases its pins,
+      # so their removal paths start at rst_ch_tog_n's register; they count there if its group holds every pin of both
+      if {$row eq "" && $reset eq "rst_ch_n" && $check eq "removal"} {
+        set pin_count 0
+        foreach {group group_check} {rst_ch_n recovery rst_ch_tog_n recovery} {
+          set group_row [lsearch -inline -index 4 [lsearch -all -inline -index 3 [lsearch -all -inline -index 2 \
+            [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $results reset] $group] $level] $corner] \
+            $group_check]
+          if {$group_row ne ""} {
+            incr pin_count [lindex $group_row 5]
+          }
+        }
+        set toggle_row [lsearch -inline -index 4 [lsearch -all -inline -index 3 [lsearch -all -inline -index 2 \
+          [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $results reset] rst_ch_tog_n] $level] $corner] \
+          removal]
+        if {$toggle_row ne "" && $pin_count > 0 && [lindex $toggle_row 5] == $pin_count} {
+          puts [format "%-12s %-10s %-5s %-8s %5s %9s  %s" $reset $level $corner $check - "-" "with rst_ch_tog_n"]
+          continue
+        }
       }
       if {$row eq ""} {
         puts [format "%-12s %-10s %-5s %-8s %5s %9s" $reset $level $corner $check - missing]
