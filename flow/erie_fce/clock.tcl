@@ -249,9 +249,11 @@ balance "shift bus" [list [$bus_mux findITerm A1]] $shift_mean [list branch_midd
 # register in release 1.2 (clock report, func slow). So each leaf group of them is delayed in clock buffers, one
 # buffer a pass, where it then lies within 0.1 ns past the top's latest core register: the level's range of core
 # arrivals, and thus its skew in both modes (0.439 and 0.350 ns in release 1.2, against 0.7 and 0.5), grows by
-# 0.1 ns at most, and the delay tracks the trees across corners.
+# 0.2 ns at most, and the delay tracks the trees across corners. With 0.1 ns and the faster trunks of release 1.5,
+# whose top registers then spread only 0.21 ns, 15 of 30 groups lost their buffer again, and the ECO left
+# partial_sum[14] and [24] at -0.080 and -0.045 ns.
 set skew_borrow_registers {u_engine.u_mac_*.u_multiplier.partial_*}
-set skew_borrow_past 0.1
+set skew_borrow_past 0.2
 proc register_groups {names} {
   # The named registers' clock pins, grouped by the net that drives them
   global block
