@@ -7,15 +7,15 @@ ERIE-FCE is delivered as one hard block, ``erie_fce``, which contains four copie
 channel ports and capture bus, and feed its supply pins. Everything inside the block, the partitions included, is
 routed and checked at the block level.
 
-The block that is released is release 1.3, the layout of commit d7f2ac3 built from a clean checkout
-(runs/release-1.3.rst). Against release 1.2 it adds a diode beside each of the partition's input ports, useful skew
-at the multiplier's stage-1 registers, and 37.8 um edge channels, which make the block 5,088.00 x 2,543.94 um and
-move every pin (runs/top-edge1.rst). The outline, the partitions' and SRAMs' placement and the pins below were read
-from release 1.3's routed database. The other figures here, the flat timing, clock, power and model figures, were
-measured on release 1.2 or top-leaf2 unless their run says otherwise, and were not measured again on release 1.3,
-apart from those that release-1.3's own record gives. Release 1.2's partition takes ``sg13g2_buf_8`` leaf buffers
-in the clock tree (util-leaf1), which release 1.3 keeps. The flat runs merge the two levels' parasitics, stitched
-across the partitions' edges (runs/clock-merge1.rst).
+The block that is released is release 1.5, built from RTL in a clean checkout (runs/release-1.5.rst). Against
+release 1.3 every output sample uses one value of each channel register (release 1.4), a channel's converter side is
+reset only on its own clock's edges, and the partition's outline grows to 1,515.36 x 1,084.86 um, which makes the
+block 5,194.56 x 2,596.86 um and moves every pin. The outline, the partitions' and SRAMs' placement, the pins below
+and the reset timing were read from release 1.5's routed databases. The other figures here, the flat timing, clock,
+power and model figures, were measured on release 1.2 or top-leaf2 unless their run says otherwise, and were not
+measured again, apart from those that release 1.5's own record gives. Release 1.2's partition takes
+``sg13g2_buf_8`` leaf buffers in the clock tree (util-leaf1), which later releases keep. The flat runs merge the two
+levels' parasitics, stitched across the partitions' edges (runs/clock-merge1.rst).
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -23,7 +23,7 @@ across the partitions' edges (runs/clock-merge1.rst).
 
    * - Run
      - What it gives here
-   * - release-1.3
+   * - release-1.5
      - the routed top database, read with OpenROAD (outline, pins, the partitions' and SRAMs' placement)
    * - release-1.2
      - the routed databases of both levels, read with OpenROAD (supply straps), and the sign-off of both levels (IR
@@ -166,12 +166,14 @@ any job. From the rise of ``pkt_ready`` you can load coefficients, profiles and 
 START packets. A channel whose clock is not running stays in reset with ``pkt_status[N]`` high. The effects of each
 reset are given in the ERIE-FCE interface document (Resets, clock stops and gates).
 
-Every asynchronous reset pin of both levels was timed flat in func mode at both corners in run top-leaf2. Of the
-20,516 reset pins, 20,502 have a recovery check, and the other 14 belong to the lockup latches, whose reset is tied
-off. The 20 synchronizer stages that take ``rst_n`` have no removal check, because the constraints cut the hold path
-from ``rst_n`` and bound it by the 5 ns maximum delay only. Every timed pin meets both checks.
+Every asynchronous reset pin of both levels was timed flat in func mode at both corners on release 1.5
+(``scripts/reset_timing.tcl``). Of the 22,164 reset pins, 22,150 have a recovery check, and the other 14 belong to the
+lockup latches, whose reset is tied off. The 12 synchronizer stages that take ``rst_n`` have no removal check, because
+the constraints cut the hold path from ``rst_n`` and bound it by the 5 ns maximum delay only. ``rst_ch_n`` is
+``rst_ch_tog_n`` gated by the stop flag's synchronizer, and the earlier release of its pins comes from
+``rst_ch_tog_n``'s register, so their removal checks are counted there. Every timed pin meets both checks.
 
-.. list-table:: Recovery and removal, worst slack in ns (top-leaf2)
+.. list-table:: Recovery and removal, worst slack in ns (release-1.5)
    :header-rows: 1
    :widths: 16 18 8 14 14 14 14
 
@@ -185,58 +187,65 @@ from ``rst_n`` and bound it by the 5 ns maximum delay only. Every timed pin meet
    * - rst_core_n
      - top
      - 3,504
-     - 0.089
-     - 4.397
-     - 1.090
-     - 0.363
+     - 0.105
+     - 4.286
+     - 0.891
+     - 0.291
    * - rst_core_n
      - partitions
-     - 1,268
-     - 1.396
-     - 4.876
-     - 3.102
-     - 1.078
+     - 1,280
+     - 1.031
+     - 4.658
+     - 3.100
+     - 1.130
    * - rst_bus_n
      - top
      - 258
-     - 5.017
-     - 7.958
-     - 1.854
-     - 0.624
+     - 6.344
+     - 8.432
+     - 0.898
+     - 0.300
    * - rst_ch_tog_n
      - partitions
-     - 4
-     - 23.537
-     - 23.965
-     - 0.566
-     - 0.199
+     - 12 (1,296 for removal)
+     - 23.368
+     - 23.908
+     - 0.718
+     - 0.249
    * - rst_ch_n
      - partitions
-     - 1,280
-     - 19.722
-     - 22.527
-     - 1.209
-     - 0.426
+     - 1,284
+     - 19.067
+     - 22.345
+     - with rst_ch_tog_n
+     - with rst_ch_tog_n
    * - rst_dp_n
      - partitions
-     - 14,168
-     - 2.735
-     - 5.305
-     - 1.114
-     - 0.414
+     - 14,656
+     - 2.513
+     - 5.159
+     - 0.979
+     - 0.429
+   * - rst_buf_n
+     - partitions
+     - 1,144
+     - 3.208
+     - 5.454
+     - 1.025
+     - 0.406
    * - rst_n (synchronizer stages)
      - both
-     - 20
-     - 2.263
-     - 3.933
+     - 12
+     - 2.696
+     - 4.081
      - not timed
      - not timed
 
 The core reset is synchronized once in the top and reaches every partition. At the slow corner its release leaves the
-synchronizer 5.901 ns after the ``clk_core`` edge at the block's pin and reaches the farthest partition flop
-(``u_ch2/u_config.write_data[0]``) 4.095 ns later, with 1.512 ns of recovery slack there. The least slack of the core
-reset is inside the top, 0.089 ns at ``u_engine.u_mac_i.state_capture[39]``, at the end of a chain of ten placement
-buffers from the synchronizer. Because the release and its capture ride the same balanced tree, a longer insertion
+synchronizer 5.510 ns after the ``clk_core`` edge at the block's pin and reaches the farthest partition flop
+(``u_ch2/u_config.write_data[6]``) 4.904 ns later, with 1.036 ns of recovery slack there (release-1.5). The least
+slack of the core reset is inside the top, 0.105 ns at ``u_engine.u_coefficients.coef_capture[11]``, at the end of a
+chain of placement buffers from the synchronizer. Because the release and its capture ride the same balanced tree, a longer insertion
 moves both together, and what the release must fit into one core period is its own path and the skew between the
 synchronizer and the flops that it releases.
 
@@ -302,11 +311,11 @@ the spine from x = 519 to 4,759 um in release 1.2, and most of them, the MAC lan
 corridor, 40 um tall, runs along the spine's south side from the capture stages to the east edge. The east bays are
 blocked and hold no logic.
 
-The pins below were read from the block's routed database (the database of release 1.3, read with OpenROAD).
-Against release 1.2 every west and east pin is 15.1 to 18.5 um higher and every channel pin 34.08 um further east, and
-the north pins sit on the new north edge. Positions are the pin centres in um from the block's lower-left corner.
+The pins below were read from the block's routed database (the database of release 1.5, read with OpenROAD).
+Against release 1.3 every west and east pin is 26.1 to 26.9 um higher, the channel pins of ``u_ch0`` and ``u_ch2``
+are 33.6 um and those of ``u_ch1`` and ``u_ch3`` 73.0 um further east, and the north pins sit on the new north edge. Positions are the pin centres in um from the block's lower-left corner.
 
-.. list-table:: Signal pins of erie_fce by side and layer (release-1.3)
+.. list-table:: Signal pins of erie_fce by side and layer (release-1.5)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -317,45 +326,45 @@ the north pins sit on the new north edge. Positions are the pin centres in um fr
    * - west
      - Metal3
      - ``cap_in_data[127:0]``, ``cap_in_valid``, with ``scan_out[3:0]`` among them
-     - y = 1,097.0 to 1,207.9 (``scan_out`` at 1,112.2 to 1,114.7)
+     - y = 1,123.1 to 1,234.0 (``scan_out`` at 1,139.0 to 1,141.6)
    * - west
      - Metal3
      - ``clk_bus``
-     - y = 1,244.0
+     - y = 1,270.9
    * - west
      - Metal3
      - ``pkt_data[31:0]``, ``pkt_valid``, ``pkt_ready``, ``pkt_status[7:0]``
-     - y = 1,244.9 to 1,279.3
+     - y = 1,271.8 to 1,306.2
    * - west
      - Metal3
      - ``test_mode``, ``scan_en``, ``rst_n``, ``clk_scan``, ``clk_core``, ``scan_in[3:0]``
-     - y = 1,440.6 to 1,447.3
+     - y = 1,467.5 to 1,474.2
    * - east
      - Metal3
      - ``cap_out_data[127:0]``, ``cap_out_valid``
-     - y = 1,096.2 to 1,203.7
+     - y = 1,123.1 to 1,230.6
    * - north
      - Metal2
      - ``ch0_*`` and ``clk_ch0``
-     - x = 1,764.0 to 1,827.4 (``clk_ch0`` at 1,779.4)
+     - x = 1,797.6 to 1,861.0 (``clk_ch0`` at 1,810.1)
    * - north
      - Metal2
      - ``ch1_*`` and ``clk_ch1``
-     - x = 3,260.6 to 3,324.0 (``clk_ch1`` at 3,308.6)
+     - x = 3,333.6 to 3,397.0 (``clk_ch1`` at 3,384.5)
    * - south
      - Metal2
      - ``ch2_*`` and ``clk_ch2``
-     - x = 1,764.0 to 1,827.4 (``clk_ch2`` at 1,779.4)
+     - x = 1,797.6 to 1,861.0 (``clk_ch2`` at 1,810.1)
    * - south
      - Metal2
      - ``ch3_*`` and ``clk_ch3``
-     - x = 3,260.6 to 3,324.0 (``clk_ch3`` at 3,308.6)
+     - x = 3,333.6 to 3,397.0 (``clk_ch3`` at 3,384.5)
 
 Each channel port, its clock included, is placed on Metal2 straight above or below the partition pin that it drives,
 at the same x, so that the 37.80 um edge channel needs no horizontal wire. The west and east pins are within the spine,
-which spans y = 1,096.20 to 1,447.74. Inside the block each partition has its channel pins, ``clk_ch`` included, on
-Metal2 in the middle of its channel edge (x = 707.5 to 770.9 in the partition, ``clk_ch`` at 722.9), and its spine
-pins on Metal2 on the east quarter of the edge that faces the spine (x = 1,108.8 to 1,206.7).
+which spans y = 1,122.66 to 1,474.20. Inside the block each partition has its channel pins, ``clk_ch`` included, on
+Metal2 in the middle of its channel edge (x = 725.8 to 789.1 in the partition, ``clk_ch`` at 738.2), and its spine
+pins on Metal2 on the east quarter of the edge that faces the spine (x = 1,136.6 to 1,234.6).
 
 Place the block so that the packet source and the capture-bus input are to its west, the capture buffer memory to its
 east, and the converters of channels 0 and 1 to its north and of 2 and 3 to its south. The second capture stage's

@@ -265,7 +265,7 @@ These are listed misses and weaknesses:
 * ``+test=stop_window`` judges output changes only while the clock runs, holds the clock low only, and pauses channels
   0 and 2. Its 144 to 156 ns sweep is centred on the detection threshold of the present design.
 
-In the top's draw two mutants survive, and neither can be seen at a port. A third, which saturated a sum of ``w``
+In the top's draw three mutants survive, and none can be seen at a port. A third, which saturated a sum of ``w``
 in [-half, -1] to -2^23 instead of rounding it to 0, survived until ``+test=round_edges`` was added (run
 bench-round1), and a fourth, which loaded the interpolators' held shifts on every cycle but the launch, until
 ``+test=torn`` wrote two paths in one trial (release-1.4).
@@ -274,6 +274,9 @@ bench-round1), and a fourth, which loaded the interpolators' held shifts on ever
   That change falls in the stop window that follows the reset, where the credits are held at zero, so it is absorbed.
 * ``u_ch1.u_tap_sum.op_last`` inverted changes a redundant state that matters only for back-to-back loads of the tap
   sum, which never occur.
+* ``u_ch0.u_clocking.dp_run`` never reset (release-1.5) keeps the core datapath out of reset until the first
+  ``clk_core`` edge of a chip reset, where the register takes the inverted stop flag that the reset has set. In that
+  cycle the buffers' core sides, the gain pops and the converter side are already held by their own resets.
 
 In the partition's draw two mutants survive (release-1.5). The third of release 1.4, ``stop_idle`` stuck at 0 in the
 datapath reset, went with the signal.
