@@ -76,3 +76,70 @@ stage at 9c2636c with the limit at 0.2 ns. The later commits of the clone change
 input of a flow stage. ``signoff run --record`` ran at each level on that build, ``signoff run --release`` at the
 partition, and ``make views`` and the project's own checks with the command lines of ``scripts/signoff.sh``, each
 with an output folder of its own.
+
+.. list-table:: Verdicts and times
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make fce_channel`` from RTL (8 threads, d06a92c)
+     - done; ECO kept round 1 of 1, setup +0.143 ns slow, hold +0.012 -> +0.038 ns fast
+     - 1,276 s
+   * - ``signoff run signoff/fce_channel.toml --record`` (6 threads)
+     - SIGNOFF PASS, 29 checks, the record written: setup +0.143 ns, hold +0.038 ns, 64.67 mW, cell area 634,534 um2
+     - about 21 minutes
+   * - ``make erie_fce`` from RTL (8 threads, dccfdd6)
+     - ECO kept round 2 of 3 at setup -0.080 ns (before the ECO -0.501 ns), so not used
+     - 3,680 s of stages
+   * - ``make erie_fce`` from the tree stage (8 threads, 9c2636c)
+     - done; 46 useful-skew buffers at the multiplier's stage-1 registers (16 before); ECO kept round 3 of 3, setup
+       -0.415 -> +0.002 ns, hold -0.047 -> +0.026 ns fast
+     - about 48 minutes
+   * - ``signoff run signoff/fce_channel.toml --release`` (6 threads)
+     - SIGNOFF PASS, 30 checks, the record compared
+     - 851 s
+   * - ``signoff run signoff/erie_fce.toml --record`` (10 threads)
+     - SIGNOFF PASS, 30 checks, the record written: setup +0.002 ns, hold +0.026 ns, 319.4 mW, IR 0.20 percent, DRC 0,
+       LVS clean
+     - 2,190 s
+   * - ``signoff run signoff/erie_fce.toml --release`` (14 threads)
+     - not ended when this record was written
+     - started at 03:06
+   * - project checks, each as ``scripts/signoff.sh`` runs it
+     - all 10 pass: utilization 51.25 percent, scan shift at both levels (4 chains each), four-state, MAC equivalence,
+       flat timing (func setup +0.002 ns slow, hold +0.026 ns fast; shift hold +0.108 and +0.026 ns), clock report
+       (``clk_core`` 4.911 to 5.426 ns slow, skew 0.515 ns), reset timing (worst recovery +0.105 ns slow, removal
+       +0.249 ns fast), the final netlists from nine starts, ``make views``
+     - about 37 minutes
+
+Not run on this release: the stricter antenna deck, the kit's density check, ``flow/handoff_flat.tcl``, and a whole
+``make signoff`` in one run.
+
+.. list-table:: Release 1.4 against release 1.5
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - partition utilization
+     - 54.13 percent
+     - 51.25 percent
+   * - partition die
+     - 1,477.44 x 1,058.40 um
+     - 1,515.36 x 1,084.86 um
+   * - top die
+     - 5,088.00 x 2,543.94 um
+     - 5,194.56 x 2,596.86 um
+   * - partition setup, hold
+     - +0.366, +0.032 ns
+     - +0.143, +0.038 ns
+   * - top setup, hold
+     - +0.015, +0.040 ns
+     - +0.002, +0.026 ns
+   * - ``clk_core`` insertion, slow
+     - 5.087 to 5.668 ns
+     - 4.911 to 5.426 ns
+   * - workload power, top
+     - 318.1 mW
+     - 319.4 mW
