@@ -73,8 +73,8 @@ The release then ran in a second clean clone, from d06a92c, with the flow change
 (1,276 s), then ``make erie_fce``. Its first top build (the tree repeaters at the root buffer's size, useful skew
 limited to 0.1 ns past the latest register) ended its ECO at -0.080 ns, so the top was built again from its tree
 stage at 9c2636c with the limit at 0.2 ns. The later commits of the clone change documents and project scripts and no
-input of a flow stage. ``signoff run --record`` ran at each level on that build, ``signoff run --release`` at the
-partition, and ``make views`` and the project's own checks with the command lines of ``scripts/signoff.sh``, each
+input of a flow stage. ``signoff run --record`` ran at each level on that build, ``signoff run --release`` at both
+levels, and ``make views`` and the project's own checks with the command lines of ``scripts/signoff.sh``, each
 with an output folder of its own.
 
 .. list-table:: Verdicts and times
@@ -104,14 +104,16 @@ with an output folder of its own.
        LVS clean
      - 2,190 s
    * - ``signoff run signoff/erie_fce.toml --release`` (14 threads)
-     - not ended when this record was written
-     - started at 03:06
+     - SIGNOFF PASS, 31 checks, the record compared
+     - 561 s
    * - project checks, each as ``scripts/signoff.sh`` runs it
      - all 10 pass: utilization 51.25 percent, scan shift at both levels (4 chains each), four-state, MAC equivalence,
        flat timing (func setup +0.002 ns slow, hold +0.026 ns fast; shift hold +0.108 and +0.026 ns), clock report
        (``clk_core`` 4.911 to 5.426 ns slow, skew 0.515 ns), reset timing (worst recovery +0.105 ns slow, removal
        +0.249 ns fast), the final netlists from nine starts, ``make views``
      - about 37 minutes
+
+``make all`` at ffc1201 in that clone rebuilt nothing (no output, exit 0).
 
 Not run on this release: the stricter antenna deck, the kit's density check, ``flow/handoff_flat.tcl``, and a whole
 ``make signoff`` in one run.

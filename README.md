@@ -23,8 +23,8 @@ channel's converter side only on its own clock's edges, clears the buffers' core
 partition in the outline that the locked die-area goal now allows (runs/release-1.5.rst). In a clean clone with an
 empty build folder, at 8 threads, `make fce_channel` and `make erie_fce` built both levels, and `signoff run
 --record` gave **SIGNOFF PASS** at both levels, writing the record (`fce_channel` 29 checks, `erie_fce` 30).
-`signoff run --release` then gave **SIGNOFF PASS** at the partition (30 checks, the record compared); the top's
-`--release` run had not ended when this was written.
+`signoff run --release` then gave **SIGNOFF PASS** at both levels on that build (`fce_channel` 30 checks, `erie_fce`
+31, DRC and LVS of the whole block included, the record compared).
 The partition's utilization is 51.25 percent, within the 52 of the requirements. All ten of the project's own checks
 passed: utilization, scan shift at both levels, four-state, MAC equivalence, flat timing, the clock report, reset
 timing, the final netlists from nine starts and `make views`.
@@ -119,7 +119,8 @@ and lets the multiplier's stage-1 registers lie 0.2 ns past the top's latest reg
 at 8 threads: `make fce_channel` took 1,276 s at d06a92c, and the top was built at dccfdd6 and again from its tree
 stage at 9c2636c, whose first build had ended its ECO at -0.080 ns. The later commits of that clone change documents
 and project scripts, and no input of a flow stage. `signoff run --record` passed at the partition (29 checks, about 21 minutes at 6 threads) and the top (30 checks,
-2,190 s at 10 threads); `signoff run --release` passed at the partition (30 checks, 851 s). A full `make signoff` of this release in one run was not made.
+2,190 s at 10 threads); `signoff run --release` passed at the partition (30 checks, 851 s) and the top (31 checks, 561 s at 14
+threads). A full `make signoff` of this release in one run was not made.
 
 ## Release 1.4
 
