@@ -10,6 +10,7 @@ module fce_ch_clocking (
   input  logic scan_en,
   input  logic ctl_gate_en,
   input  logic stop_flag,
+  input  logic reset_seen,
   output logic clk_core_free,
   output logic clk_core_gated,
   output logic clk_ch_root,
@@ -22,7 +23,6 @@ module fce_ch_clocking (
 
   logic test_enable;
   logic ch_run;
-  logic ch_live;
   logic ch_live_core;
   logic dp_run;
   logic buf_release;
@@ -72,35 +72,29 @@ module fce_ch_clocking (
 
   assign rst_ch_n = rst_ch_tog_n & (ch_run | test_mode);
 
-  // report the converter side in reset
-  always_ff @(posedge clk_ch_root or negedge rst_ch_n) begin
-    if (!rst_ch_n) begin
-      ch_live <= 1'b0;
-    end else begin
-      ch_live <= 1'b1;
-    end
-  end
-
+  // Report the converter side in reset from ch_run, which changes on the same clk_ch edge as the
+  // stop detector's toggle, so that the report and the edge's toggle change reach the core together.
   fce_sync u_sync_live (
     .clk(clk_core_free),
     .rst_n(rst_core_n),
-    .d(ch_live),
+    .d(ch_run),
     .q(ch_live_core)
   );
 
   assign ch_in_reset = ~ch_live_core;
 
   // Stop the core datapath one cycle after the flag sets, so that it no longer pushes to or pops
-  // from a buffer. Clear the buffers' core sides only once the converter side is seen in reset,
-  // because until then the converter side can still read them. Neither side then acts on a pointer
-  // that the other side's reset moved. Release both one cycle after the flag clears.
+  // from a buffer. Clear the buffers' core sides for one cycle as the flag clears, which the stop
+  // detector allows only with the converter side seen in reset and held there until the flag
+  // clears, because until then the converter side can still read them. Neither side then acts on
+  // a pointer that the other side's reset moved. Release both one cycle after the flag clears.
   always_ff @(posedge clk_core_free or negedge rst_core_n) begin
     if (!rst_core_n) begin
       dp_run <= 1'b0;
       buf_release <= 1'b0;
     end else begin
       dp_run <= ~stop_flag;
-      buf_release <= ~(stop_flag & (ch_in_reset | ~buf_release));
+      buf_release <= ~reset_seen;
     end
   end
 

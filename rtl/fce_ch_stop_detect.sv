@@ -9,7 +9,8 @@ module fce_ch_stop_detect
   input  logic rst_core_n,
   input  logic restart,
   input  logic ch_in_reset,
-  output logic stop_flag
+  output logic stop_flag,
+  output logic reset_seen
 );
 
   localparam int IDLE_W = $clog2(STOP_IDLE_CYCLES);
@@ -19,6 +20,7 @@ module fce_ch_stop_detect
   logic              toggle_sync;
   logic              toggle_seen;
   logic              toggle_change;
+  logic              change_settled;
   logic [IDLE_W-1:0] idle_count;
   logic              idle_expired;
   logic [HOLD_W-1:0] hold_count;
@@ -50,6 +52,21 @@ module fce_ch_stop_detect
 
   assign toggle_change = toggle_sync ^ toggle_seen;
 
+  // Judge a toggle change one cycle late. The edge behind it moved ch_in_reset's source, ch_run, at
+  // the same time, and that synchronizer may take one cycle more.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      change_settled <= 1'b0;
+    end else begin
+      change_settled <= toggle_change;
+    end
+  end
+
+  // The edge behind the change left the converter side in reset, and it was sampled with the flag
+  // set, since the flag has held for STOP_SETTLE_CYCLES or RESTART_HOLD. So the converter side
+  // stays in reset until the flag clears.
+  assign reset_seen = stop_flag & (hold_count == '0) & change_settled & ch_in_reset;
+
   // count core cycles since the last change
   assign idle_expired = (idle_count == IDLE_W'(STOP_IDLE_CYCLES - 1)) & ~toggle_change;
 
@@ -73,10 +90,11 @@ module fce_ch_stop_detect
       hold_count <= HOLD_W'(RESTART_HOLD);
     end else if (hold_count != '0) begin
       hold_count <= hold_count - 1'b1;
-    end else if (toggle_change && ch_in_reset) begin
+    end else if (reset_seen) begin
       stop_flag <= 1'b0;
-    end else if (idle_expired) begin
+    end else if (idle_expired && !stop_flag) begin
       stop_flag <= 1'b1;
+      hold_count <= HOLD_W'(STOP_SETTLE_CYCLES);
     end
   end
 

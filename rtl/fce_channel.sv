@@ -39,6 +39,7 @@ module fce_channel
   logic                         rst_buf_n;
   logic                         stop_flag;
   logic                         ch_in_reset;
+  logic                         reset_seen;
   logic                         restart;
 
   logic [PATHS-1:0][9:0]        delay;
@@ -100,6 +101,7 @@ module fce_channel
     .scan_en(scan_en),
     .ctl_gate_en(ctl_gate_en),
     .stop_flag(stop_flag),
+    .reset_seen(reset_seen),
     .clk_core_free(clk_core_free),
     .clk_core_gated(clk_core_gated),
     .clk_ch_root(clk_ch_root),
@@ -118,7 +120,8 @@ module fce_channel
     .rst_core_n(rst_core_n),
     .restart(restart),
     .ch_in_reset(ch_in_reset),
-    .stop_flag(stop_flag)
+    .stop_flag(stop_flag),
+    .reset_seen(reset_seen)
   );
 
   assign sts_stopped = stop_flag;

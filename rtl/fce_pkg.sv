@@ -51,6 +51,10 @@ package fce_pkg;
   // clock stop detection in core cycles
   localparam int STOP_IDLE_CYCLES = 20;
   localparam int RESTART_HOLD = 40;
+  // A stop flag that sets holds at least this long, so that a clk_ch edge seen after it was
+  // sampled with the flag set: an edge takes at most five core cycles to show as a delayed toggle
+  // change, and its u_sync_stop stage needs less than one more.
+  localparam int STOP_SETTLE_CYCLES = 6;
 
   // gate sequencing wait in core cycles
   localparam int GATE_WAIT = 4;

@@ -91,9 +91,9 @@ reason = "the stop flag, inverted, which resets the converter side on a clk_ch e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.ch_live"]
+from = ["u_clocking.ch_run"]
 to = ["u_clocking.u_sync_live.stage1*"]
-reason = "the converter side out of reset, so that the core datapath resets only after it"
+reason = "the converter side out of reset, so that a stop flag clears, and the buffers' core sides clear, only once it is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
