@@ -254,9 +254,10 @@ Clock stop and gate
 ===================
 
 A channel clock can stop at any time. Within 25 core cycles of its last rising edge the channel is flagged stopped,
-``pkt_status[N]`` rises, and the channel's ``clk_chN`` logic and core datapath are held in reset. From then on the
-channel drops the samples offered on ``chN_in_*`` without setting its overflow flag, and ``chN_out_valid`` stays 0.
-The other channels run on undisturbed. When the clock returns, the channel leaves reset as after the chip reset, and
+``pkt_status[N]`` rises, and its core datapath is held in reset. Its ``clk_chN`` logic keeps its state while the clock
+stays stopped, so ``chN_out_valid`` and ``chN_out_data`` hold their last values. It is reset at the second rising edge
+of the returning clock, up to two samples of the stopped run come out before that, and the samples offered before the
+release are dropped without setting the overflow flag. The other channels run on undisturbed. When the clock returns, the channel leaves reset as after the chip reset, and
 its first output follows its first accepted input within 64 ``clk_chN`` cycles (under 20 at 40 MHz).
 
 A GATE packet stops the channel's core side with its state kept, and nothing at the ports shows the gate itself.
