@@ -150,7 +150,7 @@ its path to every synchronizer to 5 ns. Each domain releases it on its own clock
    * - rst_ch_n
      - clk_chN
      - two ``clk_chN`` edges after the channel's clock is first seen running
-     - ``pkt_status[N]`` falls within five core cycles of the toggle's first flip (the third ``clk_chN`` edge), and
+     - ``pkt_status[N]`` falls within six core cycles of the toggle's first flip (the third ``clk_chN`` edge), and
        ``chN_in_*`` samples are taken from this release on
    * - rst_dp_n
      - clk_core

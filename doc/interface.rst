@@ -555,7 +555,7 @@ The resets of single domains are these:
   restarts from sample index 0, and its first output follows its first accepted input within the 64 ``clk_ch`` cycles
   that the requirements allow.
 * A rate-change restart resets the same logic as a clock stop, for the hold time given in the specification and until
-  the next toggle is seen. Because the clock runs, the ``clk_ch`` domain enters reset at the second ``clk_chN`` edge
+  a toggle change shows the ``clk_ch`` domain in reset. Because the clock runs, the ``clk_ch`` domain enters reset at the second ``clk_chN`` edge
   after the stop flag sets (the third if the synchronizer takes the flag late), so up to two samples already in the
   output buffer can still come out after the flag. The new ``R1`` and ``R2`` apply from the restart.
 * The capture bus reset ``rst_bus_n`` is driven only by the chip reset. No stop, gate or packet affects the capture

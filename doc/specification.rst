@@ -583,7 +583,7 @@ domain's own clock. Every flop has an asynchronous active-low reset.
      - clk_ch
      - ``rst_ch_tog_n``, and the inverted stop flag through one ``fce_sync`` (``u_sync_stop``), in each partition
      - the channel's ``clk_ch`` logic (input buffer write side, overflow flag, output buffer read side, output
-       registers, the flop that reports the domain out of reset)
+       registers)
    * - rst_dp_n
      - clk_core
      - a register on the ungated branch, cleared by ``rst_core_n``, that asserts a cycle after the stop flag sets and
@@ -591,8 +591,8 @@ domain's own clock. Every flop has an asynchronous active-low reset.
      - the core datapath behind the root gate
    * - rst_buf_n
      - clk_core
-     - a register on the ungated branch, cleared by ``rst_core_n``, that asserts once the stop flag is set and the
-       ``clk_ch`` logic is seen in reset, and releases a cycle after the flag clears
+     - a register on the ungated branch, cleared by ``rst_core_n``, that asserts for one cycle as the stop flag
+       clears, when the ``clk_ch`` logic is seen in reset and held there
      - the core sides of the input and output buffers
 
 The core reset is synchronized once, on the balanced tree in the top's spine, so both levels leave reset in the same
@@ -602,10 +602,11 @@ The chip reset clears the channel's ``clk_ch`` logic asynchronously, because no 
 restart clears it only at a ``clk_ch`` edge, because a stopped clock can return at any time, also while its stop is
 being declared. The stop flag is synchronized into ``clk_ch`` and asserts ``rst_ch_n`` at the second ``clk_ch`` edge
 after it sets, or after the clock returns, so ``chN_out_valid`` and ``chN_out_data`` change only at ``clk_chN`` edges.
-The core datapath stops a cycle after the flag sets, so no push or pop of either sample buffer follows. A flop cleared
-by ``rst_ch_n`` is synchronized back into ``clk_core``, and ``rst_buf_n`` asserts only once it shows the ``clk_ch``
-logic in reset. Each buffer's ``clk_ch`` side is therefore cleared before its core side, and neither side acts on a
-pointer that the other side's reset moved.
+The core datapath stops a cycle after the flag sets, so no push or pop of either sample buffer follows. The output of
+``u_sync_stop`` (``ch_run``), which releases ``rst_ch_n``, is synchronized back into ``clk_core``, and the flag clears
+only when it shows the ``clk_ch`` logic in reset (Clock stop). ``rst_buf_n`` asserts in that cycle. Each buffer's
+``clk_ch`` side is therefore cleared before its core side and stays in reset until after it, and neither side acts on
+a pointer that the other side's reset moved.
 
 In shift mode ``test_mode`` holds every reset inactive except ``rst_n`` itself. ``rst_n`` still clears both stages of
 each reset synchronizer that takes it, ``u_sync_core`` and ``u_sync_bus`` in the top and ``u_reset_toggle`` in each
@@ -628,19 +629,24 @@ drains and reinitializes the channel's fading state, and holds its credits at ze
 to reset on, so it keeps its state while the clock stays stopped, and ``chN_out_valid`` and ``chN_out_data`` hold their
 last values. It enters reset at the second rising edge of the returning clock, so up to two samples that were already
 in the output buffer still come out first. A clock that returns while its stop is being declared is reset in the same
-way, at the second or third edge after the flag sets. The first toggle change seen with the ``clk_ch`` logic in reset
-clears the flag. ``pkt_status[N]`` then falls at the fourth ``clk_core`` edge after the second rising edge of the
-returning clock, or after the third edge when the ``clk_ch`` logic is seen in reset a cycle after the second edge's
-toggle change, and one edge later when a synchronizer takes a change a cycle late. ``rst_dp_n`` and ``rst_buf_n`` release a cycle after the flag clears, and ``rst_ch_n`` two
-``clk_ch`` edges after. The first output then follows the first accepted input sample by under 20 ``clk_ch`` cycles
+way, at the second or third edge after the flag sets.
+
+The flag clears only on a ``clk_ch`` edge that was sampled with the flag set and left the ``clk_ch`` logic in reset,
+because the logic then stays in reset until the flag clears. The detector judges each toggle change one cycle after
+it is seen, together with the synchronized ``ch_run`` of the same edge, since the two synchronizers can differ by a
+cycle. An edge takes at most five core cycles to be judged, so a flag that the idle counter sets holds for six core
+cycles (``STOP_SETTLE_CYCLES``) before it can clear. ``pkt_status[N]`` then falls at the fifth ``clk_core`` edge after
+the second rising edge of the returning clock, and one edge later when the toggle's synchronizer takes the change a
+cycle late. ``rst_dp_n`` and ``rst_buf_n`` release a cycle after the flag clears, and ``rst_ch_n`` two ``clk_ch``
+edges after. The first output then follows the first accepted input sample by under 20 ``clk_ch`` cycles
 at 40 MHz, inside the 64 that the requirements allow, because the first sample uses the preloaded zero gains and waits
 for no job. A stop never resets the channel's configuration, start or gate.
 
 A CFG_RATE write whose clamped ``L1`` or ``L2`` differs from the current value restarts the channel in the same way.
 Counting its data word as cycle 0, the write reaches the partition in cycle 2 and sets the stop flag at the end of
-cycle 3. The flag is held for 40 core cycles whatever the toggle does, and then clears on the next toggle change seen
-with the ``clk_ch`` logic in reset. The core datapath stops a cycle after the flag sets, the ``clk_ch`` logic enters
-reset at the second or third ``clk_ch`` edge after it, and the buffers' core sides after that (Reset tree). The new factors apply from the restart. The hold makes a restart last as long as a short
+cycle 3. The flag is held for 40 core cycles whatever the toggle does, and then clears on the next toggle change that
+shows the ``clk_ch`` logic in reset. The core datapath stops a cycle after the flag sets, the ``clk_ch`` logic enters
+reset at the second or third ``clk_ch`` edge after it, and the buffers' core sides as the flag clears (Reset tree). The new factors apply from the restart. The hold makes a restart last as long as a short
 clock stop, so the top latches it and the ``clk_ch`` side sees two edges in reset even at 10 MHz.
 
 
