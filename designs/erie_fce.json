@@ -96,7 +96,7 @@
       "+test=capture+round_edges",
       "+test=overflow+rate_full",
       "+test=rate_change+restart_phase",
-      "+test=short_stop+stop_window",
+      "+test=short_stop+stop_window+restart_stop",
       "+test=gate_pulse",
       "+test=start",
       "+test=full_rate+gain_race",

@@ -162,6 +162,18 @@ module erie_fce_tb;
   int unsigned torn_samples [CHANNELS];
   int unsigned torn_telling [CHANNELS];
 
+  // flags, inputs and outputs of a restart-stop trial
+  bit          restart_watch [CHANNELS];
+  int unsigned restart_first_rise [CHANNELS];
+  realtime     flag_rise_times [CHANNELS][$];
+  realtime     flag_fall_times [CHANNELS][$];
+  int unsigned flag_fall_rise [CHANNELS];
+  bit          run_open [CHANNELS];
+  int unsigned release_rise [CHANNELS];
+  int unsigned run_accepted [CHANNELS];
+  realtime     held_time [CHANNELS][$];
+  realtime     observed_time [CHANNELS][$];
+
   // output edge monitor
   bit          edge_watch [CHANNELS];
   int unsigned edge_changes [CHANNELS];
@@ -306,6 +318,12 @@ module erie_fce_tb;
       edge_watch[c] = 1'b0;
       edge_changes[c] = 0;
       edge_misses[c] = 0;
+      restart_watch[c] = 1'b0;
+      restart_first_rise[c] = 0;
+      flag_fall_rise[c] = 0;
+      run_open[c] = 1'b0;
+      release_rise[c] = 0;
+      run_accepted[c] = 0;
     end
   end
 
@@ -398,6 +416,22 @@ module erie_fce_tb;
     always @(posedge pkt_status[g]) begin
       status_stop_rise[g] = ch_rises[g];
       status_stop_time[g] = $realtime;
+      if (restart_watch[g]) begin
+        restart_flag_rise(g);
+      end
+    end
+
+    always @(negedge pkt_status[g]) begin
+      if (restart_watch[g]) begin
+        restart_flag_fall(g);
+      end
+    end
+
+    // choose the input for the next falling edge
+    always @(posedge clk_ch[g]) begin
+      if (restart_watch[g]) begin
+        restart_offer(g);
+      end
     end
   end
 
@@ -637,6 +671,9 @@ module erie_fce_tb;
     if (in_hold[c]) begin
       held[c].push_back(sample);
       held_rise[c].push_back(ch_rises[c] + 1);
+      if (restart_watch[c]) begin
+        held_time[c].push_back($realtime);
+      end
     end else begin
       accept(c, sample, $realtime);
     end
@@ -827,6 +864,9 @@ module erie_fce_tb;
     end
     if (collect_mode[c]) begin
       observed[c].push_back(got);
+      if (restart_watch[c]) begin
+        observed_time[c].push_back($realtime);
+      end
       return;
     end
     compare(c, got);
@@ -1032,6 +1072,7 @@ module erie_fce_tb;
       resolve_mode[c] = 1'b0;
       gated_quiet[c] = 1'b0;
       awaiting_first[c] = 1'b0;
+      restart_watch[c] = 1'b0;
       stop_allowed[c] = 1'b1;
       stop_until_clear[c] = 1'b1;
       stop_seen[c] = 1'b0;
@@ -3315,6 +3356,443 @@ module erie_fce_tb;
              edge_changes[0], edge_changes[2], edge_misses[0], edge_misses[2]);
   endtask
 
+  // Restart stop
+
+  // A clock that stops just after a restart's flag falls can return while its next stop is being
+  // declared. Each trial holds its inputs until the flags settle, then starts every run of the model
+  // at the input that the run's release takes.
+  localparam real RESTART_STOP_FIRST_NS = 128.0;
+  localparam real RESTART_STOP_LAST_NS = 184.0;
+  localparam real RESTART_STOP_STEP_NS = 0.5;
+  localparam int RESTART_STOP_SAMPLES = 4;
+  localparam int RESTART_STOP_HOLD = 40;
+  localparam int RESTART_STOP_MATCH = 3;
+
+  // An edge this close to a core edge may be taken on either side of it.
+  localparam real EDGE_TIE_NS = 0.002;
+
+  int unsigned restart_trials [CHANNELS];
+  int unsigned restart_quiet [CHANNELS];
+  int unsigned restart_declared [CHANNELS];
+  int unsigned restart_late [CHANNELS];
+  int unsigned restart_checked [CHANNELS];
+  int unsigned restart_ties [CHANNELS];
+  realtime     restart_earliest [CHANNELS];
+  realtime     restart_latest [CHANNELS];
+
+  function automatic realtime rise_at(int c, int unsigned number);
+    return rise_ring[c][number % 256];
+  endfunction
+
+  // the first rising edge after a time, within the trial
+  function automatic int unsigned first_rise_after(int c, realtime moment);
+    int unsigned number = ch_rises[c];
+    int unsigned first = ch_rises[c] + 1;
+    while (number > restart_first_rise[c] && rise_at(c, number) > moment) begin
+      first = number;
+      number--;
+    end
+    return first;
+  endfunction
+
+  function automatic void restart_flag_rise(int c);
+    flag_rise_times[c].push_back($realtime);
+    run_open[c] = 1'b0;
+    run_accepted[c] = 0;
+    reset_bound[c] = 1'b1;
+  endfunction
+
+  // The flag sets and clears a core cycle before pkt_status shows it. The converter side enters reset
+  // at the second or third clk_ch edge after the flag sets, so two edges must come before the clear.
+  function automatic void restart_flag_fall(int c);
+    realtime clear = $realtime - core_period;
+    realtime set;
+    int count = 0;
+    if (flag_rise_times[c].size() > 0) begin
+      set = flag_rise_times[c][flag_rise_times[c].size() - 1] - core_period;
+      for (int unsigned n = ch_rises[c]; n > restart_first_rise[c] && rise_at(c, n) > set - EDGE_TIE_NS; n--) begin
+        if (rise_at(c, n) < clear) count++;
+      end
+      if (count < 2) begin
+        fail($sformatf("ch%0d: pkt_status[%0d] high from %0.3f to %0.3f ns, the stop flag cleared %0d clk_ch%0d rising edges after it set, before the converter side's reset at the second or third",
+                       c, c, set + core_period, $realtime, count, c));
+      end
+    end
+    flag_fall_times[c].push_back($realtime);
+    flag_fall_rise[c] = ch_rises[c];
+    release_rise[c] = first_rise_after(c, clear) + 2;
+    run_open[c] = 1'b1;
+    run_accepted[c] = 0;
+    reset_bound[c] = 1'b0;
+    restart_rise[c] = ch_rises[c];
+    awaiting_first[c] = 1'b1;
+  endfunction
+
+  // Offer on every edge from the first flag on, so that inputs meet each release, and stop once the
+  // run after the last release has its inputs.
+  function automatic void restart_offer(int c);
+    int last = held_rise[c].size() - 1;
+    if (run_open[c] && ch_rises[c] >= release_rise[c] && last >= 0 && held_rise[c][last] == ch_rises[c]) begin
+      run_accepted[c]++;
+    end
+    burst_left[c] = (flag_rise_times[c].size() > 0 && run_accepted[c] < RESTART_STOP_SAMPLES) ? 1 : 0;
+  endfunction
+
+  // pause after the last rising edge
+  task automatic hold_after_rise(int c, int level, realtime gap);
+    realtime release_at = rise_time[c] + gap - (level == 1 ? ch_period[c] / 2.0 : 0.0);
+    ch_hold_level[c] = 1'(level);
+    ch_hold_request[c] = 1'b1;
+    wait (!ch_running[c]);
+    if (release_at > $realtime) begin
+      #(release_at - $realtime);
+    end
+    ch_hold_request[c] = 1'b0;
+    wait (ch_running[c]);
+  endtask
+
+  function automatic int unsigned outputs_after(int c, realtime moment);
+    int unsigned count = 0;
+    foreach (observed_time[c][i]) begin
+      if (observed_time[c][i] > moment) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int first_held_from(int c, int unsigned number);
+    foreach (held_rise[c][i]) begin
+      if (held_rise[c][i] >= number) return i;
+    end
+    return -1;
+  endfunction
+
+  // outputs against a model copy from a held input on
+  function automatic bit run_matches(int c, int first, int first_output, int count);
+    fce_model copy = new model;
+    copy.channel_restart(c);
+    for (int i = 0; i < count; i++) begin
+      if (first + i >= held[c].size()) return 1'b0;
+      if (copy.push_sample(c, held[c][first + i]) !== observed[c][first_output + i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // held input on the port while pkt_status is high
+  function automatic bit offered_while_flagged(int c, int index);
+    realtime offered_at = held_time[c][index];
+    realtime taken_at = (held_rise[c][index] <= ch_rises[c]) ? rise_at(c, held_rise[c][index]) : $realtime;
+    realtime high_end;
+    foreach (flag_rise_times[c][j]) begin
+      high_end = (j < flag_fall_times[c].size()) ? flag_fall_times[c][j] : $realtime;
+      if (offered_at < high_end && taken_at > flag_rise_times[c][j]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int edges_between(int c, realtime after, int unsigned number);
+    int count = 0;
+    for (int unsigned n = number; n > restart_first_rise[c] && rise_at(c, n) > after; n--) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // runs of the trial against the model
+  function automatic void restart_check(int c);
+    int falls = flag_fall_times[c].size();
+    int rises = flag_rise_times[c].size();
+    int next_output = 0;
+    int first_output;
+    int run_outputs;
+    int unsigned first_edge;
+    int unsigned start_edge;
+    int unsigned other_start;
+    bit tie;
+    int expected_first;
+    int other_first;
+    int chosen;
+    int found;
+    realtime clear;
+    realtime run_end;
+    realtime next_set;
+
+    while (next_output < observed[c].size() && (falls == 0 || observed_time[c][next_output] < flag_fall_times[c][0])) begin
+      compare(c, observed[c][next_output]);
+      next_output++;
+    end
+
+    for (int run = 0; run < falls; run++) begin
+      clear = flag_fall_times[c][run] - core_period;
+      run_end = (run + 1 < falls) ? flag_fall_times[c][run + 1] : $realtime + 1.0;
+      next_set = (run + 1 < rises) ? flag_rise_times[c][run + 1] - core_period : $realtime + 1.0;
+
+      // first input after the release, two edges after the first edge past the clear
+      first_edge = first_rise_after(c, clear);
+      start_edge = first_edge + 2;
+      tie = 1'b0;
+      other_start = start_edge;
+      if (first_edge <= ch_rises[c] && rise_at(c, first_edge) - clear <= EDGE_TIE_NS) begin
+        tie = 1'b1;
+        other_start = start_edge + 1;
+      end else if (first_edge - 1 > restart_first_rise[c] && clear - rise_at(c, first_edge - 1) <= EDGE_TIE_NS) begin
+        tie = 1'b1;
+        other_start = start_edge - 1;
+      end
+      expected_first = first_held_from(c, start_edge);
+      other_first = first_held_from(c, other_start);
+
+      first_output = next_output;
+      run_outputs = 0;
+      while (first_output + run_outputs < observed[c].size() && observed_time[c][first_output + run_outputs] < run_end) begin
+        run_outputs++;
+      end
+
+      // sample 0 of the run
+      chosen = expected_first;
+      if (run_outputs > 0) begin
+        if (expected_first >= 0 && run_matches(c, expected_first, first_output, run_outputs < RESTART_STOP_MATCH ? run_outputs : RESTART_STOP_MATCH)) begin
+          chosen = expected_first;
+        end else if (tie && other_first >= 0 && run_matches(c, other_first, first_output, run_outputs < RESTART_STOP_MATCH ? run_outputs : RESTART_STOP_MATCH)) begin
+          chosen = other_first;
+          restart_ties[c]++;
+          $display("%0.3f ns: ch%0d clk_ch edge %0.3f ns meets the flag's clear at %0.3f ns, the run starts at edge %0d instead of %0d",
+                   $realtime, c, rise_at(c, first_edge), clear, other_start, start_edge);
+        end else begin
+          found = -1;
+          for (int i = 0; i < held[c].size() && found < 0; i++) begin
+            if (run_matches(c, i, first_output, run_outputs < RESTART_STOP_MATCH ? run_outputs : RESTART_STOP_MATCH)) found = i;
+          end
+          if (found < 0) begin
+            fail($sformatf("ch%0d: the run after pkt_status[%0d] fell at %0.3f ns matches the model from none of the %0d inputs held",
+                           c, c, flag_fall_times[c][run], held[c].size()));
+          end else begin
+            fail($sformatf("ch%0d: the run after pkt_status[%0d] fell at %0.3f ns starts at input %h, offered at %0.3f ns and taken at clk_ch%0d rising edge %0d after the flag cleared%s, not at the input of edge 3",
+                           c, c, flag_fall_times[c][run], held[c][found], held_time[c][found], c,
+                           edges_between(c, clear, held_rise[c][found]),
+                           offered_while_flagged(c, found) ? $sformatf(", while pkt_status[%0d] was high", c) : ""));
+          end
+        end
+        if (chosen >= 0 && offered_while_flagged(c, chosen)) begin
+          fail($sformatf("ch%0d: input %h of the run after %0.3f ns was on the port while pkt_status[%0d] was high",
+                         c, held[c][chosen], flag_fall_times[c][run], c));
+        end
+      end
+
+      // the run in the model
+      model.channel_restart(c);
+      restarts[c]++;
+      stops[c]++;
+      expected[c].delete();
+      expected_time[c].delete();
+      out_index[c] = 0;
+      if (chosen >= 0) begin
+        for (int i = chosen; i < held[c].size(); i++) begin
+          if (held_rise[c][i] <= ch_rises[c] && rise_at(c, held_rise[c][i]) >= next_set) break;
+          accept(c, held[c][i], held_time[c][i]);
+        end
+      end
+      for (int i = 0; i < run_outputs; i++) begin
+        compare(c, observed[c][first_output + i]);
+      end
+      restart_checked[c] += run_outputs;
+      next_output = first_output + run_outputs;
+    end
+  endfunction
+
+  function automatic void restart_close(int c);
+    restart_watch[c] = 1'b0;
+    burst_left[c] = 0;
+    in_hold[c] = 1'b0;
+    collect_mode[c] = 1'b0;
+    held[c].delete();
+    held_rise[c].delete();
+    held_time[c].delete();
+    observed[c].delete();
+    observed_time[c].delete();
+    run_open[c] = 1'b0;
+    reset_bound[c] = 1'b0;
+    stop_allowed[c] = 1'b0;
+  endfunction
+
+  // restart, then a pause from rising edge stop_edge after the fall
+  task automatic restart_trial(int c, realtime gap, int stop_edge, int level, bit by_rate);
+    realtime deadline;
+    realtime held_at;
+    realtime returned_at;
+    realtime set;
+    int unsigned target;
+    bit [31:0] word;
+    string kind = "clock stop";
+    string held_level = "low";
+    string outcome;
+    int detect;
+    int unsigned checked_before = restart_checked[c];
+    int unsigned errors_before = errors;
+    longint held_core;
+
+    // idle channel
+    deadline = $realtime + 5000.0;
+    while ((expected[c].size() > 0 || held[c].size() > 0) && $realtime < deadline) begin
+      #50;
+    end
+    if (expected[c].size() > 0 || held[c].size() > 0) begin
+      fail($sformatf("ch%0d: %0d outputs did not arrive before the trial", c, expected[c].size()));
+    end
+    flush(c);
+    flag_rise_times[c].delete();
+    flag_fall_times[c].delete();
+    held_time[c].delete();
+    observed_time[c].delete();
+    run_open[c] = 1'b0;
+    run_accepted[c] = 0;
+    burst_left[c] = 0;
+    burst_index[c] = 0;
+    restart_first_rise[c] = ch_rises[c];
+    stop_allowed[c] = 1'b1;
+    in_hold[c] = 1'b1;
+    collect_mode[c] = 1'b1;
+    restart_watch[c] = 1'b1;
+
+    // restart
+    if (by_rate) begin
+      kind = "rate change";
+      word = rate_word(model.cfg_l1[c] == 4 ? 3 : 4, 3);
+      if (!model.rate_change(c, word)) begin
+        fail($sformatf("ch%0d: the rate write would not restart the channel", c));
+      end
+      wait_packets(post_cfg(c, CFG_RATE, word));
+    end else begin
+      @(posedge clk_ch[c]);
+      #0.01;
+      hold_after_rise(c, level, RESTART_STOP_HOLD * core_period);
+    end
+
+    // Poll finely, so that the first rising edge after the fall is still ahead.
+    deadline = $realtime + (RESTART_HOLD + 400) * core_period;
+    while (flag_fall_times[c].size() == 0 && $realtime < deadline) begin
+      #0.25;
+    end
+    if (flag_fall_times[c].size() == 0) begin
+      fail($sformatf("ch%0d: stop flag of the %s restart still set at %0.3f ns", c, kind, $realtime));
+      restart_close(c);
+      return;
+    end
+
+    // pause
+    target = flag_fall_rise[c] + stop_edge;
+    while (ch_rises[c] < target) begin
+      @(posedge clk_ch[c]);
+    end
+    #0.01;
+    held_at = rise_time[c];
+    held_core = rise_core[c];
+    returned_at = held_at + gap;
+    hold_after_rise(c, level, gap);
+
+    // the flag, if any, and the outputs of the last run
+    if (held_at + (STOP_DETECT_LIMIT + 8) * core_period > $realtime) begin
+      #(held_at + (STOP_DETECT_LIMIT + 8) * core_period - $realtime);
+    end
+    deadline = $realtime + 400 * core_period;
+    while (flag_fall_times[c].size() < flag_rise_times[c].size() && $realtime < deadline) begin
+      @(negedge clk_core);
+    end
+    if (flag_fall_times[c].size() < flag_rise_times[c].size()) begin
+      fail($sformatf("ch%0d: stop flag still set 400 core cycles after the pause", c));
+    end
+    if (flag_rise_times[c].size() > 1) begin
+      detect = stop_shown_cycle[c] - held_core;
+      if (detect > max_detect_cycles[c]) max_detect_cycles[c] = detect;
+      if (detect > STOP_DETECT_LIMIT) begin
+        fail($sformatf("ch%0d: stop shown %0d core cycles after the last clk_ch edge", c, detect));
+      end
+    end
+    deadline = $realtime + (RESTART_OUTPUT_LIMIT + 40) * ch_period[c];
+    while ((run_accepted[c] < RESTART_STOP_SAMPLES
+            || outputs_after(c, flag_fall_times[c][flag_fall_times[c].size() - 1]) < RESTART_STOP_SAMPLES)
+           && $realtime < deadline) begin
+      #10;
+    end
+    if (run_accepted[c] < RESTART_STOP_SAMPLES) begin
+      fail($sformatf("ch%0d: %0d inputs accepted since the last release", c, run_accepted[c]));
+    end
+
+    // check on a falling edge, away from the port's events
+    @(negedge clk_ch[c]);
+    #1;
+    restart_check(c);
+    restart_close(c);
+
+    // outcome
+    restart_trials[c]++;
+    if (flag_rise_times[c].size() < 2) begin
+      restart_quiet[c]++;
+      outcome = "not flagged";
+    end else begin
+      set = flag_rise_times[c][1] - core_period;
+      if (returned_at < set) begin
+        restart_declared[c]++;
+      end else begin
+        restart_late[c]++;
+      end
+      if (returned_at - set < restart_earliest[c]) restart_earliest[c] = returned_at - set;
+      if (returned_at - set > restart_latest[c]) restart_latest[c] = returned_at - set;
+      if (returned_at < set) begin
+        outcome = $sformatf("flagged, back %0.1f ns before the flag set", set - returned_at);
+      end else begin
+        outcome = $sformatf("flagged, back %0.1f ns after the flag set", returned_at - set);
+      end
+      if (flag_rise_times[c].size() > 2) begin
+        outcome = $sformatf("%s, %0d flags", outcome, flag_rise_times[c].size() - 1);
+      end
+    end
+    if (level == 1) held_level = "high";
+    $display("%0.3f ns: ch%0d %s restart, clock held %s at rising edge %0d after the fall for %0.1f ns, %s, %0d outputs checked, %0d errors",
+             $realtime, c, kind, held_level, stop_edge, gap, outcome, restart_checked[c] - checked_before,
+             errors - errors_before);
+  endtask
+
+  // Edges 1 and 2 alternate, so that each is swept in 1 ns steps. The restart kind alternates every
+  // two pauses and the hold level every four.
+  task automatic restart_sweep(int c, int offset);
+    int steps = $rtoi((RESTART_STOP_LAST_NS - RESTART_STOP_FIRST_NS) / RESTART_STOP_STEP_NS + 0.5);
+    restart_earliest[c] = 1.0e9;
+    restart_latest[c] = -1.0e9;
+    if (ch_period[c] != CH_FAST_NS) begin
+      clock_stop(c, 500.0, CH_FAST_NS, 1'b0, 0);
+    end
+    in_enable[c] = 1'b0;
+    edge_watch[c] = 1'b1;
+    for (int step = 0; step <= steps; step++) begin
+      restart_trial(c, RESTART_STOP_FIRST_NS + step * RESTART_STOP_STEP_NS, 1 + (step + offset) % 2,
+                    (step / 4 + offset) % 2, 1'((step / 2 + offset) % 2));
+    end
+    edge_watch[c] = 1'b0;
+    $display("%0.3f ns: ch%0d %0d pauses, %0d not flagged, %0d back before the flag set and %0d after it (from %0.1f ns before to %0.1f ns after), %0d outputs checked",
+             $realtime, c, restart_trials[c], restart_quiet[c], restart_declared[c], restart_late[c],
+             -restart_earliest[c], restart_latest[c], restart_checked[c]);
+  endtask
+
+  task automatic test_restart_stop();
+    power_up();
+    bring_up();
+    configure_channel(0, 1'b1);
+    configure_channel(3, 1'b1);
+    enable_input(1);
+    enable_input(2);
+    fork
+      restart_sweep(0, 0);
+      restart_sweep(3, 1);
+    join
+    enable_input(0);
+    enable_input(3);
+    run_all(20);
+    $display("restart_stop summary: %0d and %0d pauses of %0.1f to %0.1f ns on ch0 and ch3, %0d and %0d flagged, %0d and %0d outputs checked, %0d and %0d clears met by a clk_ch edge",
+             restart_trials[0], restart_trials[3], RESTART_STOP_FIRST_NS, RESTART_STOP_LAST_NS,
+             restart_declared[0] + restart_late[0], restart_declared[3] + restart_late[3],
+             restart_checked[0], restart_checked[3], restart_ties[0], restart_ties[3]);
+  endtask
+
   // Rate change with the output buffer full
 
   // From 13.1 to 40 MHz the output buffer drains faster than samples arrive and never fills in steady
@@ -3424,6 +3902,7 @@ module erie_fce_tb;
       "gain_race": return 600000.0;
       "stop_window": return 300000.0;
       "rate_full": return 400000.0;
+      "restart_stop": return 400000.0;
       default: return 300000.0;
     endcase
   endfunction
@@ -3490,6 +3969,7 @@ module erie_fce_tb;
       "gain_race": test_gain_race();
       "stop_window": test_stop_window();
       "rate_full": test_rate_full();
+      "restart_stop": test_restart_stop();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
