@@ -217,9 +217,10 @@ Every reset is tested alone, in mid-traffic and with an access in the first cycl
    * - chip reset (``rst_core_n`` and the channel resets)
      - ``+test=reset``, ``+test=full_rate``, every run at power-on
    * - a channel's ``clk_ch`` domain, by a clock stop
-     - ``+test=stop_restart``, ``+test=short_stop``, ``+test=stop_window``, ``+test=overflow``, ``+test=seed_race``
+     - ``+test=stop_restart``, ``+test=short_stop``, ``+test=stop_window``, ``+test=restart_stop``, ``+test=overflow``,
+       ``+test=seed_race``
    * - a channel's ``clk_ch`` domain, by a rate-change restart
-     - ``+test=rate_change``, ``+test=rate_full``, ``+test=gate_pulse``, ``+test=overflow``
+     - ``+test=rate_change``, ``+test=rate_full``, ``+test=restart_stop``, ``+test=gate_pulse``, ``+test=overflow``
    * - the capture bus reset ``rst_bus_n``
      - ``+test=capture``
 
