@@ -160,10 +160,10 @@ bench-gatesim1).
      - the stop flag, taken as ``pkt_status[N]`` one core cycle earlier, set for at least two ``clk_chN`` rising edges
        before it clears, and each run after a fall equal to the model with sample 0 the input taken at the third edge
        after the clear. No input that was on the port while ``pkt_status[N]`` was high may enter the new run, and no
-       output may come from the third edge after ``pkt_status[N]`` rises. On the RTL of release 1.5 the run fails with
-       93 errors. A clock that returns while its stop is being declared gets a flag of one core cycle with no edge
-       under it, and the new run starts with the input of the first edge after that flag, which was on the port while
-       ``pkt_status[N]`` was high. A clock that returns just after the flag sets gets a flag that clears after one edge.
+       output may come from the third edge after ``pkt_status[N]`` rises. On the RTL of release 1.5 the run fails at
+       both levels with 41 errors (run release-1.6): seven flags, five on channel 0 and two on channel 3, cleared with
+       no ``clk_chN`` edge under them, and seven new runs started with the input of the first edge after the clear,
+       which was on the port while ``pkt_status[N]`` was high.
    * - ``+test=rate_full`` (run behind ``+test=overflow``)
      - restarts channels 0, 1 and 2 at 76.3, 50.0 and 25.0 ns 70 times each by rate changes, writing the rate at five
        ``clk_chN`` edges around the ninth sample pushed since the previous restart, so that the converter side's
