@@ -14,16 +14,16 @@ erie_fce,synth_cells,27467
 erie_fce,timed_endpoints,20676
 erie_fce,wire_length_um,3.82116e+06
 fce_channel,bench_channel_msps,11.667
-fce_channel,cell_area_um2,634534
+fce_channel,cell_area_um2,637531
 fce_channel,core_area_um2,1.62422e+06
 fce_channel,die_area_um2,1.64395e+06
-fce_channel,excepted_endpoints,9388
+fce_channel,excepted_endpoints,9389
 fce_channel,exceptions,32
-fce_channel,hold_slack_ns,0.037541
+fce_channel,hold_slack_ns,0.022407
 fce_channel,max_delays_ns,44.142
 fce_channel,period_ns,7.142
-fce_channel,power_mw,64.6657
-fce_channel,setup_slack_ns,0.143422
-fce_channel,synth_cells,40660
-fce_channel,timed_endpoints,23740
-fce_channel,wire_length_um,1.65611e+06
+fce_channel,power_mw,64.4431
+fce_channel,setup_slack_ns,0.349585
+fce_channel,synth_cells,41705
+fce_channel,timed_endpoints,23744
+fce_channel,wire_length_um,1.65242e+06
