@@ -151,19 +151,26 @@ bench-gatesim1).
        cycles after the clock returns; after a flagged pause the old samples equal to the model and none from the third
        ``clk_chN`` edge after ``pkt_status[N]`` rises, and the first output within 64 ``clk_ch`` cycles
    * - ``+test=restart_stop`` (run behind ``+test=stop_window``)
-     - restarts channels 0 and 3 at 40 MHz 113 times each, by a clock stop of 40 core cycles or by a rate change,
-       and holds the clock at the first or second ``clk_chN`` rising edge after ``pkt_status[N]`` falls. The next
-       rising edge comes 128 to 184 ns later in 0.5 ns steps, which sweeps each of the two edges in 1 ns steps, so the
-       clock returns before the detection threshold, while the next stop is being declared, or after its flag sets.
-       The clock is held low or high. An input is offered on every edge from the first flag until each run has taken
-       four, and the outputs are held back until the flags settle.
+     - restarts channels 0 and 3 at 40 MHz 226 times each. In the first 113 restarts, by a clock stop of 40 core cycles
+       or by a rate change, it holds the clock at the first or second ``clk_chN`` rising edge after ``pkt_status[N]``
+       falls. In the other 113, all by a clock stop, it holds the clock at the second returning edge, which puts the
+       converter side in reset, so the flag clears while the clock is held. The next rising edge comes 128 to 184 ns
+       later in 0.5 ns steps, which sweeps each edge after the fall in 1 ns steps and the returning edge in 0.5 ns
+       steps, so the clock returns before the detection threshold, while the next stop is being declared, or after its
+       flag sets. The clock is held low or high. An input is offered on every edge from the first flag until each run
+       has taken four, and the outputs are held back until the flags settle.
      - the stop flag, taken as ``pkt_status[N]`` one core cycle earlier, set for at least two ``clk_chN`` rising edges
-       before it clears, and each run after a fall equal to the model with sample 0 the input taken at the third edge
-       after the clear. No input that was on the port while ``pkt_status[N]`` was high may enter the new run, and no
-       output may come from the third edge after ``pkt_status[N]`` rises. On the RTL of release 1.5 the run fails at
-       both levels with 41 errors (run release-1.6): seven flags, five on channel 0 and two on channel 3, cleared with
-       no ``clk_chN`` edge under them, and seven new runs started with the input of the first edge after the clear,
-       which was on the port while ``pkt_status[N]`` was high.
+       before it clears, or for one when the edge before it came under the previous flag and the converter side
+       therefore stayed in reset, and each run after a fall equal to the model with sample 0 the input taken at the
+       third edge after the clear. No input that was on the port while ``pkt_status[N]`` was high may enter the new
+       run, and no output may come from the third edge after ``pkt_status[N]`` rises. On the RTL of release 1.5 the
+       first 113 restarts fail at both levels with 41 errors (run release-1.6): seven flags, five on channel 0 and two
+       on channel 3, cleared with no ``clk_chN`` edge under them, and seven new runs started with the input of the
+       first edge after the clear, which was on the port while ``pkt_status[N]`` was high. If the idle counter sets the
+       flag without loading ``STOP_SETTLE_CYCLES``, the first 113 restarts still pass, but the restarts held at the
+       returning edge fail with 183 errors. Seventeen flags clear two or three core cycles after they set, on the
+       toggle change of an edge that came back just before the set, with no ``clk_chN`` edge or only the next one under
+       them, and the runs behind them start at the wrong input.
    * - ``+test=rate_full`` (run behind ``+test=overflow``)
      - restarts channels 0, 1 and 2 at 76.3, 50.0 and 25.0 ns 70 times each by rate changes, writing the rate at five
        ``clk_chN`` edges around the ninth sample pushed since the previous restart, so that the converter side's
@@ -279,13 +286,17 @@ These are listed misses and weaknesses:
   the fault only in wrong or late outputs.
 * ``+test=stop_window`` judges output changes only while the clock runs, holds the clock low only, and pauses channels
   0 and 2. Its 144 to 156 ns sweep is centred on the detection threshold of the present design.
-* ``+test=restart_stop`` runs at 40 MHz only and stops the clock only at the first or second edge after a fall. It
-  takes the flag's clear to be one core cycle before ``pkt_status[N]`` falls and predicts each run's first input from
-  that, so a change to the status register's delay makes it fail. When a ``clk_chN`` edge lies within 2 ps of the
-  clear, either side is accepted and the model decides. It counts edges under the flag but does not hold the fall of
+* ``+test=restart_stop`` runs at 40 MHz only. It stops the clock only at the first or second edge after a fall, or at
+  the second returning edge of a clock-stop restart, and never before the fall of a rate-change restart, whose
+  resetting edge cannot be known in advance. It takes the flag's clear to be one core cycle before ``pkt_status[N]``
+  falls and predicts each run's first input from that, so a change to the status register's delay makes it fail. A
+  clock held at the returning edge that comes back more than about three core cycles after the next flag sets lets that
+  flag clear on its one returning edge, which the RTL does and the check accepts, so a fault in the flag's hold shows
+  only where the clock comes back before the flag sets. When a ``clk_chN`` edge lies within 2 ps of the clear, either
+  side is accepted and the model decides. It counts edges under the flag but does not hold the fall of
   ``pkt_status[N]`` to the exact core edge that the specification gives. Each run takes four inputs, so the fading
-  gains after the first are checked by other runs. Its 128 to 184 ns sweep is set around the detection threshold of
-  the present design, and it has not been run on netlists.
+  gains after the first are checked by other runs. Its 128 to 184 ns sweep is set around the detection threshold of the
+  present design, and it has not been run on netlists.
 
 In the top's draw three mutants survive, and none can be seen at a port. A third, which saturated a sum of ``w``
 in [-half, -1] to -2^23 instead of rounding it to 0, survived until ``+test=round_edges`` was added (run

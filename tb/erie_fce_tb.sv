@@ -3377,6 +3377,8 @@ module erie_fce_tb;
   int unsigned restart_late [CHANNELS];
   int unsigned restart_checked [CHANNELS];
   int unsigned restart_ties [CHANNELS];
+  int unsigned restart_early [CHANNELS];
+  int unsigned restart_kept [CHANNELS];
   realtime     restart_earliest [CHANNELS];
   realtime     restart_latest [CHANNELS];
 
@@ -3404,16 +3406,34 @@ module erie_fce_tb;
 
   // The flag sets and clears a core cycle before pkt_status shows it. The converter side enters reset
   // at the second or third clk_ch edge after the flag sets, so two edges must come before the clear.
+  // One edge is enough when the edge before it came under the last flag, because the converter side
+  // then stayed in reset from that flag on.
   function automatic void restart_flag_fall(int c);
     realtime clear = $realtime - core_period;
     realtime set;
+    realtime previous_edge;
+    bit kept = 1'b0;
     int count = 0;
+    int last = flag_fall_times[c].size() - 1;
+    int unsigned first_under = 0;
     if (flag_rise_times[c].size() > 0) begin
       set = flag_rise_times[c][flag_rise_times[c].size() - 1] - core_period;
       for (int unsigned n = ch_rises[c]; n > restart_first_rise[c] && rise_at(c, n) > set - EDGE_TIE_NS; n--) begin
-        if (rise_at(c, n) < clear) count++;
+        if (rise_at(c, n) < clear) begin
+          count++;
+          first_under = n;
+        end
       end
-      if (count < 2) begin
+      if (count == 1 && last >= 0 && first_under - 1 > restart_first_rise[c]) begin
+        previous_edge = rise_at(c, first_under - 1);
+        if (previous_edge > flag_rise_times[c][last] - core_period - EDGE_TIE_NS && previous_edge < flag_fall_times[c][last] - core_period) begin
+          restart_kept[c]++;
+          $display("%0.3f ns: ch%0d stop flag cleared on one clk_ch%0d edge, %0.3f ns, with the converter side in reset since the edge at %0.3f ns under the last flag",
+                   $realtime, c, c, rise_at(c, first_under), previous_edge);
+          kept = 1'b1;
+        end
+      end
+      if (count < 2 && !kept) begin
         fail($sformatf("ch%0d: pkt_status[%0d] high from %0.3f to %0.3f ns, the stop flag cleared %0d clk_ch%0d rising edges after it set, before the converter side's reset at the second or third",
                        c, c, set + core_period, $realtime, count, c));
       end
@@ -3614,7 +3634,8 @@ module erie_fce_tb;
     stop_allowed[c] = 1'b0;
   endfunction
 
-  // restart, then a pause from rising edge stop_edge after the fall
+  // Restart, then a pause from rising edge stop_edge after the fall. Stop edge 0 pauses a clock-stop
+  // restart at its second returning edge instead, which resets the converter side before the fall.
   task automatic restart_trial(int c, realtime gap, int stop_edge, int level, bit by_rate);
     realtime deadline;
     realtime held_at;
@@ -3626,6 +3647,7 @@ module erie_fce_tb;
     string held_level = "low";
     string outcome;
     int detect;
+    int unsigned stopped_rise;
     int unsigned checked_before = restart_checked[c];
     int unsigned errors_before = errors;
     longint held_core;
@@ -3664,7 +3686,20 @@ module erie_fce_tb;
     end else begin
       @(posedge clk_ch[c]);
       #0.01;
+      stopped_rise = ch_rises[c];
       hold_after_rise(c, level, RESTART_STOP_HOLD * core_period);
+    end
+
+    // pause at the second returning edge
+    if (stop_edge == 0) begin
+      while (ch_rises[c] < stopped_rise + 2) begin
+        @(posedge clk_ch[c]);
+      end
+      #0.01;
+      held_at = rise_time[c];
+      held_core = rise_core[c];
+      returned_at = held_at + gap;
+      hold_after_rise(c, level, gap);
     end
 
     // Poll finely, so that the first rising edge after the fall is still ahead.
@@ -3679,15 +3714,17 @@ module erie_fce_tb;
     end
 
     // pause
-    target = flag_fall_rise[c] + stop_edge;
-    while (ch_rises[c] < target) begin
-      @(posedge clk_ch[c]);
+    if (stop_edge > 0) begin
+      target = flag_fall_rise[c] + stop_edge;
+      while (ch_rises[c] < target) begin
+        @(posedge clk_ch[c]);
+      end
+      #0.01;
+      held_at = rise_time[c];
+      held_core = rise_core[c];
+      returned_at = held_at + gap;
+      hold_after_rise(c, level, gap);
     end
-    #0.01;
-    held_at = rise_time[c];
-    held_core = rise_core[c];
-    returned_at = held_at + gap;
-    hold_after_rise(c, level, gap);
 
     // the flag, if any, and the outputs of the last run
     if (held_at + (STOP_DETECT_LIMIT + 8) * core_period > $realtime) begin
@@ -3747,13 +3784,21 @@ module erie_fce_tb;
       end
     end
     if (level == 1) held_level = "high";
-    $display("%0.3f ns: ch%0d %s restart, clock held %s at rising edge %0d after the fall for %0.1f ns, %s, %0d outputs checked, %0d errors",
-             $realtime, c, kind, held_level, stop_edge, gap, outcome, restart_checked[c] - checked_before,
-             errors - errors_before);
+    if (stop_edge == 0) begin
+      restart_early[c]++;
+      $display("%0.3f ns: ch%0d %s restart, clock held %s at the second returning edge for %0.1f ns, %s, %0d outputs checked, %0d errors",
+               $realtime, c, kind, held_level, gap, outcome, restart_checked[c] - checked_before,
+               errors - errors_before);
+    end else begin
+      $display("%0.3f ns: ch%0d %s restart, clock held %s at rising edge %0d after the fall for %0.1f ns, %s, %0d outputs checked, %0d errors",
+               $realtime, c, kind, held_level, stop_edge, gap, outcome, restart_checked[c] - checked_before,
+               errors - errors_before);
+    end
   endtask
 
   // Edges 1 and 2 alternate, so that each is swept in 1 ns steps. The restart kind alternates every
-  // two pauses and the hold level every four.
+  // two pauses and the hold level every four. A second pass of clock-stop restarts then pauses at the
+  // second returning edge in 0.5 ns steps, with the hold level alternating every four.
   task automatic restart_sweep(int c, int offset);
     int steps = $rtoi((RESTART_STOP_LAST_NS - RESTART_STOP_FIRST_NS) / RESTART_STOP_STEP_NS + 0.5);
     restart_earliest[c] = 1.0e9;
@@ -3767,9 +3812,12 @@ module erie_fce_tb;
       restart_trial(c, RESTART_STOP_FIRST_NS + step * RESTART_STOP_STEP_NS, 1 + (step + offset) % 2,
                     (step / 4 + offset) % 2, 1'((step / 2 + offset) % 2));
     end
+    for (int step = 0; step <= steps; step++) begin
+      restart_trial(c, RESTART_STOP_FIRST_NS + step * RESTART_STOP_STEP_NS, 0, (step / 4 + offset) % 2, 1'b0);
+    end
     edge_watch[c] = 1'b0;
-    $display("%0.3f ns: ch%0d %0d pauses, %0d not flagged, %0d back before the flag set and %0d after it (from %0.1f ns before to %0.1f ns after), %0d outputs checked",
-             $realtime, c, restart_trials[c], restart_quiet[c], restart_declared[c], restart_late[c],
+    $display("%0.3f ns: ch%0d %0d pauses, %0d of them at the second returning edge, %0d not flagged, %0d back before the flag set and %0d after it (from %0.1f ns before to %0.1f ns after), %0d outputs checked",
+             $realtime, c, restart_trials[c], restart_early[c], restart_quiet[c], restart_declared[c], restart_late[c],
              -restart_earliest[c], restart_latest[c], restart_checked[c]);
   endtask
 
@@ -3787,10 +3835,12 @@ module erie_fce_tb;
     enable_input(0);
     enable_input(3);
     run_all(20);
-    $display("restart_stop summary: %0d and %0d pauses of %0.1f to %0.1f ns on ch0 and ch3, %0d and %0d flagged, %0d and %0d outputs checked, %0d and %0d clears met by a clk_ch edge",
+    $display("restart_stop summary: %0d and %0d pauses of %0.1f to %0.1f ns on ch0 and ch3 (%0d and %0d at the second returning edge), %0d and %0d flagged, %0d and %0d outputs checked, %0d and %0d clears met by a clk_ch edge, %0d and %0d clears on one edge with the converter side kept in reset",
              restart_trials[0], restart_trials[3], RESTART_STOP_FIRST_NS, RESTART_STOP_LAST_NS,
+             restart_early[0], restart_early[3],
              restart_declared[0] + restart_late[0], restart_declared[3] + restart_late[3],
-             restart_checked[0], restart_checked[3], restart_ties[0], restart_ties[3]);
+             restart_checked[0], restart_checked[3], restart_ties[0], restart_ties[3],
+             restart_kept[0], restart_kept[3]);
   endtask
 
   // Rate change with the output buffer full
