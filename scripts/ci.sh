@@ -50,6 +50,9 @@ step erie_fce-early signoff run signoff/erie_fce.toml -j "$threads" \
 # The SPEF merge of the flat timing and clock reports, on small cases with a bad input
 step merge-spef bash scripts/merge_spef_test.sh
 
+# The reset timing report's grouping of rst_ch_n, on small cases with a bad input
+step reset-groups tclsh scripts/reset_groups_test.tcl
+
 # Control outputs known after reset, four-state RTL simulation
 step four-state bash scripts/four_state.sh
 

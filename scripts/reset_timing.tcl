@@ -2,6 +2,7 @@
 
 set script [file normalize [info script]]
 source [file join [file dirname $script] flat_design.tcl]
+source [file join [file dirname $script] reset_groups.tcl]
 set out_dir $build/scripts/reset_timing
 set corners {slow fast}
 
@@ -290,31 +291,14 @@ set expected {
 foreach {reset level} $expected {
   foreach corner $corners {
     foreach check {recovery removal} {
-      set row [lsearch -inline -index 4 [lsearch -all -inline -index 3 [lsearch -all -inline -index 2 \
-        [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $results reset] $reset] $level] $corner] $check]
+      set row [reset_row $results $reset $level $corner $check]
       if {$row eq "" && $reset eq "rst_n" && $check eq "removal"} {
         puts [format "%-12s %-10s %-5s %-8s %5s %9s  %s" $reset $level $corner $check - cut "hold cut from rst_n"]
         continue
       }
-      # rst_ch_n is rst_ch_tog_n gated by the stop flag's synchronizer, and the earlier of the two releases its pins,
-      # so their removal paths start at rst_ch_tog_n's register; they count there if its group holds every pin of both
-      if {$row eq "" && $reset eq "rst_ch_n" && $check eq "removal"} {
-        set pin_count 0
-        foreach {group group_check} {rst_ch_n recovery rst_ch_tog_n recovery} {
-          set group_row [lsearch -inline -index 4 [lsearch -all -inline -index 3 [lsearch -all -inline -index 2 \
-            [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $results reset] $group] $level] $corner] \
-            $group_check]
-          if {$group_row ne ""} {
-            incr pin_count [lindex $group_row 5]
-          }
-        }
-        set toggle_row [lsearch -inline -index 4 [lsearch -all -inline -index 3 [lsearch -all -inline -index 2 \
-          [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $results reset] rst_ch_tog_n] $level] $corner] \
-          removal]
-        if {$toggle_row ne "" && $pin_count > 0 && [lindex $toggle_row 5] == $pin_count} {
-          puts [format "%-12s %-10s %-5s %-8s %5s %9s  %s" $reset $level $corner $check - "-" "with rst_ch_tog_n"]
-          continue
-        }
+      if {$row eq "" && $reset eq "rst_ch_n" && [counted_with_toggle $results $level $corner $check]} {
+        puts [format "%-12s %-10s %-5s %-8s %5s %9s  %s" $reset $level $corner $check - "-" "with rst_ch_tog_n"]
+        continue
       }
       if {$row eq ""} {
         puts [format "%-12s %-10s %-5s %-8s %5s %9s" $reset $level $corner $check - missing]

@@ -188,7 +188,7 @@ IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: locked limits, design, bench, coverage and mutants at both levels, the partition through detailed placement, `signoff --early` at both levels, the SPEF merge test, the four-state run and the floorplan check |
+| `make ci` | the test command: locked limits, design, bench, coverage and mutants at both levels, the partition through detailed placement, `signoff --early` at both levels, the SPEF merge test, the reset-group test, the four-state run and the floorplan check |
 | `make all` | both levels from RTL through the final stage (`10_final`: database, GDS, DEF, netlist, SPEF), with an ECO stage on each routed database and the partition's views from its routed layout; about 30 minutes for the partition and 85 for the top at 8 threads on an idle machine (run release-1.0) |
 | `make signoff` | both levels from RTL to GDS, the `signoff` command at both levels (the partition's while the top is built), the hand-off views and the project's own checks (scan shift, four-state, the final netlists from nine random starts, the MAC equivalence, flat timing, clock report, reset timing, utilization); `SIGNOFF_ARGS=--release make signoff` applies the release bars; two and a half hours at 8 threads on an idle machine (release-1.0), three to three and a half on a shared one (release-1.2, release-1.1) |
 | `make views` | the hand-off views of both levels in `build/LEVEL/handoff/`: GDS, LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, SDC per mode and a manifest with sizes and hashes |
@@ -209,7 +209,7 @@ in `tests/cases/`:
 | `scripts/four_state.sh` | no control output unknown after reset (Icarus, four-state) |
 | `STAGE=10_final sta -exit scripts/flat_timing.tcl` | both levels timed flat (one SPEF merged by `scripts/merge_spef.py`, which stitches each net that crosses a partition's edge into one network; `scripts/merge_spef_test.sh` tests it), both modes, both corners |
 | `STAGE=10_final sta -exit scripts/clock_report.tcl` | clock insertion and skew per clock across both levels against the specification |
-| `STAGE=10_final sta -exit scripts/reset_timing.tcl` | recovery and removal at every asynchronous reset pin, the core reset's release and the port budgets, both levels, both corners |
+| `STAGE=10_final sta -exit scripts/reset_timing.tcl` | recovery and removal at every asynchronous reset pin, the core reset's release and the port budgets, both levels, both corners (its grouping of `rst_ch_n` is tested by `tclsh scripts/reset_groups_test.tcl`) |
 | `DATABASE=... MAX_UTILIZATION=52 openroad -exit scripts/utilization.tcl` | utilization of a placed database |
 | `tb/run_netlists.sh TOP PARTITION RUNS...` | testbench runs on the final netlists of both levels from several random starts |
 | `scripts/mac_equivalence.sh [REVISION] [FILE]` | sequential equivalence of the MAC lane against an earlier revision (Yosys `equiv_induct`) |
