@@ -55,7 +55,7 @@ INPUTS_detail_place = flow/detail_place.tcl flow/layout_image.py $(SDC_$(1))
 INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl flow/$(1)/clock.tcl flow/layout_image.py $(SDC_$(1))
 INPUTS_global_route = flow/global_route.tcl $(SDC_$(1))
 INPUTS_detail_route = flow/detail_route.tcl $(SDC_$(1))
-INPUTS_eco = flow/eco.tcl flow/clock_tree.tcl flow/extract.tcl $(SDC_$(1))
+INPUTS_eco = flow/eco.tcl flow/clock_tree.tcl flow/extract.tcl $(SDC_$(1)) $(SCRIPT_$(1)_eco)
 INPUTS_final = flow/final.tcl flow/stream.py flow/layout_image.py $(SDC_$(1))
 
 # The top places and routes the partition by its abstract, times it by its Liberty views and streams its GDS
@@ -64,6 +64,8 @@ VIEW_FILES := $(VIEWS) $(foreach corner,slow typ fast,$(BUILD)/fce_channel/views
 $(foreach stage,$(filter-out synth,$(STAGES)),$(eval LEVEL_INPUTS_erie_fce_$(stage) := $(VIEWS)))
 
 TOOL_synth := yosys
+# The top's ECO runs the shared rounds and then sizes its packet inputs against the flat block's reference
+SCRIPT_erie_fce_eco := flow/erie_fce/eco.tcl
 
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).sha: FORCE $(if $(PREVIOUS_$(2)),$(BUILD)/$(1)/$(OUTPUT_$(PREVIOUS_$(2)))) $(LEVEL_INPUTS_$(1)_$(2))
@@ -71,7 +73,7 @@ $(BUILD)/$(1)/stamps/$(2).sha: FORCE $(if $(PREVIOUS_$(2)),$(BUILD)/$(1)/$(OUTPU
 	  $(if $(LEVEL_INPUTS_$(1)_$(2)),$(VIEW_FILES))
 
 $(BUILD)/$(1)/$(OUTPUT_$(2)): $(BUILD)/$(1)/stamps/$(2).sha
-	@SDC_FILE=$(SDC_$(1)) flow/run_stage.sh $(1) $(2) $(or $(TOOL_$(2)),openroad)
+	@SDC_FILE=$(SDC_$(1)) flow/run_stage.sh $(1) $(2) $(or $(TOOL_$(2)),openroad) $(SCRIPT_$(1)_$(2))
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD)/$(1)/$(OUTPUT_$(2))
