@@ -15,10 +15,11 @@ proc port_paths {} {
     -endpoint_path_count 1 -slack_max $port_setup_margin]
 }
 
+# Worst slack of the packet inputs in seconds, as the shared rounds report theirs
 proc port_slack {} {
   global port_patterns
   set worst [lindex [find_timing_paths -from [get_ports $port_patterns] -path_delay max -corner slow] 0]
-  return [get_property $worst slack]
+  return [expr {[get_property $worst slack] * 1e-9}]
 }
 
 # Size only on the kept round, which the last round left loaded
@@ -86,7 +87,7 @@ if {[llength [port_paths]] > 0} {
     progress "packet inputs: the sizing is dropped, since it left [state_line $outcome] against [state_line $result]"
     file delete $level_dir/eco_round$round.odb {*}[glob -nocomplain $level_dir/eco_round${round}_*.spef]
   } else {
-    if {$after_ports < $port_setup_margin} {
+    if {$after_ports < $port_setup_margin * 1e-9} {
       progress "packet inputs: [ns $after_ports] ns is still below [format %.2f $port_setup_margin] ns, so flat\
         timing judges them"
     }
