@@ -1,18 +1,18 @@
 name,figure,value
 erie_fce,bench_channel_msps,11.667
-erie_fce,cell_area_um2,593289
+erie_fce,cell_area_um2,593410
 erie_fce,core_area_um2,1.34304e+07
 erie_fce,die_area_um2,1.34895e+07
 erie_fce,excepted_endpoints,7636
 erie_fce,exceptions,14
-erie_fce,hold_slack_ns,0.026233
+erie_fce,hold_slack_ns,0.033575
 erie_fce,max_delays_ns,40
 erie_fce,period_ns,7.142
-erie_fce,power_mw,319.389
-erie_fce,setup_slack_ns,0.002037
+erie_fce,power_mw,318.048
+erie_fce,setup_slack_ns,0.048719
 erie_fce,synth_cells,27467
 erie_fce,timed_endpoints,20676
-erie_fce,wire_length_um,3.82116e+06
+erie_fce,wire_length_um,3.80581e+06
 fce_channel,bench_channel_msps,11.667
 fce_channel,cell_area_um2,637531
 fce_channel,core_area_um2,1.62422e+06
