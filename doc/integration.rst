@@ -7,15 +7,16 @@ ERIE-FCE is delivered as one hard block, ``erie_fce``, which contains four copie
 channel ports and capture bus, and feed its supply pins. Everything inside the block, the partitions included, is
 routed and checked at the block level.
 
-The block that is released is release 1.5, built from RTL in a clean checkout (runs/release-1.5.rst). Against
+The block that is released is release 1.6, built from RTL in a clean checkout (runs/release-1.6.rst). Against
 release 1.3 every output sample uses one value of each channel register (release 1.4), a channel's converter side is
-reset only on its own clock's edges, and the partition's outline grows to 1,515.36 x 1,084.86 um, which makes the
-block 5,194.56 x 2,596.86 um and moves every pin. The outline, the partitions' and SRAMs' placement, the pins below
-and the reset timing were read from release 1.5's routed databases. The other figures here, the flat timing, clock,
-power and model figures, were measured on release 1.2 or top-leaf2 unless their run says otherwise, and were not
-measured again, apart from those that release 1.5's own record gives. Release 1.2's partition takes
-``sg13g2_buf_8`` leaf buffers in the clock tree (util-leaf1), which later releases keep. The flat runs merge the two
-levels' parasitics, stitched across the partitions' edges (runs/clock-merge1.rst).
+reset only on its own clock's edges, a clock stop's flag clears only once that reset is seen, and the partition's
+outline grows to 1,515.36 x 1,084.86 um, which makes the block 5,194.56 x 2,596.86 um and moves every pin. The
+outline, the partitions' and SRAMs' placement, the pins below, the reset timing and the port budgets' slacks were
+read from release 1.6's routed databases. The other figures here, the flat timing, clock, power and model figures, were measured on release
+1.2 or top-leaf2 unless their run says otherwise, and were not measured again, apart from those that release 1.6's
+own record gives. Release 1.2's partition takes ``sg13g2_buf_8`` leaf buffers in the clock tree (util-leaf1), which
+later releases keep. The flat runs merge the two levels' parasitics, stitched across the partitions' edges
+(runs/clock-merge1.rst).
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -23,16 +24,16 @@ levels' parasitics, stitched across the partitions' edges (runs/clock-merge1.rst
 
    * - Run
      - What it gives here
-   * - release-1.5
-     - the routed top database, read with OpenROAD (outline, pins, the partitions' and SRAMs' placement)
+   * - release-1.6
+     - the routed top database, read with OpenROAD (outline, pins, the partitions' and SRAMs' placement), and both
+       levels timed flat in func mode: recovery and removal at every reset pin, the core reset's release and the port
+       budgets' slacks (``scripts/reset_timing.tcl``)
    * - release-1.2
      - the routed databases of both levels, read with OpenROAD (supply straps), and the sign-off of both levels (IR
        drop, workload power)
    * - top-leaf2
      - both levels timed flat on the same layout: clock insertion and skew from the block's pins
-       (``scripts/clock_report.tcl``), both modes at both corners (``scripts/flat_timing.tcl``), and recovery and
-       removal at every reset pin, the core reset's release and the port budgets' slacks in func mode
-       (``scripts/reset_timing.tcl``)
+       (``scripts/clock_report.tcl``) and both modes at both corners (``scripts/flat_timing.tcl``)
    * - scan-final3
      - the scan chains traced on both routed databases of release 1.0 and shifted in simulation
        (``scripts/scan_shift.sh``)
@@ -166,14 +167,16 @@ any job. From the rise of ``pkt_ready`` you can load coefficients, profiles and 
 START packets. A channel whose clock is not running stays in reset with ``pkt_status[N]`` high. The effects of each
 reset are given in the ERIE-FCE interface document (Resets, clock stops and gates).
 
-Every asynchronous reset pin of both levels was timed flat in func mode at both corners on release 1.5
+Every asynchronous reset pin of both levels was timed flat in func mode at both corners on release 1.6
 (``scripts/reset_timing.tcl``). Of the 22,164 reset pins, 22,150 have a recovery check, and the other 14 belong to the
 lockup latches, whose reset is tied off. The 12 synchronizer stages that take ``rst_n`` have no removal check, because
 the constraints cut the hold path from ``rst_n`` and bound it by the 5 ns maximum delay only. ``rst_ch_n`` is
-``rst_ch_tog_n`` gated by the stop flag's synchronizer, and the earlier release of its pins comes from
-``rst_ch_tog_n``'s register, so their removal checks are counted there. Every timed pin meets both checks.
+``rst_ch_tog_n`` gated by ``ch_run``, the stop flag's synchronizer, so each of its pins has recovery and removal paths
+from both registers. In release 1.6 every worst recovery path of those pins starts at ``rst_ch_tog_n``'s register and
+every worst removal path at ``ch_run``, so their recovery checks are counted with ``rst_ch_tog_n``. Every timed pin
+meets both checks.
 
-.. list-table:: Recovery and removal, worst slack in ns (release-1.5)
+.. list-table:: Recovery and removal, worst slack in ns (release-1.6)
    :header-rows: 1
    :widths: 16 18 8 14 14 14 14
 
@@ -187,65 +190,65 @@ the constraints cut the hold path from ``rst_n`` and bound it by the 5 ns maximu
    * - rst_core_n
      - top
      - 3,504
-     - 0.105
-     - 4.286
-     - 0.891
-     - 0.291
+     - 0.056
+     - 4.357
+     - 0.987
+     - 0.343
    * - rst_core_n
      - partitions
-     - 1,280
-     - 1.031
-     - 4.658
-     - 3.100
-     - 1.130
+     - 1,284
+     - 2.303
+     - 5.166
+     - 2.049
+     - 0.753
    * - rst_bus_n
      - top
      - 258
-     - 6.344
-     - 8.432
-     - 0.898
-     - 0.300
+     - 5.759
+     - 8.205
+     - 1.488
+     - 0.519
    * - rst_ch_tog_n
      - partitions
-     - 12 (1,296 for removal)
-     - 23.368
-     - 23.908
-     - 0.718
-     - 0.249
+     - 1,292 (12 for removal)
+     - 18.335
+     - 22.063
+     - 1.178
+     - 0.396
    * - rst_ch_n
      - partitions
-     - 1,284
-     - 19.067
-     - 22.345
+     - 1,280
      - with rst_ch_tog_n
      - with rst_ch_tog_n
+     - 1.340
+     - 0.484
    * - rst_dp_n
      - partitions
      - 14,656
-     - 2.513
-     - 5.159
-     - 0.979
-     - 0.429
+     - 2.723
+     - 5.244
+     - 0.956
+     - 0.401
    * - rst_buf_n
      - partitions
      - 1,144
-     - 3.208
-     - 5.454
-     - 1.025
-     - 0.406
+     - 3.228
+     - 5.453
+     - 1.212
+     - 0.478
    * - rst_n (synchronizer stages)
      - both
      - 12
-     - 2.696
-     - 4.081
+     - 1.679
+     - 3.779
      - not timed
      - not timed
 
 The core reset is synchronized once in the top and reaches every partition. At the slow corner its release leaves the
-synchronizer 5.510 ns after the ``clk_core`` edge at the block's pin and reaches the farthest partition flop
-(``u_ch2/u_config.write_data[6]``) 4.904 ns later, with 1.036 ns of recovery slack there (release-1.5). The least
-slack of the core reset is inside the top, 0.105 ns at ``u_engine.u_coefficients.coef_capture[11]``, at the end of a
-chain of placement buffers from the synchronizer. Because the release and its capture ride the same balanced tree, a longer insertion
+synchronizer 5.598 ns after the ``clk_core`` edge at the block's pin and reaches the farthest partition flop
+(``u_ch0/los_q[47]``) 3.924 ns later, with 2.314 ns of recovery slack there (release-1.6). The least slack of the core
+reset is inside the top, 0.056 ns at ``u_engine.u_mac_i.state_capture[12]``, at the end of a chain of placement
+buffers from the synchronizer. Because the release and its capture ride the same balanced tree, a longer insertion
 moves both together, and what the release must fit into one core period is its own path and the skew between the
 synchronizer and the flops that it releases.
 
@@ -270,11 +273,11 @@ channel runs on from its kept state. The packets are given in the ERIE-FCE inter
 Placement in the chip
 =====================
 
-The block is twice as wide as tall, 5,194.56 x 2,596.86 um (13.49 mm2, release-1.5). Each partition is 1,515.36 x
+The block is twice as wide as tall, 5,194.56 x 2,596.86 um (13.49 mm2, release-1.6). Each partition is 1,515.36 x
 1,084.86 um (1.64 mm2). The partitions sit in two rows, 20.16 um apart within a row and 37.80 um from the north and
 south edges, with a spine of 351.54 um between the rows (the specification's 350 um, rounded up to whole rows).
 
-.. list-table:: Partition placement (release-1.5)
+.. list-table:: Partition placement (release-1.6)
    :header-rows: 1
 
    * - Instance
@@ -312,11 +315,10 @@ the spine from x = 519 to 4,759 um in release 1.2, and most of them, the MAC lan
 corridor, 40 um tall, runs along the spine's south side from the capture stages to the east edge. The east bays are
 blocked and hold no logic.
 
-The pins below were read from the block's routed database (the database of release 1.5, read with OpenROAD).
-Against release 1.3 every west and east pin is 26.1 to 26.9 um higher, the channel pins of ``u_ch0`` and ``u_ch2``
-are 33.6 um and those of ``u_ch1`` and ``u_ch3`` 73.0 um further east, and the north pins sit on the new north edge. Positions are the pin centres in um from the block's lower-left corner.
+The pins below were read from the block's routed database (the database of release 1.6, read with OpenROAD).
+Positions are the pin centres in um from the block's lower-left corner.
 
-.. list-table:: Signal pins of erie_fce by side and layer (release-1.5)
+.. list-table:: Signal pins of erie_fce by side and layer (release-1.6)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -380,7 +382,7 @@ The constraints assume the input and output delays below outside the block. Each
 mean clock arrival at the block's registers, and the minimum is 0 ns. Your paths to and from the ports must fit them.
 The slacks are the block's own side, timed flat with both levels' extracted parasitics.
 
-.. list-table:: Port budgets and worst slack in ns (top-leaf2)
+.. list-table:: Port budgets and worst slack in ns (release-1.6)
    :header-rows: 1
    :widths: 26 12 12 12 12 12 14
 
@@ -394,57 +396,56 @@ The slacks are the block's own side, timed flat with both levels' extracted para
    * - ``pkt_data``, ``pkt_valid`` in
      - clk_core
      - 3.2
-     - 0.451
-     - 2.470
-     - 0.373
-     - 0.089
+     - 0.575
+     - 2.459
+     - 0.660
+     - 0.199
    * - ``pkt_ready``, ``pkt_status`` out
      - clk_core
      - 3.2
-     - 2.229
-     - 3.192
-     - 0.545
-     - 0.171
+     - 1.703
+     - 2.922
+     - 0.670
+     - 0.274
    * - ``chN_in_data``, ``chN_in_valid`` in
      - clk_chN
      - 13.5 (54 %)
-     - 5.270
-     - 8.621
-     - 1.301
-     - 0.489
+     - 5.611
+     - 8.774
+     - 1.137
+     - 0.454
    * - ``chN_out_data``, ``chN_out_valid`` out
      - clk_chN
      - 13.5 (54 %)
-     - 9.636
-     - 10.332
-     - 0.632
-     - 0.227
+     - 9.742
+     - 10.385
+     - 0.543
+     - 0.193
    * - ``cap_in_data``, ``cap_in_valid`` in
      - clk_bus
      - 4.5
-     - 3.351
-     - 4.438
-     - 0.738
-     - 0.271
+     - 3.617
+     - 4.599
+     - 0.731
+     - 0.277
    * - ``cap_out_data``, ``cap_out_valid`` out
      - clk_bus
      - 5.0
-     - 0.821
-     - 3.187
-     - 2.260
-     - 0.855
+     - 0.738
+     - 3.088
+     - 2.296
+     - 0.876
 
 A channel row gives the worst of the four channels. ``rst_n`` has no budget, ``test_mode`` and ``scan_en`` are
 static, and ``scan_in`` and ``scan_out`` are timed in shift mode only, against a tester that drives and strobes within
 10 ns of the ``clk_scan`` edge.
 
-The packet input has the thinnest margins. Setup at ``pkt_valid`` has 0.451 ns at the slow corner, and hold at
-``pkt_data`` has 0.089 ns at the fast corner, so the minimum delay of your packet source, counted as the budgets are,
-must not fall below 0 ns. The capture bus output takes 3.89 ns from the clock pin of the second capture stage to
-``cap_out_data[59]`` at the slow corner, across the full width of the block, and leaves 0.821 ns of its 5.0 ns
-budget. The partition's own boundary budgets, timed on the partition alone under its constraints in the same run,
-are met with at least 0.075 ns of hold (spine inputs, fast corner) and 0.653 ns of setup (spine inputs, slow
-corner).
+The capture bus output has the least setup margin, 0.738 ns of its 5.0 ns budget at the slow corner, because it
+crosses the full width of the block. The packet input has 0.575 ns of setup at the slow corner and 0.199 ns of hold at
+the fast corner, so the minimum delay of your packet source, counted as the budgets are, must not fall below 0 ns. The
+partition's own boundary budgets, timed on the partition alone under its constraints in the same run
+(``scripts/reset_timing.tcl``), are met with at least 0.102 ns of hold (spine inputs, fast corner) and 0.784 ns of
+setup (spine inputs, slow corner).
 
 
 Power

@@ -741,8 +741,8 @@ utilization of 54.13 percent at the freeze outline (release-1.4), above the 52 p
 
 The outline is therefore derived again from release-1.4 in the same way, with one percent more area for the tree and
 repair of the larger outline, and the locked die-area goal follows it (at most 1,644,149 um2). The top keeps its rule
-and grows around the partitions (Top). At this outline the final placed design of release-1.5 has 634,534 um2 of
-cells (37,190) and a utilization of 51.25 percent.
+and grows around the partitions (Top). At this outline the final placed design of release-1.6 has 637,531 um2 of
+cells (37,821) and a utilization of 51.44 percent.
 
 .. list-table:: Partition outline derived from release-1.4
    :header-rows: 1

@@ -311,15 +311,19 @@ bench-round1), and a fourth, which loaded the interpolators' held shifts on ever
   ``clk_core`` edge of a chip reset, where the register takes the inverted stop flag that the reset has set. In that
   cycle the buffers' core sides, the gain pops and the converter side are already held by their own resets.
 
-In the partition's draw two mutants survive (release-1.5). The third of release 1.4, ``stop_idle`` stuck at 0 in the
-datapath reset, went with the signal.
+In the partition's draw one mutant of 30 survives (release-1.6), and every control mutant is caught. The draw
+follows the RTL, so it changes with each release. A second survivor, ``reset_seen`` stuck at 1 in ``hold_count``'s
+logic, which leaves a flag set by the idle count without its ``STOP_SETTLE_CYCLES`` hold, survived the bench of
+commit 30b7af8 in the record run of release 1.6, and is caught since ``+test=restart_stop`` holds clocks at the second
+returning edge.
 
 * The channel clock mux's scan input stuck at 1 acts only in shift mode, which the bench does not drive.
   ``scripts/scan_shift.sh`` shifts every chain of the final netlists on ``clk_scan``.
-* The gain buffer's push-and-pop branch at one entry, taking the stale tail into ``head_q``, is drawn on path 1. Path
-  1's first gain after a restart is zero by the job numbering, and later gains arrive about 50 core cycles after a pop
-  while the next pop is at least 768 cycles away. ``+test=gain_race`` takes the branch on path 0 and fails on the same
-  fault there.
+
+Release 1.5's draw also left the gain buffer's push-and-pop branch at one entry alive on path 1, taking the stale tail
+into ``head_q``. Release 1.6 does not draw it, and the weakness stands. Path 1's first gain after a restart is zero by
+the job numbering, and later gains arrive about 50 core cycles after a pop while the next pop is at least 768 cycles
+away. ``+test=gain_race`` takes the branch on path 0 and fails on the same fault there.
 
 Verification also found two design faults. They are not rows of the design review, because the plan did not contain
 them.

@@ -95,3 +95,4 @@ release-1.3,2026-12-22,both,signoff,0.033,0.000,0.060,0,0,590393,make signoff --
 release-1.4,2026-12-22,both,signoff,0.015,0.000,0.040,0,0,588408,layout of 0d8b7da from RTL (one value of each register per sample; restart reset on clk_ch; a tie cell per lockup latch): both signoff --record SIGNOFF PASS (fce_channel 29 checks and erie_fce 30); --release SIGNOFF PASS at both levels (30 and 31 checks, record compared); strict antenna deck one net at 202.5 in the top's logic, none in the partitions; project checks 8 of 9: utilization FAIL (partition 54.13 percent against 52; 414 more scan flops); reset_timing PASS with all 14 lockup latches tied off
 release-1.5-trial,2026-12-23,both,signoff,0.022,0.000,0.032,0,0,593010,layout of bd916fe from RTL (converter side reset only on clk_ch edges; buffers' core sides cleared after it; partition outline re-derived from release 1.4): partition 51.25 percent; both signoff --record SIGNOFF PASS (29 and 30 checks); project checks failed: scan shift (a hold delay cell between synchronizer stages; the script stopped on it) and clock report (clk_core 6.015 ns against 6.0); reset_timing failed only on its grouping
 release-1.5,2026-12-23,both,signoff,0.002,0.000,0.026,0,0,593289,layout from RTL: partition at d06a92c and top from its tree stage at 9c2636c (synchronizer nets kept from repair; top clock repeaters at buf_16; useful skew up to 0.2 ns past the latest register; the top's first build at dccfdd6 ended its ECO at -0.080 ns); both signoff --record SIGNOFF PASS (29 and 30 checks); partition --release SIGNOFF PASS; partition utilization 51.25 percent; project checks 10 of 10
+release-1.6,2026-12-23,both,signoff,0.049,0.000,0.034,0,0,593410,layout from RTL at 30b7af8 (a stop flag clears only on an edge that left the converter side in reset); top ECO and final again at 2d42f67 (packet inputs sized for the flat reference: flat -0.001 -> +0.575 ns); both signoff --record SIGNOFF PASS (29 and 30 checks); both --release SIGNOFF PASS (30 and 31 checks, record compared); partition utilization 51.44 percent; project checks 10 of 10

@@ -123,6 +123,30 @@ stop-restart run made 92 stops, 92 restarts and 32 gates with 0 mismatched outpu
 cycles and the first output came within 23 to 28 ``clk_ch`` cycles, depending on the start. Every seed race run gave
 ``22 trials, 0 of 12 offsets off the stated outcome``.
 
+Release 1.6
+===========
+
+On the RTL of 30b7af8 the bench check's build ran seeds 1 to 8 (``+test=stop_restart +seed=N +period_ns=7.142``),
+and ``scripts/signoff.sh``'s netlist check ran the final netlists of release 1.6 (the top after its packet-input
+sizing at 2d42f67) from nine starts, 36 runs at three jobs in 671 s. Every run ended ``BENCH PASS`` with 92 stops,
+92 restarts and 32 gates and 0 mismatched outputs, and the stop was shown within 24 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - seeds, starts
+     - first output within (``clk_ch`` cycles)
+     - outputs matched per run
+   * - RTL
+     - seeds 1 to 8
+     - 21 to 29
+     - 12,769 to 13,816
+   * - both final netlists
+     - seed 1, starts 1 to 8 and all ones
+     - 22 to 28
+     - 12,838 to 13,642
+
 Not run
 =======
 

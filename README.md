@@ -11,56 +11,57 @@ hardened once and placed four times (`u_ch0` to `u_ch3`), and the top `erie_fce`
 
 ![Routed top erie_fce](runs/erie_fce.png)
 
-The routed top `erie_fce` (release 1.5, built from RTL): the four partitions in two rows with 37.8 um channels at the
+The routed top `erie_fce` (release 1.6, built from RTL): the four partitions in two rows with 37.8 um channels at the
 north and south edges, the 350 um spine between them with the three 256x48 SRAMs east of the centre and the engine
 along the spine west of them, the noise lanes in the open bays at the west end, and both capture stages at the west
 end of the capture corridor. The routed partition of the same run is in `runs/fce_channel.png`.
 
 ## Status
 
-Release 1.5 gives SIGNOFF PASS at both levels. It is a new layout of both levels from RTL, which resets each
-channel's converter side only on its own clock's edges, clears the buffers' core sides only after it, and builds the
-partition in the outline that the locked die-area goal now allows (runs/release-1.5.rst). In a clean clone with an
-empty build folder, at 8 threads, `make fce_channel` and `make erie_fce` built both levels, and `signoff run
---record` gave **SIGNOFF PASS** at both levels, writing the record (`fce_channel` 29 checks, `erie_fce` 30).
-`signoff run --release` then gave **SIGNOFF PASS** at both levels on that build (`fce_channel` 30 checks, `erie_fce`
-31, DRC and LVS of the whole block included, the record compared).
-The partition's utilization is 51.25 percent, within the 52 of the requirements. All ten of the project's own checks
-passed: utilization, scan shift at both levels, four-state, MAC equivalence, flat timing, the clock report, reset
-timing, the final netlists from nine starts and `make views`.
-The kit's antenna deck made stricter was not run on release 1.5, nor the density check or `flow/handoff_flat.tcl`.
+Release 1.6 gives SIGNOFF PASS at both levels. It is a new layout of both levels from RTL, whose partition clears a
+clock stop's flag only on a `clk_chN` edge that was seen after the flag set and left the converter side in reset, and
+whose top ECO sizes the packet inputs' paths for the flat block (runs/release-1.6.rst). In a fresh checkout with an
+empty build folder, at 8 threads, `make fce_channel` and `make erie_fce` built both levels (the top's ECO and final
+stages again at 2d42f67, after flat timing had found a packet input at -0.001 ns), and `signoff run --record` gave
+**SIGNOFF PASS** at both levels, writing the record (`fce_channel` 29 checks, `erie_fce` 30). `signoff run --release`
+then gave **SIGNOFF PASS** at both levels on that build (`fce_channel` 30 checks, `erie_fce` 31, the record
+compared; the top's DRC and LVS take each partition as a black box that passed in its own run). The partition's utilization is 51.44 percent, within the 52
+of the requirements. All ten of the project's own checks passed: utilization, scan shift at both levels, four-state,
+MAC equivalence, flat timing, the clock report, reset timing, the final netlists from nine starts and `make views`.
+The kit's antenna deck made stricter was not run on release 1.6, nor the density check or `flow/handoff_flat.tcl`.
 `signoff/pending` is empty. Each target names its run and the commit of the flow that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput per channel | at least 8.75 MS/s | 11.667 MS/s (`FIGURE channel_msps`) | release-1.5 |
-| testbench runs | all pass | 12 of 12 at both levels (17 and 21 items), `stop_window` and `rate_full` included | release-1.5 |
-| one value of each register per output sample | no torn sample | none in `+test=torn` (live writes at 48 phases, two-path writes on every channel, writes while gated) | release-1.5 |
-| converter outputs on a running `clk_chN` | change only at `clk_chN` rising edges | none off the edge over 32 rate-change restarts at 16 phases (`+test=restart_phase`) and 52 clock pauses across the stop threshold at 40 and 10 MHz (`+test=stop_window`); release 1.4's RTL fails `stop_window` | release-1.5 |
-| no push into a full output buffer | `out_room_check` holds | holds over 210 rate-change restarts aimed at the ninth push (`+test=rate_full`); release 1.4's RTL fails it | release-1.5 |
-| line and branch coverage | 90 percent each | partition 99.2 and 99.5 percent, top 98.9 and 98.6 percent | release-1.5 |
-| mutants caught | 85 percent, 70 percent control | partition 29 of 30 (96.7 percent) and 19 of 20, top 29 of 30 (96.7 percent) and 18 of 20 | release-1.5 |
-| setup and hold, partition, 5 percent OCV | no negative slack | +0.143 ns slow, +0.038 ns fast | release-1.5, 9c2636c |
-| DRC and LVS, partition | no marker | 0 and clean | release-1.5, 9c2636c |
-| partition die area | at most 1,644,149 um2 | 1,643,953 um2 (1,515.36 x 1,084.86 um, 1.397:1) | release-1.5, 9c2636c |
-| partition utilization | 52 percent on the final placed design | 51.25 percent (634,534 um2 of cells and 197,954 um2 of SRAM on 1,624,224 um2 of core) | release-1.5, 9c2636c |
-| top die area and aspect | at most 14,125,144 um2, 2:1 | 13,489,545 um2 (5,194.56 x 2,596.86 um), 2:1, 37.8 um edge channels, 20.16 um between the partitions of a row | release-1.5, 9c2636c |
-| setup, top, slow corner | no negative slack | +0.002 ns | release-1.5, 9c2636c |
-| hold, top, fast corner | no negative slack | +0.026 ns | release-1.5, 9c2636c |
-| DRC, LVS and antennas, top with the partitions' GDS | no marker | DRC 0, LVS clean, no antenna net (the partitions' inputs are not checked by `signoff`, for want of antenna values in their LEF; the stricter deck was not run on release 1.5) | release-1.5, 9c2636c |
-| static IR drop | 1.5 percent per level | partition 0.10 percent, top 0.20 percent | release-1.5 |
-| workload power | no limit given | partition 64.7 mW, top 319.4 mW with the partitions | release-1.5 |
-| flat timing, both levels, both modes | no negative slack | met: func setup +0.002 ns slow, hold +0.026 ns fast; shift hold +0.108 ns slow and +0.026 ns fast | release-1.5, 9c2636c |
-| recovery and removal, both levels, both corners | no negative slack | met: 22,150 of 22,164 reset pins timed and the 14 lockup latches tied off, none untimed; worst recovery +0.105 ns slow, removal +0.249 ns fast; the core reset reaches the farthest partition flop with +1.036 ns | release-1.5, 9c2636c |
-| port budgets (packet, channel, capture) | met at both corners | all met; packet inputs setup +0.311 ns slow and hold +0.099 ns fast, partition core inputs hold +0.160 ns fast, `cap_out` setup +0.645 ns | release-1.5, 9c2636c |
-| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 4.911 to 5.426 ns, skew 0.515 ns (slow); 0.228 ns (fast) | release-1.5, 9c2636c |
-| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 1.011 to 1.253 ns, skew 0.236 ns | release-1.5, 9c2636c |
-| clk_bus insertion and skew | 2.7 ns and 0.5 ns | 0.820 to 0.850 ns, skew 0.030 ns | release-1.5, 9c2636c |
-| clk_scan skew, both levels | 0.5 ns | 0.465 ns slow (5.825 to 6.290 ns), 0.225 ns fast | release-1.5, 9c2636c |
-| scan shift | every chain shifts | 4 chains shift at both routed levels, synchronizer stages adjacent (21 in the partition, 2 in the top) | release-1.5 |
-| control outputs after reset | never unknown | none unknown (Icarus, four-state) | release-1.5 |
-| stop and restart of every channel | no mismatch, stop within 32 core cycles, output within 64 clk_ch cycles | 92 stops and restarts a run, 0 mismatches, stop shown within 24 core cycles, first output within 28 clk_ch cycles; RTL seeds 1 to 8, and the final netlists of both levels of release 1.5 from nine starts (seed 1, all BENCH PASS) | stop-restart, release-1.5 |
-| cells | about 84,000 planned | 190,107 cells as `signoff` counts them after synthesis (4 x 40,660 + 27,467, buffers included) | release-1.5 |
+| throughput per channel | at least 8.75 MS/s | 11.667 MS/s (`FIGURE channel_msps`) | release-1.6 |
+| testbench runs | all pass | 12 of 12 at both levels (17 and 21 items), `restart_stop`, `stop_window` and `rate_full` included | release-1.6 |
+| one value of each register per output sample | no torn sample | none in `+test=torn` (live writes at 48 phases, two-path writes on every channel, writes while gated) | release-1.6 |
+| converter outputs on a running `clk_chN` | change only at `clk_chN` rising edges | none off the edge over 32 rate-change restarts at 16 phases (`+test=restart_phase`) and 52 clock pauses across the stop threshold at 40 and 10 MHz (`+test=stop_window`); release 1.4's RTL fails `stop_window` | release-1.6 |
+| no push into a full output buffer | `out_room_check` holds | holds over 210 rate-change restarts aimed at the ninth push (`+test=rate_full`); release 1.4's RTL fails it | release-1.6 |
+| a clock stop's flag | clears only once the converter side is reset; no sample offered while `pkt_status[N]` is high enters the new run | held in `+test=restart_stop` (452 pauses of 128 to 184 ns on channels 0 and 3 at 40 MHz, at the first or second edge after a restart's flag falls or at the second returning edge), on the RTL and on the final netlists from two starts; on release 1.5's RTL its first 113 pauses a channel give 41 errors | release-1.6 |
+| line and branch coverage | 90 percent each | partition 99.2 and 99.5 percent, top 98.9 and 98.6 percent | release-1.6 |
+| mutants caught | 85 percent, 70 percent control | partition 29 of 30 (96.7 percent) and 20 of 20, top 29 of 30 (96.7 percent) and 18 of 20 | release-1.6 |
+| setup and hold, partition, 5 percent OCV | no negative slack | +0.350 ns slow, +0.022 ns fast | release-1.6, 30b7af8 |
+| DRC and LVS, partition | no marker | 0 and clean | release-1.6, 30b7af8 |
+| partition die area | at most 1,644,149 um2 | 1,643,953 um2 (1,515.36 x 1,084.86 um, 1.397:1) | release-1.6, 30b7af8 |
+| partition utilization | 52 percent on the final placed design | 51.44 percent (637,531 um2 of cells and 197,954 um2 of SRAM on 1,624,224 um2 of core) | release-1.6, 30b7af8 |
+| top die area and aspect | at most 14,125,144 um2, 2:1 | 13,489,545 um2 (5,194.56 x 2,596.86 um), 2:1, 37.8 um edge channels, 20.16 um between the partitions of a row | release-1.6, 2d42f67 |
+| setup, top, slow corner | no negative slack | +0.049 ns | release-1.6, 2d42f67 |
+| hold, top, fast corner | no negative slack | +0.034 ns | release-1.6, 2d42f67 |
+| DRC, LVS and antennas, top | no marker | DRC 0, LVS clean, no antenna net, the partitions taken as black boxes checked in their own run (the partitions' inputs are not checked by `signoff`, for want of antenna values in their LEF; the stricter deck was not run on release 1.6) | release-1.6, 2d42f67 |
+| static IR drop | 1.5 percent per level | partition 0.12 percent, top 0.28 percent | release-1.6 |
+| workload power | no limit given | partition 64.4 mW, top 318.0 mW with the partitions | release-1.6 |
+| flat timing, both levels, both modes | no negative slack | met: func setup +0.049 ns slow, hold +0.022 ns fast; shift hold +0.093 ns slow and +0.022 ns fast | release-1.6, 2d42f67 |
+| recovery and removal, both levels, both corners | no negative slack | met: 22,150 of 22,164 reset pins timed and the 14 lockup latches tied off, none untimed; worst recovery +0.056 ns slow, removal +0.343 ns fast; the core reset reaches the farthest partition flop with +2.314 ns | release-1.6, 2d42f67 |
+| port budgets (packet, channel, capture) | met at both corners | all met; packet inputs setup +0.575 ns slow and hold +0.199 ns fast, partition core inputs hold +0.102 ns fast, `cap_out` setup +0.738 ns | release-1.6, 2d42f67 |
+| clk_core insertion and skew, both levels | 6.0 ns and 0.7 ns | 5.095 to 5.651 ns, skew 0.556 ns (slow); 0.232 ns (fast) | release-1.6, 2d42f67 |
+| clk_ch insertion and skew | 4.6 ns and 0.5 ns | 1.019 to 1.254 ns, skew 0.233 ns | release-1.6, 2d42f67 |
+| clk_bus insertion and skew | 2.7 ns and 0.5 ns | 1.145 to 1.420 ns, skew 0.275 ns | release-1.6, 2d42f67 |
+| clk_scan skew, both levels | 0.5 ns | 0.460 ns slow (5.754 to 6.214 ns), 0.242 ns fast | release-1.6, 2d42f67 |
+| scan shift | every chain shifts | 4 chains shift at both routed levels, synchronizer stages adjacent (21 in the partition, 2 in the top) | release-1.6 |
+| control outputs after reset | never unknown | none unknown (Icarus, four-state) | release-1.6 |
+| stop and restart of every channel | no mismatch, stop within 32 core cycles, output within 64 clk_ch cycles | 92 stops and restarts a run, 0 mismatches, stop shown within 24 core cycles, first output within 29 clk_ch cycles; RTL seeds 1 to 8, and the final netlists of both levels of release 1.6 from nine starts (seed 1, all BENCH PASS) | stop-restart, release-1.6 |
+| cells | about 84,000 planned | 194,287 cells as `signoff` counts them after synthesis (4 x 41,705 + 27,467, buffers included) | release-1.6 |
 
 Not done, and known weaknesses:
 
@@ -77,38 +78,63 @@ Not done, and known weaknesses:
   visible at the ports. The gated trials infer the frozen sample from the count of old samples after GATE(0).
 * `+test=restart_phase` sees a change of `chN_out_*` off the edge only when it falls at another time step than a
   `clk_chN` rising edge; a `clk_core` edge in the same time step would not be seen.
-* Mutant survivors: in the partition, the channel clock mux's scan input stuck at 1 (shift mode only, which `scripts/scan_shift.sh` covers on the netlists), and the
-  gain buffer's push-and-pop branch at one entry on path 1, whose first gain after a restart is zero and whose later
-  gains come well ahead of the pops (`+test=gain_race` takes the branch on path 0 only); in the top, `sts_consume[0]`
-  and `op_last` inverted, as since bench-round1, and channel 0's `dp_run` never reset, which only delays the
-  datapath's reset to the first `clk_core` edge of a chip reset (doc/verification.rst).
+* `+test=restart_stop` runs at 40 MHz on channels 0 and 3 only, and holds the clock only at the first or second edge
+  after a restart's flag falls or at the second returning edge of a clock-stop restart, never before a rate-change
+  restart's flag falls. It accepts a flag that clears after one edge when the converter side stayed in reset from the
+  previous flag, so a fault in the flag's six-cycle hold shows only where the clock returns before the flag sets. Its
+  sweep is set around the present detection threshold. It ran on the final netlists from two starts, outside
+  `scripts/signoff.sh`, whose netlist runs do not include it.
+* Mutant survivors: in the partition, the channel clock mux's scan input stuck at 1 (shift mode only, which
+  `scripts/scan_shift.sh` covers on the netlists); in the top, `sts_consume[0]` and `op_last` inverted, as since
+  bench-round1, and channel 0's `dp_run` never reset, which only delays the datapath's reset to the first `clk_core`
+  edge of a chip reset. Release 1.5's draw also left the gain buffer's push-and-pop branch at one entry on path 1
+  alive; release 1.6 does not draw it, and `+test=gain_race` still takes that branch on path 0 only
+  (doc/verification.rst).
 * Metal and active fill are not inserted, and the kit's density rules are not part of sign-off (the `signoff`
   command leaves density out on a design of this size). The kit's own density check (`run_drc.py --density_only`)
   fails on the partition's GDS of release 1.2: Metal1 26.1 percent, Metal2 to Metal5 5.0 to 14.8 percent against a
-  35 percent minimum, Activ 34.1 against 35, TopMetal1 5.8 and TopMetal2 0 against 25. It was not run on release 1.5.
+  35 percent minimum, Activ 34.1 against 35, TopMetal1 5.8 and TopMetal2 0 against 25. It was not run on release 1.6.
   Fill is left to the chip's assembly, and the block's timing does not include its capacitance.
 * Antennas across the partitions' edges are checked only by the kit's antenna deck made stricter (as `signoff help
   closing` gives it), which is not part of `signoff`: the `signoff` antenna check passes, but it does not check the
   partitions' inputs, whose LEF has no antenna values. Each partition input has a diode beside its port. The deck was not
-  run on release 1.5. On release 1.4's top GDS it found one net, two
+  run on release 1.6. On release 1.4's top GDS it found one net, two
   gates at (539.6, 1034.7) and (541.0, 1032.8) um in the west bay of the top's own logic, at a cumulative ratio of
   202.5 to Metal4 (177.2 of it on Metal4), within 220, and nothing inside the partitions (runs/release-1.4.rst).
 * The top's Liberty model from `make views` reads optimistic at its ports against flat timing with the derates,
   because the timing-model writer leaves out the OCV derates, so integration should time the block's ports flat.
-  `flow/handoff_flat.tcl` on release 1.4's views (2 threads, not run on release 1.5) fails against its 0.010 ns: the model reads up to
+  `flow/handoff_flat.tcl` on release 1.4's views (2 threads, not run on releases 1.5 and 1.6) fails against its 0.010 ns: the model reads up to
   0.352 ns optimistic (`pkt_valid` setup at the slow corner; 0.349 ns on release 1.3's views). Derating the model cell itself does not cover it (still 0.347 ns optimistic with 5 percent on its
   cell delays, on release 1.2's views; doc/integration.rst).
-* `doc/integration.rst` gives release 1.5's outline, partition and SRAM placement, signal pins and reset timing; its
-  supply-strap table, power split, flat timing figures and model comparison are release 1.2's and were not measured
-  again.
-* The top's setup slack is +0.002 ns at the slow corner, and its ECO's third setup round gained nothing, so a small
-  change to the top will need closing work again.
-* `scripts/reset_timing.tcl` counts `rst_ch_n`'s removal under `rst_ch_tog_n` only when that group holds exactly the
-  pins of both; this rule was not run on a bad input.
+* `doc/integration.rst` gives release 1.6's outline, partition and SRAM placement, signal pins, reset timing and port
+  budgets' slacks; its supply-strap table, power split, clock and flat timing figures and model comparison are from
+  release 1.2 or top-leaf2 and were not measured again.
+* The top's setup slack is +0.049 ns at the slow corner after three setup rounds of its ECO, and the core reset's
+  recovery inside the top has +0.056 ns, so a small change to the top may need closing work again.
+* The flow times the top on the partitions' views, whose mean `clk_core` arrival leaves out the partitions' registers
+  and so sits earlier than the flat block's (5.189 against 5.409 ns in release 1.6). The top's ECO sizes the packet
+  inputs' paths to 0.30 ns on the views for this reason. Other ports are not sized this way, and their flat slacks are
+  in the targets table.
+* `scripts/reset_timing.tcl` counts a check of `rst_ch_n` with `rst_ch_tog_n` when that group holds exactly the pins
+  that the other check gives both groups. `scripts/reset_groups_test.tcl` tests the rule on three small cases, one of
+  them bad; it was not run on a bad database.
 * The top's IR figure gives the partition instances no power; the partitions' own drop is measured in their own
   sign-off.
 * Limits that differ from the requirements are listed in the specification: the locked cell counts are twice the
   plan's estimate.
+
+## Release 1.6
+
+Release 1.6 is a new layout of both levels from RTL (runs/release-1.6.rst). The partition's stop detector takes the
+converter side's state from `ch_run`, which changes on the same `clk_chN` edge as its toggle, judges a toggle change
+a cycle late and holds a flag six core cycles before it may clear, so a flag clears only on an edge that left the
+converter side in reset. The top's ECO then sizes the packet inputs' paths for the flat block (`flow/erie_fce/eco.tcl`).
+The stages ran in a fresh checkout with an empty build folder at 8 threads: `make fce_channel` took about 20 minutes
+at 30b7af8, and `make erie_fce` about 55 minutes there, and its ECO and final stages were run again at 2d42f67 after
+flat timing had found the packet input at -0.001 ns. `signoff run --record` passed at the partition (29 checks,
+about 22 minutes at 6 threads) and at the top (30 checks, 2,130 s at 8 threads); `signoff run --release`
+passed at the partition (30 checks, about 16 minutes at 6 threads) and at the top (31 checks, 519 s at 14 threads). A
+full `make signoff` of this release in one run was not made.
 
 ## Release 1.5
 
