@@ -296,7 +296,8 @@ These are listed misses and weaknesses:
   side is accepted and the model decides. It counts edges under the flag but does not hold the fall of
   ``pkt_status[N]`` to the exact core edge that the specification gives. Each run takes four inputs, so the fading
   gains after the first are checked by other runs. Its 128 to 184 ns sweep is set around the detection threshold of the
-  present design, and it has not been run on netlists.
+  present design. It ran on the final netlists of release 1.6 from two starts, outside the netlist check of
+  ``scripts/signoff.sh``.
 
 In the top's draw three mutants survive, and none can be seen at a port. A third, which saturated a sum of ``w``
 in [-half, -1] to -2^23 instead of rounding it to 0, survived until ``+test=round_edges`` was added (run
