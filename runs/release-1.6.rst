@@ -179,6 +179,9 @@ folder of its own. a71fa86 changes only the units of the packet inputs' log line
      - BENCH PASS from both starts, 0 errors, 226 pauses on each of channels 0 and 3
      - about 1 minute each
 
+``.ci/run`` in a clean clone of d5512b8 with an empty ``HOME`` passed its 11 steps, the reset-group test among
+them, in about 23 minutes at 8 threads.
+
 Not run on this release: the stricter antenna deck, the kit's density check, ``flow/handoff_flat.tcl``, and a whole
 ``make signoff`` in one run.
 
